@@ -1,0 +1,63 @@
+kind = "block"
+kit = "asap7"
+cells = 160000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_2048x39 = 1.5
+macro_mw.fakeregfile_64x64 = 0.5
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_tel"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_tel"
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = "tel_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 10240
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 9
