@@ -1,0 +1,443 @@
+DCU interface
+=============
+
+The DCU has two 128-bit AXI4-Stream ports on clk_core, a valid-only
+telemetry input on clk_tel, three sideband outputs and the scan port. This
+note gives what is seen at the ports and in the registers, fully enough to
+verify the block from. Numbers and field layouts of the function itself are
+in the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 740.7 ps
+   * - clk_tel
+     - in
+     - 1
+     -
+     - telemetry clock, 5.0 ns, asynchronous to clk_core
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - clk_core domain reset, active low
+   * - rst_tel_n
+     - in
+     - 1
+     - async
+     - clk_tel domain reset, active low
+   * - s_axis_tdata
+     - in
+     - 128
+     - clk_core
+     - eight raw pixels, or a configuration beat
+   * - s_axis_tuser
+     - in
+     - 2
+     - clk_core
+     - bit 1: configuration beat, bit 0: first beat of a frame or packet
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk_core
+     - last beat of a row or of a packet
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk_core
+     - beat valid
+   * - s_axis_tready
+     - out
+     - 1
+     - clk_core
+     - beat accepted, registered
+   * - m_axis_tdata
+     - out
+     - 128
+     - clk_core
+     - eight corrected pixels, or a response beat
+   * - m_axis_tuser
+     - out
+     - 2
+     - clk_core
+     - the request beat's TUSER
+   * - m_axis_tlast
+     - out
+     - 1
+     - clk_core
+     - the request beat's TLAST
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk_core
+     - beat valid
+   * - m_axis_tready
+     - in
+     - 1
+     - clk_core
+     - downstream ready
+   * - tel_data
+     - in
+     - 32
+     - clk_tel
+     - telemetry word
+   * - tel_valid
+     - in
+     - 1
+     - clk_tel
+     - word valid, no handshake
+   * - sb_busy
+     - out
+     - 1
+     - clk_core
+     - arming, frame, drain or drift update in progress
+   * - sb_frame_done
+     - out
+     - 1
+     - clk_core
+     - one-cycle pulse when a frame's drift update has ended
+   * - sb_error
+     - out
+     - 1
+     - clk_core
+     - sticky error flag, cleared by ERROR_CLEAR or reset
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in func
+   * - test_mode
+     - in
+     - 1
+     -
+     - test mode, 0 in func
+   * - scan_in
+     - in
+     - 32
+     - clk_core, clk_tel
+     - scan chain inputs, chain 31 on clk_tel
+   * - scan_out
+     - out
+     - 32
+     - clk_core, clk_tel
+     - scan chain outputs, tied low in the RTL
+
+All outputs come from registers. Every control output (the valid, ready and
+sideband outputs) is 0 while its domain is in reset, and m_axis_tdata,
+m_axis_tuser and m_axis_tlast are only meaningful while m_axis_tvalid is high, and the block accepts nothing on a port while the logic behind it is
+in reset. The timing budgets are those of the specification: 300 ps of input
+delay on the s_axis inputs and m_axis_tready, 335 ps of output delay on the
+m_axis outputs and s_axis_tready, 2.5 ns on tel_data and tel_valid. We give
+the sideband outputs 335 ps as well. In shift mode the scan inputs have
+1.0 ns of input delay and the scan outputs 1.0 ns of output delay. All
+budgets count from the mean clock arrival at the block's registers.
+
+Beat kinds
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - TUSER
+     - kind
+   * - 01
+     - start of frame: the frame's first pixel beat
+   * - 00
+     - pixel beat
+   * - 11
+     - configuration header: first beat of a packet
+   * - 10
+     - configuration data beat
+
+TLAST marks the last beat of each row (every 40th pixel beat) and the last
+beat of each packet. On pixel beats the block does not check it and passes
+it through to the output beat. A packet ends at its first beat with TLAST
+set, and a header with TLAST set is a packet of one beat.
+
+Every accepted beat that is not dropped gives exactly one output beat, with
+the input beat's TUSER and TLAST, L = 8 cycles after its acceptance when the
+output is ready (the fixed-latency rule of the specification, with the
+reaction time R = 4). Output beats leave in the order of their input beats.
+
+Pixel output
+------------
+
+An output pixel beat holds the corrected pixels ``y`` of the input beat's
+eight pixels in the same positions. The arithmetic is the specification's.
+
+Configuration packets
+---------------------
+
+Header beat fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - opcode
+   * - 15:8
+     - register address
+   * - 63:32
+     - register write data
+   * - 112:96
+     - start index (pixel index for the store, table index for the tables)
+
+Other bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - data beats
+   * - 1
+     - REG_WRITE
+     - none; data beats that follow are answered with zero data
+   * - 2
+     - REG_READ
+     - none; as above
+   * - 3
+     - STORE_WRITE
+     - data beat n writes pixel indices ``s + 3n``, ``s + 3n + 1``, ``s + 3n + 2`` from bits 38:0, 77:39 and 116:78
+   * - 4
+     - STORE_READ
+     - data beat n reads those three indices
+   * - 5
+     - TABLE_WRITE
+     - data beat n writes table index ``s + n`` from bits 63:0
+   * - 6
+     - TABLE_READ
+     - data beat n reads table index ``s + n``
+
+Response header beat: bits 3:0 echo the opcode, bits 7:4 hold the status,
+bits 15:8 echo the register address, bits 63:32 hold the register's value
+(REG_READ: the value read, REG_WRITE: the value written), bits 112:96 echo
+the start index, and other bits are 0.
+
+Response data beat: STORE_WRITE and TABLE_WRITE echo the written bits
+(116:0 and 63:0), STORE_READ returns the three words in bits 38:0, 77:39 and
+116:78, TABLE_READ returns the entry in bits 63:0, and other bits are 0. An
+index past the end (pixel index above 81,919, table index above 511) is
+neither written nor read and its field in the response is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - name
+     - when
+     - effect
+   * - 0
+     - OK
+     -
+     - done
+   * - 1
+     - REFUSED
+     - STORE or TABLE opcode while a frame is in progress
+     - nothing written, data responses 0, sb_error
+   * - 2
+     - BAD_OPCODE
+     - opcode 0 or 7 to 15
+     - nothing done, data responses 0, sb_error
+   * - 3
+     - BAD_ADDRESS
+     - register address not in the map, or a start index past the end
+     - nothing done, data responses 0, sb_error
+
+Registers
+---------
+
+Registers are 32 bits wide, addressed by word. A register write takes effect
+at the next arming: each frame uses a snapshot of the registers taken at its
+arming, and its drift update uses the same snapshot. A read returns the
+value last written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xDC010000 + LANES
+     - block identity and lane count
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x00000007
+     - [0] DRIFT_EN, [1] SCENE_EN, [2] BLEND_EN
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - [0] busy, [1] error, [2] calibration valid, [3] shutter flag pending, [15:8] first error code since clear, [31:16] frames completed (wraps)
+   * - 0x03
+     - ERROR_CLEAR
+     - WO
+     -
+     - any write clears sb_error and the error code; reads 0
+   * - 0x04
+     - DIE_REF
+     - RW
+     - 0
+     - [13:0]
+   * - 0x05
+     - HOUSING_REF
+     - RW
+     - 0
+     - [13:0]
+   * - 0x06
+     - FILTER
+     - RW
+     - 0x00000033
+     - [2:0] die filter shift, [6:4] housing filter shift
+   * - 0x07
+     - EDGE_THR
+     - RW
+     - 0x00000040
+     - [7:0]
+   * - 0x08
+     - BLIND_LEVEL
+     - RW
+     - 0
+     - [15:0]
+   * - 0x09
+     - GAINS
+     - RW
+     - 0x0001F444
+     - [3:0] KB, [7:4] KS, [11:8] KC, [16:12] SMOOTH_LIMIT
+   * - 0x0A
+     - TERMS_A
+     - RO
+     - 0
+     - [11:0] T1, [27:16] T2 of the last arming
+   * - 0x0B
+     - TERMS_B
+     - RO
+     - 0
+     - [11:0] T3 of the last arming
+   * - 0x0C
+     - TEMPS
+     - RO
+     - 0
+     - [13:0] newest die temperature, [29:16] newest housing temperature
+
+Unused bits read 0, and writes to RO registers are ignored without an error.
+A frame is completed when its drift update ends, or at the end of DRAIN when
+DRIFT_EN is clear.
+
+Error codes
+~~~~~~~~~~~
+
+STATUS[15:8] keeps the first error since the last clear. Each error sets
+sb_error in the cycle after the beat that caused it was accepted or dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - 1
+     - REFUSED
+     - store or table access inside a frame
+   * - 2
+     - BAD_OPCODE
+     - unknown opcode
+   * - 3
+     - BAD_ADDRESS
+     - unmapped register or start index past the end
+   * - 4
+     - SHORT_FRAME
+     - start marker inside a frame
+   * - 5
+     - STRAY_BEAT
+     - a pixel beat outside a frame, or a data beat outside a packet; the beat is accepted and dropped
+   * - 6
+     - PACKET_BREAK
+     - a start marker or a pixel beat inside a packet; the packet ends there
+
+Telemetry
+---------
+
+A word is captured at every clk_tel edge with tel_valid high, up to one word
+at every edge (full rate), and none is lost outside resets. The newest temperatures are
+taken at each arming: a word captured at least 40 clk_core cycles before the
+start beat is first presented is taken into account, and words captured
+later may or may not be. A word with bit 28 set sets the sticky shutter flag,
+which the next arming consumes, so that frame becomes a shutter frame.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration packet inside a frame
+     - accepted between pixel beats; register writes take effect at the next frame; responses leave in stream order between the pixel beats
+   * - store or table access inside a frame
+     - accepted, REFUSED, nothing written, sb_error
+   * - any beat during arming, drain or the drift update
+     - waits (s_axis_tready low) until the state is IDLE or FRAME; then handled as at that state
+   * - start of frame while busy
+     - in FRAME: the running frame ends as SHORT_FRAME without drift update and the marker starts the next frame; in ARMING, DRAIN or DRIFT: waits
+   * - frame shorter than 10,240 beats
+     - ended by the next start marker as above; beats already accepted are corrected and leave normally
+   * - frame longer than 10,240 beats
+     - the beats after the 10,240th are dropped as STRAY_BEAT until a start marker or header
+   * - missing start (pixel beats at idle)
+     - dropped as STRAY_BEAT until a start marker or header
+   * - repeated start
+     - the second marker ends the first frame as SHORT_FRAME and starts a new frame
+   * - store write and read of one index in one packet stream
+     - stream order: a read after a write of the same index returns the written word
+   * - register write and read in one stream
+     - stream order: the read returns the value written
+   * - register write inside a frame
+     - the running frame and its drift update keep the old value
+   * - shutter word and arming in the same few cycles
+     - the order is free: the flag is consumed by this arming or by the next
+   * - telemetry at full rate
+     - no word lost; the newest word is kept
+   * - telemetry during either reset
+     - dropped; words captured later are kept normally
+   * - rst_core_n alone in mid-frame
+     - every clk_core control output is 0 from at most 4 cycles after the port falls; registers, calibration valid, the filter seed, the shutter flag and the FIFO return to reset; SRAM contents are kept, except a word whose write was in flight; the clk_tel side of the FIFO is also cleared
+   * - rst_tel_n alone
+     - the FIFO on both sides and the sticky shutter flag are cleared; the newest temperatures are kept; frames go on
+   * - first access after a reset
+     - a beat presented in the first cycle after the reset ends waits until the block leaves reset and is then handled normally
+   * - both resets together
+     - as each alone; the block starts as after power-up, with SRAM contents kept
+
+Integration
+-----------
+
+* The block needs both clocks running through each reset, and each reset
+  held low for at least 64 clk_core cycles and 8 clk_tel cycles.
+* The port budgets count from the mean clock arrival at the block's
+  registers. Integration balances the clk_core port by the insertion delay
+  that the run record gives for each corner.
+* SRAM contents are not cleared by reset. After power-up the host loads the
+  coefficient store and the column tables before the first frame.
+* scan_en and test_mode must be 0 in functional operation.

@@ -1,0 +1,524 @@
+DCU implementation plan and specification
+=========================================
+
+The drift compensation unit (``dcu``) corrects one thermal sensor channel of
+320 x 256 pixels for a shutterless camera. Raw pixels arrive eight to a
+128-bit AXI4-Stream beat on ``clk_core``. Each pixel loses an offset that is
+evaluated per pixel from a 39-bit coefficient word and three per-frame
+temperature terms, and a per-column residual. The result is saturated and
+leaves in order on a second 128-bit stream. While a frame passes, the lanes
+gather edge-gated column statistics, and after the frame the drift estimator
+updates every column residual from the blind rows and those statistics, and
+blends it toward the last shutter calibration. Telemetry arrives on its own
+clock, ``clk_tel``.
+
+The block is hardened flat as one level, ``dcu``, on ASAP7 at 740.7 ps
+(1.35 GHz) at the slow corner (SS, 0.63 V, 100 C). The ports, packets and
+registers are specified in the interface notes (doc/interface.rst). This
+document is the specification of the function, the pipeline, the floorplan
+and the clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - job
+   * - input stage
+     - ``dcu_ingress``
+     - clk_core
+     - registers the s_axis beat at the west edge, parses TUSER and TLAST, counts beats and rows, splits pixel beats from configuration packets, drives s_axis_tready
+   * - distribution
+     - ``dcu_bus_pipe``
+     - clk_core
+     - two registered stages that carry each beat from the west edge to all lanes in the same cycle
+   * - lane (x LANES)
+     - ``dcu_lane``
+     - gated clk_core
+     - run-ahead queue of offsets and column words, coefficient read with the five-way bank select, polynomial, subtraction, saturation, edge-gated column statistics
+   * - coefficient bank
+     - ``dcu_coef_bank``
+     - gated clk_core
+     - wrapper of one fakeram7_2048x39
+   * - column table
+     - ``dcu_col_table``
+     - gated clk_core
+     - wrapper of one fakeregfile_64x64
+   * - gathering
+     - ``dcu_bus_pipe``
+     - clk_core
+     - two registered stages from the lanes to the east edge
+   * - output stage
+     - ``dcu_egress``
+     - clk_core
+     - output register, output queue, the stop signal returned to the input stage
+   * - configuration
+     - ``dcu_config``
+     - clk_core
+     - registers, packet decoding, store and table access, status and error flags, frame sequencing
+   * - basis unit
+     - ``dcu_basis``
+     - gated clk_core
+     - filters die and housing temperature once per frame and forms the three terms
+   * - drift estimator
+     - ``dcu_drift``
+     - gated clk_core
+     - after each frame, updates every column residual and the shutter calibration
+   * - telemetry receiver
+     - ``dcu_telemetry``
+     - clk_tel, clk_core
+     - captures tel_data, four-entry asynchronous FIFO, newest temperatures and sticky shutter flag on an ungated clock
+   * - wrappers
+     - ``dcu_icg``, ``dcu_sync``, ``dcu_reset_sync``
+     - both
+     - clock gate, two-flop synchronizer, reset synchronizer
+
+The sizing parameter is ``LANES``, 8 as built. The RTL also builds at 4.
+The macro count does not depend on LANES: every pixel has one coefficient
+word and every column one table entry, so a lane owns 40/LANES coefficient
+banks and 8/LANES column tables.
+
+Pixel order and lane mapping
+----------------------------
+
+A frame is 10,240 pixel beats. Beat ``b`` (0 to 10,239) holds row
+``r = b / 40`` and pixels of columns ``c = 8 (b mod 40) + i`` for pixel
+``i`` = 0 to 7 in tdata bits ``[16i+15:16i]``. Rows 0 to 3 are the
+shielded blind rows, rows 4 to 255 are scene rows.
+
+At 8 lanes, lane ``k`` takes pixel ``k`` of every beat, so it owns columns
+``k, k+8, ... , k+312`` and the lane's pixel index is the beat index ``b``.
+Its coefficient for beat ``b`` is in bank ``b / 2048`` (0 to 4) at address
+``b mod 2048``, and its column word for beat ``b`` is entry ``b mod 40`` of
+its table.
+
+At 4 lanes, lane ``k`` takes pixels ``2k`` and ``2k+1`` of a beat in two
+cycles, using the banks and table that lanes ``2k`` and ``2k+1`` own at 8
+lanes, with one five-way select for each half-beat. A beat then takes two
+cycles, and a frame 20,480.
+
+Global indices, which do not depend on LANES:
+
+* pixel index ``p = 8 b + i`` (0 to 81,919) addresses the coefficient store.
+  Pixel ``p`` is in the bank group of lane ``p mod 8`` at 8 lanes, bank
+  ``(p / 8) / 2048``, address ``(p / 8) mod 2048``.
+* table index ``j = 64 t + e`` (0 to 511) addresses the column tables, with
+  table ``t`` = 0 to 7 and entry ``e`` = 0 to 63. Column ``c`` has its
+  column word in table ``c mod 8``, entry ``c / 8`` (0 to 39). Entries 40 to
+  63 of each table hold the shutter calibration (entries 40 to 49, four
+  columns to an entry) and are otherwise unused.
+
+Arithmetic
+----------
+
+Every shift to the right is arithmetic and rounds toward minus infinity.
+``sat_n(v)`` clamps a signed value to the n-bit two's complement range, and
+``clamp(v, 0, 65535)`` to the unsigned 16-bit range.
+
+Coefficient word (39 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 38:27
+     - C0, constant
+     - signed 12
+   * - 26:18
+     - C1, die term
+     - signed 9
+   * - 17:9
+     - C2, square term
+     - signed 9
+   * - 8:0
+     - C3, housing term
+     - signed 9
+
+Telemetry and terms
+~~~~~~~~~~~~~~~~~~~
+
+A telemetry word holds the die temperature in bits 13:0, the housing
+temperature in bits 27:14 (both unsigned, in sensor counts), and the shutter
+event flag in bit 28. Bits 31:29 are ignored.
+
+At each frame's arming the basis unit filters both temperatures with a
+first-order IIR filter in Q14.4 (18 bits unsigned):
+
+* ``F = T << 4`` at the first arming after a clk_core reset (the filter is
+  seeded),
+* ``F = F + (((T << 4) - F) >> a)`` afterwards, with ``a`` from FILTER
+  (3 bits, die and housing each).
+
+``T`` is the newest temperature that had reached clk_core when arming began,
+0 before any telemetry word arrived. The terms are then:
+
+* ``T1 = sat_12((Fdie >> 4) - DIE_REF)``
+* ``T2 = min((T1 * T1) >> 10, 2047)``
+* ``T3 = sat_12((Fhousing >> 4) - HOUSING_REF)``
+
+Offset and correction
+~~~~~~~~~~~~~~~~~~~~~
+
+For a pixel with raw value ``x`` (unsigned 16), coefficient word C and the
+column's residual ``R`` (signed 14, Q10.4):
+
+* ``P = C1 T1 + C2 T2 + C3 T3`` (signed, 23 bits are enough)
+* ``offset = (C0 << 2) + (P >> 6)`` (signed 17)
+* ``u = clamp(x - offset, 0, 65535)``, the offset-corrected value
+* ``y = clamp(x - offset - (R >> 4), 0, 65535)``, the output pixel
+
+Column word (64 bits)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+     - meaning
+   * - 13:0
+     - R
+     - signed 14, Q10.4
+     - residual column offset
+   * - 31:14
+     - B
+     - unsigned 18
+     - sum of ``u`` over the four blind rows
+   * - 45:32
+     - A
+     - signed 14, saturating
+     - sum of ``g >> 2`` over gated scene pixels
+   * - 53:46
+     - N
+     - unsigned 8
+     - count of gated scene pixels
+   * - 63:54
+     - V
+     - unsigned 10, saturating
+     - sum of ``|g| >> 3`` over gated scene pixels
+
+A calibration entry (table entry 40 + m, m = 0 to 9) holds the calibration
+``K`` (signed 14, Q10.4) of the columns with entry ``4m + s`` in bits
+``16 s + 13 : 16 s`` for s = 0 to 3. Bits 15:14 of each slot are written as
+zero.
+
+Column statistics
+~~~~~~~~~~~~~~~~~
+
+For each pixel the lane reads the column word once ahead of the pixel and
+writes it back once. ``g = y - y_left`` is the difference between the pixel's
+output and the output of its left neighbour in the same row (column c - 1).
+A scene pixel is gated in when ``c > 0`` and ``|g| <= EDGE_THR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - written back
+   * - 0
+     - R kept, ``B = u``, ``A = 0``, ``N = 0``, ``V = 0`` (the first write of a frame replaces the statistics)
+   * - 1 to 3
+     - ``B = B + u``, others kept
+   * - 4 to 255, gated in
+     - ``A = sat_14(A + (g >> 2))``, ``N = N + 1``, ``V = min(V + (|g| >> 3), 1023)``
+   * - 4 to 255, gated out
+     - unchanged
+
+At 8 lanes the left neighbour of lane k's pixel is lane k - 1's pixel of the
+same beat, and for lane 0 it is lane 7's pixel of the previous pixel beat,
+which the lanes keep across gaps and configuration beats. Lanes 7 and 0 are
+neighbours on the die for that reason.
+
+Drift update
+~~~~~~~~~~~~
+
+After a frame's last beat has passed the lanes, and if CTRL.DRIFT_EN is set,
+the drift estimator updates every column from its column word (R, B, A, N, V)
+and its calibration K, with the gains of the frame's register snapshot:
+
+* ``Rb = sat_14(((B >> 2) - BLIND_LEVEL) << 4)``, the residual that the blind
+  rows measure
+* ``step_b = (Rb - R) >> KB``
+* ``n = floor(log2(N))`` for ``N >= 16``. The scene step applies when
+  CTRL.SCENE_EN is set, ``N >= 16`` and ``(V >> n) <= SMOOTH_LIMIT``:
+  ``step_s = (((A << 6) >> n) >> KS)``, else 0
+* ``R1 = sat_14(R + step_b + step_s)``
+* on a shutter frame: ``K = R1``, and the new residual is ``R1``
+* otherwise, if CTRL.BLEND_EN is set and the calibration is valid:
+  ``R2 = sat_14(R1 + ((K - R1) >> KC))``, else ``R2 = R1``
+
+Only R (and K on a shutter frame) is written. The calibration becomes valid
+when the drift update of a shutter frame has written K for all 320 columns.
+A clk_core reset makes it invalid, and no blend happens until the next
+shutter frame. A frame is a shutter frame when the sticky shutter flag was set
+at its arming. Arming clears the flag.
+
+Pipeline and latency
+--------------------
+
+The coefficient read and the polynomial do not depend on the pixel value, so
+they run ahead of it. Each lane keeps a queue of ready offsets and column
+words for its next pixel indices. The filler reads a coefficient word (one
+cycle, macro output through the five-way bank select into a register), forms
+the three products (one cycle) and sums them with the constant (one cycle).
+The column word is read at the same run-ahead point. A column recurs every 40
+beats at 8 lanes (80 at 4), and the run-ahead distance plus the statistics
+depth stays below that, so the next read of a column always sees its last
+write.
+
+A beat that is accepted at clock edge 0 is valid on m_axis at edge L = 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - input register (acceptance)
+     - ingress
+   * - 1
+     - decode register
+     - ingress
+   * - 2
+     - distribution stage 1
+     - bus pipe
+   * - 3
+     - distribution stage 2, at the lanes
+     - bus pipe
+   * - 4
+     - subtract
+     - lane
+   * - 5
+     - saturate
+     - lane
+   * - 6
+     - gathering stage 1
+     - bus pipe
+   * - 7
+     - gathering stage 2, at the east edge
+     - bus pipe
+   * - 8
+     - output register (m_axis valid)
+     - egress
+
+L is 8, one cycle below the specification's limit of 9. Configuration beats
+travel the same stages, so a response beat also leaves exactly L cycles
+after its request beat.
+
+Output stall and the stop loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline itself never stalls. The output stage has an output register
+and a queue of 16 beats behind it. s_axis_tready is registered, and the
+output stage's stop signal reaches it through two registers, so the loop's
+reaction time is R = 4 cycles: after an edge at which m_axis_tready is low,
+s_axis_tready is low from at most four edges later, and it stays low until
+the queue and the output register are empty. At most L + R = 12 beats are
+then in flight, which the 16-beat queue holds.
+
+The fixed-latency rule: a beat accepted at edge ``a`` is valid on m_axis
+from edge ``a + 8`` and is taken at that edge's successor if m_axis_tready
+was high at every edge from ``a - 4`` to ``a + 8``. With m_axis_tready always
+high a frame streams at one beat a cycle, 10,240 cycles from its first to its
+last pixel beat, both counted.
+
+Frame sequencing
+~~~~~~~~~~~~~~~~
+
+The configuration unit runs the sequence IDLE, ARMING, FRAME, DRAIN, DRIFT,
+IDLE. sb_busy is high in ARMING, FRAME, DRAIN and DRIFT.
+
+* IDLE. s_axis_tready is low while no beat is presented. A presented beat is
+  inspected before it is accepted. A start of frame (TUSER = 01) starts
+  ARMING. A configuration header (TUSER = 11) is accepted and its packet
+  handled. Any other beat is accepted and dropped as a stray beat.
+* ARMING. The lane, basis and estimator clocks open, the register snapshot
+  is taken, the basis unit forms the frame's terms from the newest telemetry,
+  every lane fills its queues for indices 0 onward, and only then does
+  s_axis_tready rise to accept the start beat. Arming takes at most 64
+  cycles and lies outside the frame's count.
+* FRAME. Pixel beats and configuration packets are accepted. Register writes
+  take effect at the next frame. Store and table accesses are refused with
+  an error response. The frame ends with its 10,240th pixel beat.
+* DRAIN. The last beats pass the lanes and their statistics are written.
+* DRIFT. The drift estimator updates every column. It ends within 2,048
+  cycles of the frame's last beat, and sb_frame_done pulses for one cycle.
+  With CTRL.DRIFT_EN clear the state is left at once.
+
+A start marker (TUSER = 01) inside a frame, before the 10,240th pixel beat,
+ends the frame as a short frame: the error SHORT_FRAME is flagged, the
+frame's remaining queue entries are flushed, the drift update is skipped, no
+sb_frame_done pulse is given, and the marker is held and taken as the start
+of the next frame. A pixel beat after the 10,240th is a stray beat (long
+frame). Every beat is inspected and waits while the state is ARMING, DRAIN
+or DRIFT. The wait applies to every beat there, because a beat waiting at
+the port hides all that follow it, and it always ends, because arming,
+drain and the drift update run for a bounded time.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - per lane at 8 lanes
+     - word
+   * - coefficient store
+     - fakeram7_2048x39
+     - 40
+     - 5 banks, bank = beat index / 2048
+     - coefficient word
+   * - column table
+     - fakeregfile_64x64
+     - 8
+     - 1 table, entries 0 to 39 columns, 40 to 49 calibration
+     - column word, calibration entry
+
+The banks and tables are written and read back only by configuration
+packets, and only outside a frame. In a lane only the bank that the read
+address selects has its chip enable high. The kit gives the 64 x 64 macro a
+model with the wrong ports, so the project writes its own model
+(models/fakeregfile_64x64.v). Its read port and write port are clocked
+together, a read of the entry that is written in the same cycle returns the
+old word, and the design never depends on that case. Both macros have a
+typical view only, so their arcs carry a 10% derate in sign-off.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - value
+   * - clk_core
+     - clock port
+     - 740.7 ps in func, 4.0 ns in shift; setup uncertainty 20 ps, hold 8 ps
+   * - clk_tel
+     - clock port
+     - 5.0 ns in func, 4.0 ns in shift; setup uncertainty 150 ps, hold 8 ps; asynchronous to clk_core
+   * - rst_core_n
+     - reset port, active low
+     - asynchronous assertion at the port, synchronized in clk_core, then a registered synchronous reset
+   * - rst_tel_n
+     - reset port, active low
+     - the same in clk_tel
+   * - func
+     - mode
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - mode
+     - test_mode = 1, scan_en = 1, both clocks at 250 MHz
+
+The only crossing is telemetry. Words are captured on tel_valid in clk_tel
+and written into a four-entry asynchronous FIFO with Gray pointers and
+two-flop synchronizers. The clk_core reader drains it every cycle on an
+ungated clock and keeps the newest temperatures and a sticky shutter flag.
+
+Each domain's internal reset is also synchronized into the other domain and
+clears that side of the FIFO there, so a reset of one domain alone leaves the
+FIFO consistent. Every clock gate's enable is ORed with its domain's internal
+reset, so that the reset reaches gated flops.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset port must be held low for at least 64 clk_core cycles and at
+least 8 clk_tel cycles, with both clocks running. That covers the two-flop
+synchronizer, the registered reset tree (two stages), the cross reset into
+the other domain and its way back (about 2 x (3 + 3) cycles of the slower
+clock), and the clearing of gated flops. After the port rises, clk_core
+logic leaves reset within 8 clk_core cycles and clk_tel logic within 4
+clk_tel cycles.
+
+Floorplan
+---------
+
+The outline is set at RTL freeze from a starting utilization of 63%. The
+macros take 137,400 um\ :sup:`2` (40 x 20.33 x 166.6 plus 8 x 8.36 x 28).
+
+* Coefficient macros stand upright in two rows of 20, the north row flush
+  with the core's top edge and the south row flush with its bottom edge. The
+  north row holds lanes 0 to 3 west to east, and the south row lanes 7 and
+  6, then a notch, then lanes 5 and 4, so that neighbouring lanes are
+  neighbours on the die and lane 7 sits next to lane 0.
+* The macro pins are on one long side, with clock, chip enable and address
+  at one end. That end faces the band: north macros are MX and R180, south
+  macros R0 and MY. Within a row, orientations alternate so that pin sides
+  face each other across a routing channel of about 12 um, and backs abut.
+  Channels hold no standard cells.
+* The notch, about 20 um wide in the middle of the south row, holds the
+  buffers of the south-edge pins, the clock entry and the telemetry
+  receiver.
+* The band between the rows holds all other standard cells. Pixel input pins
+  are on the west edge and output pins on the east edge, within the band's
+  height, on M4 and M6. Telemetry, sideband, test, clock and reset pins are
+  on the south edge at the notch, on M5 and M7.
+* Each lane's column table sits in the band, against its own macro row,
+  below the lane's middle macro.
+* The drift estimator, configuration and basis unit sit in the middle of the
+  band, the input stage at its west end and the output stage at its east end.
+* Signals route on M1 to M7. M8 and M9 carry only the power mesh, fed at the
+  block's supply pins on M9.
+
+Clock structure
+---------------
+
+clk_core enters at the south edge in the notch and rises through it to the
+band's centre. From a root buffer there, a balanced trunk feeds one tap per
+lane and one each for the west, centre and east logic. The lane clock gates
+sit at the trunk's taps, so that a lane's whole subtree stops when the unit
+is idle. The west, centre and east taps carry an always-enabled gate of the
+same cell. Synthesis adds fine-grain gates below them. The tree must hold
+clk_core skew to the specification's 60 ps over every register, gated or
+not, and we aim at 35 ps. Macro clock pins are balanced with the lane
+registers. clk_tel has a small tree of its own.
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the insertion delay of the tree is not part of them. Integration balances
+the block's clock port against its measured insertion delay, which the
+integration notes give for each corner.
+
+Test
+----
+
+Full scan. Every flop is a DFFHQN with a synchronous reset and is swapped to
+SDFH after the floorplan. Chains are stitched by location after global
+placement, per clock domain, 32 chains balanced from the flop count, and no
+chain ends on a synchronizer's first stage. Chain 31 carries the clk_tel
+flops. Clock gates take scan_en on their test enable. In test_mode the reset
+synchronizers are bypassed and the macros' chip enables are held low.
+
+Power
+-----
+
+Full-load power is the workload's average while frames stream. Idle power
+is standard-cell power with no frame in flight, after the drift update and
+before the next start of frame, and must be at most 15% of full load. The
+lane, estimator and basis gates are off then. SLVT cells are at most 28% of
+all cells. Static IR drop is at most 3% per rail with 1.5 mW per 2048x39
+macro and 0.5 mW per 64x64 macro.
+
+Late kit update
+---------------
+
+The frozen design uses none of the masters that the update bans (every SLVT
+flop, latch and clock gate, and every xp33 AOI and OAI in all Vts), by a
+don't-use list from the first synthesis. The update itself is a script that
+builds a changed copy of the kit at build time: capacitance per unit length
+x1.10 on M2 to M7, and the banned masters marked don't-use. The ECO runs on
+the frozen routed database, repairs timing at the new RC by sizing and
+buffering, and keeps outline, pins and macro placement.
