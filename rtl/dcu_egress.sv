@@ -1,0 +1,119 @@
+// Output stage: output register, 16-beat queue and the stop signal.
+module dcu_egress
+  import dcu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         in_valid,
+  input  out_beat_t    in_beat,
+  input  logic         response_valid,
+  input  logic [127:0] response_data,
+
+  output logic [127:0] m_axis_tdata,
+  output logic [1:0]   m_axis_tuser,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+
+  output logic         stop
+);
+
+  localparam int unsigned DEPTH = 16;
+
+  // RESPONSE RELAY
+  logic         relay_valid;
+  logic [127:0] relay_data;
+  out_beat_t    arriving;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      relay_valid <= 1'b0;
+    else
+      relay_valid <= response_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid)
+      relay_data <= response_data;
+  end
+
+  assign arriving.data = in_beat.data | (relay_valid ? relay_data : 128'd0);
+  assign arriving.user = in_beat.user;
+  assign arriving.last = in_beat.last;
+
+  // QUEUE
+  out_beat_t  queue [DEPTH];
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] count;
+  logic       take;
+  logic       load_output;
+  logic       from_queue;
+  logic       push;
+  logic       pop;
+
+  assign take        = m_axis_tvalid & m_axis_tready;
+  assign load_output = ~m_axis_tvalid | take;
+  assign from_queue  = (count != 5'd0);
+  assign pop         = load_output & from_queue;
+  assign push        = in_valid & (from_queue | ~load_output);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 4'd1;
+      if (pop)
+        read_pointer <= read_pointer + 4'd1;
+      count <= count + {4'd0, push} - {4'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push)
+      queue[write_pointer] <= arriving;
+  end
+
+  // OUTPUT REGISTER
+  out_beat_t head;
+
+  assign head = queue[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      m_axis_tvalid <= 1'b0;
+    else if (load_output)
+      m_axis_tvalid <= from_queue | in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_output & (from_queue | in_valid)) begin
+      m_axis_tdata <= from_queue ? head.data : arriving.data;
+      m_axis_tuser <= from_queue ? head.user : arriving.user;
+      m_axis_tlast <= from_queue ? head.last : arriving.last;
+    end
+  end
+
+  // STOP
+  // Any edge with m_axis_tready low sets it, and only an empty output path
+  // clears it, which bounds the beats in flight to what the queue holds.
+  always_ff @(posedge clk) begin
+    if (rst)
+      stop <= 1'b0;
+    else
+      stop <= ~m_axis_tready | (stop & (from_queue | m_axis_tvalid));
+  end
+
+  // CHECKS
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (count < 5'(DEPTH)));
+  a_hold_stalled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                    (m_axis_tvalid & ~m_axis_tready) |=> (m_axis_tvalid & $stable(m_axis_tdata)
+                                                                          & $stable(m_axis_tuser) & $stable(m_axis_tlast)));
+  a_direct : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                              (in_valid & ~from_queue & load_output) |=> m_axis_tvalid);
+
+endmodule
