@@ -107,7 +107,7 @@ Ports
      - out
      - 1
      - clk_core
-     - one-cycle pulse when a frame's drift update has ended
+     - one-cycle pulse when a frame is completed (drift update ended, or drain ended with DRIFT_EN clear)
    * - sb_error
      - out
      - 1
@@ -258,6 +258,15 @@ neither written nor read and its field in the response is 0.
      - register address not in the map, or a start index past the end
      - nothing done, data responses 0, sb_error
 
+Status is decided from the header alone, in the order BAD_OPCODE, REFUSED,
+BAD_ADDRESS. The register address is checked only for register opcodes and
+the start index only for store and table opcodes. REG_WRITE echoes the
+request's bits 63:32 as given, and bits 63:32 of the response are 0 when the
+status is not OK and for store and table opcodes. A data index that runs
+past the end inside a packet stops there, so a long packet never wraps to
+index 0. A header inside an open packet ends that packet and starts a new
+one, without an error.
+
 Registers
 ---------
 
@@ -348,7 +357,10 @@ Error codes
 ~~~~~~~~~~~
 
 STATUS[15:8] keeps the first error since the last clear. Each error sets
-sb_error in the cycle after the beat that caused it was accepted or dropped.
+sb_error at the edge after the beat that caused it was accepted, and an
+ERROR_CLEAR write acts at the same point. A STATUS read returns the state one
+cycle after its request was accepted. Where one beat both breaks a packet
+and strays or ends a frame, PACKET_BREAK is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +395,10 @@ at every edge (full rate), and none is lost outside resets. The newest temperatu
 taken at each arming: a word captured at least 40 clk_core cycles before the
 start beat is first presented is taken into account, and words captured
 later may or may not be. A word with bit 28 set sets the sticky shutter flag,
-which the next arming consumes, so that frame becomes a shutter frame.
+which the next arming consumes, so that frame becomes a shutter frame. The
+flag is cleared at the edge that takes the snapshot, and a shutter word that
+arrives at that edge stays pending for the following frame. Host table
+writes do not change the calibration-valid flag.
 
 Outcomes where requests meet
 ----------------------------
@@ -400,7 +415,7 @@ Outcomes where requests meet
    * - any beat during arming, drain or the drift update
      - waits (s_axis_tready low) until the state is IDLE or FRAME; then handled as at that state
    * - start of frame while busy
-     - in FRAME: the running frame ends as SHORT_FRAME without drift update and the marker starts the next frame; in ARMING, DRAIN or DRIFT: waits
+     - in FRAME: the marker is accepted, the running frame ends as SHORT_FRAME without drift update, and the marker becomes beat 0 of the next frame after a new arming (its own latency is longer than L); in ARMING, DRAIN or DRIFT: waits
    * - frame shorter than 10,240 beats
      - ended by the next start marker as above; beats already accepted are corrected and leave normally
    * - frame longer than 10,240 beats

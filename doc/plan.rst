@@ -338,7 +338,7 @@ The configuration unit runs the sequence IDLE, ARMING, FRAME, DRAIN, DRIFT,
 IDLE. sb_busy is high in ARMING, FRAME, DRAIN and DRIFT.
 
 * IDLE. s_axis_tready is low while no beat is presented. A presented beat is
-  inspected before it is accepted. A start of frame (TUSER = 01) starts
+  inspected before it is accepted, one cycle after it is first presented. A start of frame (TUSER = 01) starts
   ARMING. A configuration header (TUSER = 11) is accepted and its packet
   handled. Any other beat is accepted and dropped as a stray beat.
 * ARMING. The lane, basis and estimator clocks open, the register snapshot
@@ -350,19 +350,29 @@ IDLE. sb_busy is high in ARMING, FRAME, DRAIN and DRIFT.
   take effect at the next frame. Store and table accesses are refused with
   an error response. The frame ends with its 10,240th pixel beat.
 * DRAIN. The last beats pass the lanes and their statistics are written.
-* DRIFT. The drift estimator updates every column. It ends within 2,048
-  cycles of the frame's last beat, and sb_frame_done pulses for one cycle.
-  With CTRL.DRIFT_EN clear the state is left at once.
+* DRIFT. The drift estimator updates every column, one table read a cycle.
+  It ends within 2,048 cycles of the frame's last beat (about 440 as built),
+  and sb_frame_done pulses for one cycle. With CTRL.DRIFT_EN clear the state
+  is left at once, and sb_frame_done pulses at the end of DRAIN.
 
 A start marker (TUSER = 01) inside a frame, before the 10,240th pixel beat,
-ends the frame as a short frame: the error SHORT_FRAME is flagged, the
-frame's remaining queue entries are flushed, the drift update is skipped, no
-sb_frame_done pulse is given, and the marker is held and taken as the start
-of the next frame. A pixel beat after the 10,240th is a stray beat (long
-frame). Every beat is inspected and waits while the state is ARMING, DRAIN
-or DRIFT. The wait applies to every beat there, because a beat waiting at
-the port hides all that follow it, and it always ends, because arming,
-drain and the drift update run for a bounded time.
+ends the frame as a short frame. s_axis_tready is registered and high at full
+rate inside a frame, so the marker is accepted. The error SHORT_FRAME is
+flagged, the drift update is skipped and no sb_frame_done pulse is given.
+The marker is held in the input register through DRAIN and a new ARMING and
+then enters the pipeline as beat 0 of the next frame, so this one beat leaves
+later than L (about 50 cycles). Every other beat keeps L. A pixel beat after
+the 10,240th is a stray beat (long frame).
+
+Every beat waits while the state is ARMING, DRAIN or DRIFT. The wait applies
+to every beat there, because a beat waiting at the port hides all that
+follow it, and it always ends, because arming, drain and the drift update
+run for a bounded time.
+
+Outside a frame s_axis_tready rises in the cycle after a beat is presented
+and falls after each acceptance, so beats between frames (configuration
+packets) are accepted at most every second cycle. Inside a frame beats are
+accepted every cycle.
 
 Memories
 --------

@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and the
+plan was then fixed. A second reading of the plan and the requirements added
+cases 15 to 17. Each row gives the failing case, its severity, the fix that
+the specification now carries, and the bench run, assertion or flow run that
+covers it. Bench runs are named by their plusargs (``test=...``), and the
+state of each run is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Lanes and basis unit are gated at idle, so the first beat of a frame reaches the subtract stage two cycles before its offset is ready and before the frame's terms exist.
+     - serious
+     - s_axis_tready is low at idle. A presented start beat is inspected, the unit arms (clocks, terms, queue fill) and only then accepts it.
+     - test=workload (latency_cycles equal for every beat, first beat included)
+   * - 2
+     - Reading residual and statistics separately needs two reads a cycle from a one-read table, doubling the frame time.
+     - serious
+     - One 64-bit column word (R, B, A, N, V) is read once per pixel at the run-ahead point and written back once. Run-ahead plus statistics depth stays below 40 beats.
+     - test=workload (frame_cycles = 10,240, tables read back against the model)
+   * - 3
+     - A table access after a frame collides with the drift estimator, a start of frame during the drift update reads old residuals, and stalling a packet inside a frame deadlocks the stream.
+     - serious
+     - Every beat waits during arming, drain and the drift update. Packets inside a frame are accepted; store and table accesses there are refused with REFUSED. Responses travel the pixel pipeline in order.
+     - test=config
+   * - 4
+     - Telemetry arrives all through the frame period while the basis unit is gated, so a FIFO read once a frame overflows and a one-word shutter flag is lost.
+     - serious
+     - An ungated clk_core reader drains the FIFO every cycle and keeps the newest temperatures and a sticky shutter flag for the next arming.
+     - test=telemetry
+   * - 5
+     - A reset of one domain alone leaves the other side's pointer and replays old words, for example a phantom shutter calibration.
+     - serious
+     - Each domain's internal reset is synchronized into the other and clears that side of the FIFO and the sticky flag. Reset lengths are at least 64 clk_core and 8 clk_tel cycles. Words during either reset are dropped.
+     - test=reset_core, test=reset_tel, test=reset_both
+   * - 6
+     - Gate enables reset to 0 keep gated flops unknown through reset. A reset inside a packet makes a data beat decode as a header. Statistics are never cleared.
+     - serious
+     - Every gate enable is ORed with the domain's reset. Headers are TUSER = 11, and beats are dropped up to the next start marker after a reset or framing error. Row 0 replaces the statistics.
+     - test=reset_core, test=malformed, four-state simulation after reset
+   * - 7
+     - A one-cycle output stall gives latency 9 to beats that always saw the output ready.
+     - serious
+     - The fixed-latency rule is stated with the reaction time R = 4, and the output queue of 16 beats covers L + R = 12 beats in flight.
+     - test=stalls (latency assertion)
+   * - 8
+     - With read data toward the band, the macro clock pins are 165 um from any cell and their slew breaks the 60 ps limit.
+     - serious
+     - The control end of every coefficient macro faces the band (north MX and R180, south R0 and MY).
+     - floorplan check, sign-off clock-pin slew
+   * - 9
+     - A planned 40 ps early clock at the macros leaves 20 ps for the rest of the 60 ps skew budget.
+     - serious
+     - No planned offset. Macro clock pins are balanced with the lane registers, every trunk tap has the same gate cell, and the aim after the tree is 35 ps.
+     - clock skew script after the tree
+   * - 10
+     - 10 ps of margin does not cover the kit update's ban of SLVT flops and gates and its 10% higher wire capacitance.
+     - serious
+     - The banned masters are don't-use from the first synthesis. At freeze we keep 20 ps of slow-corner setup slack on wire-dominated paths and SLVT at or below 24%.
+     - banned-master and SLVT share scripts, ECO sign-off
+   * - 11
+     - The stage list gave a different latency than claimed, a maximum alone hides variation, and "first to last beat" reads 10,239.
+     - minor
+     - The specification lists the stages with L = 8, the workload fails if minimum and maximum latency differ, and frame_cycles counts both ends.
+     - test=workload
+   * - 12
+     - At 4 lanes, taking pixels k and k + 4 splits a lane across opposite corners of the die.
+     - minor
+     - Lane k takes pixels 2k and 2k + 1 with the banks of its neighbouring 8-lane lanes.
+     - synthesis at LANES = 4 (elaboration only, see below)
+   * - 13
+     - 31 scan chains of 400 flops are too few for the flop count.
+     - minor
+     - 32 chains balanced from the flop count.
+     - floorplan and scan check, scan shift simulation
+   * - 14
+     - A clock pin in the middle of the south edge is 166 um from the nearest legal cell.
+     - minor
+     - A 20 um notch in the south macro row holds the pin buffers, the clock entry and the telemetry receiver.
+     - floorplan check
+   * - 15
+     - A frame that loses one beat keeps the sequencer in its frame state, and the next start marker waits for sb_busy forever.
+     - serious
+     - A start marker inside a frame ends it as SHORT_FRAME, skips the drift update and starts the next frame. The wait applies only during arming, drain and the drift update.
+     - test=malformed
+   * - 16
+     - After power-up, residuals are blended toward uninitialized calibration entries until the first shutter event.
+     - serious
+     - A calibration-valid flag, cleared by the core reset and set when a shutter frame's drift update has written every column's calibration. No blend while it is clear.
+     - test=telemetry, test=reset_core (tables read back against the model)
+   * - 17
+     - The output budget leaves no room for the clock tree's insertion delay if it counts from the clock port.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers (the constraints use the sign-off's reference pin). The integration notes give the measured insertion delay per corner.
+     - sign-off timing and clocks checks
+
+The LANES = 4 build is elaborated and synthesized, but the bench runs only
+the 8-lane build, because a bench may not override parameters. No finding
+of the plan was left without a fix.
