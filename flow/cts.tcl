@@ -1,0 +1,59 @@
+source flow/setup.tcl
+read_stage place
+file mkdir $build/reports
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK ENTRY
+# Both clock pins sit at the bottom of the notch, about 170 um below the band. A buffer next to
+# each pin drives that wire, so that the root of the tree sees a sharp edge.
+foreach clock {clk_core clk_tel} {
+    set pin [[$block findBTerm $clock] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {[$pin yMax] / double($dbu) + 4.0}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $clock -location [list $x $y] \
+        -buffer_name ${clock}_entry -net_name ${clock}_entry
+    set_dont_touch [get_cells ${clock}_entry]
+}
+
+# CLOCK TREES
+# clk_core reaches five always-enabled or unit gates and one gate a lane, which placement put at
+# the centres of their own registers. The tree is built from the port through them, so that the
+# lane gates stand at the trunk's taps and every branch is balanced against the others.
+set cts_options [list -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40]
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+if {[info exists cts_tool_options]} { lappend cts_options {*}$cts_tool_options }
+clock_tree_synthesis {*}$cts_options
+
+detailed_placement
+
+# TIMING AFTER THE TREE
+# The port budgets now count from the mean arrival at the registers, so the constraints are read
+# again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts_skew.txt
+report_worst_slack -max > $build/reports/cts_timing_before.txt
+report_worst_slack -min >> $build/reports/cts_timing_before.txt
+
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew >> $build/reports/cts_skew.txt
+report_worst_slack -max > $build/reports/cts_timing.txt
+report_tns >> $build/reports/cts_timing.txt
+report_worst_slack -min >> $build/reports/cts_timing.txt
+report_tns -min >> $build/reports/cts_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/reports/cts_paths.txt
+report_design_area > $build/reports/cts_area.txt
+
+write_stage cts

@@ -1,0 +1,47 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage cts
+file mkdir $build/reports
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# FILL
+# Filler and decap cells go in before detailed routing, which then routes around them. Each Vt
+# flavour has its own implant, so a gap takes the fillers of its neighbours' flavour.
+set fillers {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_wiring
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max > $build/reports/route_timing.txt
+report_tns >> $build/reports/route_timing.txt
+report_worst_slack -min >> $build/reports/route_timing.txt
+report_tns -min >> $build/reports/route_timing.txt
+report_clock_skew > $build/reports/route_skew.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build/reports/route_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build/reports/route_paths.txt
+report_design_area > $build/reports/route_area.txt
+
+write_stage route

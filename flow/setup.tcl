@@ -1,0 +1,63 @@
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+proc read_technology {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $::platform/lef/fakeram7_2048x39.lef
+    read_lef $::platform/lef/fakeregfile_64x64.lef
+}
+
+proc read_libraries {} {
+    # The kit's libraries come first at each corner, since the first sets the units (ps, fF).
+    # The memories have a typical view only, which serves both corners.
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {RVT LVT SLVT} {
+            foreach family {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                            AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                            SEQ_%s_%s_nldm_220123.lib} {
+                read_liberty -corner $corner $::platform/lib/NLDM/asap7sc7p5t_[format $family $vt $tag]
+            }
+        }
+        read_liberty -corner $corner $::platform/lib/NLDM/fakeram7_2048x39.lib
+        read_liberty -corner $corner $::platform/lib/NLDM/fakeregfile_64x64.lib
+    }
+}
+
+proc apply_settings {} {
+    # The synthesis list stands, but the scan flops are freed for the swap.
+    set_dont_use $::env(DONT_USE_CELLS)
+
+    # The platform gives M8 and M9 no resistance, and the power grid uses both.
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+proc read_stage {name} {
+    read_db $::build/$name.odb
+    read_libraries
+    apply_settings
+    read_sdc $::env(FLOW_SDC)
+}
+
+proc write_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# Fences serve global placement alone: repair and clock buffers join no group, and the
+# legalizer would keep them out of every fence.
+proc release_fences {pattern} {
+    foreach group [[ord::get_db_block] getGroups] {
+        if {![string match $pattern [$group getName]]} continue
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+    }
+}
