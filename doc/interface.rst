@@ -358,8 +358,11 @@ Error codes
 
 STATUS[15:8] keeps the first error since the last clear. Each error sets
 sb_error at the edge after the beat that caused it was accepted, and an
-ERROR_CLEAR write acts at the same point. A STATUS read returns the state one
-cycle after its request was accepted. Where one beat both breaks a packet
+ERROR_CLEAR write acts at the same point. A STATUS read returns the error
+state one cycle and the busy, calibration, shutter and frame-count state two
+cycles after its request was accepted. Reads keep stream order all the same,
+because a start of frame presented behind a configuration beat begins arming
+only once that beat has passed the configuration unit. Where one beat both breaks a packet
 and strays or ends a frame, PACKET_BREAK is recorded.
 
 .. list-table::

@@ -420,10 +420,26 @@ module dcu
 
   // CHECKS
   // Every beat that leaves the decode register reaches the output stage six
-  // cycles later, and a response meets its request beat there.
-  a_fixed_pipe : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
-                                  $past(decode_valid, 6) |-> gather_valid);
-  a_response_meets_beat : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
-                                           response_valid |=> gather_valid);
+  // cycles later, and a response meets its request beat there. The checks
+  // wait for a reset, because a random start state need not meet them, and
+  // the two-edge history masks the first edges, where the reset tree itself
+  // is still random.
+  logic reset_seen;
+
+  always_ff @(posedge clk_centre) begin
+    if (rst_core)
+      reset_seen <= 1'b1;
+  end
+
+  a_fixed_pipe : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || reset_seen !== 1'b1)
+                                  ($past(reset_seen, 2) && $past(decode_valid, 6)) |-> gather_valid);
+  a_response_meets_beat : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || reset_seen !== 1'b1)
+                                           ($past(reset_seen, 2) && response_valid) |=> gather_valid);
+
+  // Arming from idle waits until no configuration beat is left ahead of the
+  // configuration unit, so that the snapshot and STATUS keep stream order.
+  a_arm_in_order : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0 || reset_seen !== 1'b1)
+                                    ($past(reset_seen, 2) && seq_idle && shutter_consume)
+                                    |-> !(decode_valid || config_valid));
 
 endmodule

@@ -542,9 +542,20 @@ module dcu_config
   end
 
   // CHECKS
-  a_response_time : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                     $past(beat_valid & (beat.kind != KIND_PIXEL), 4) |-> response_valid);
-  a_one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                  (drift_read | drift_write) |-> ~beat_valid);
+  // The checks wait for a reset, because a random start state need not meet
+  // them. The two-edge history also masks the first edges, where the reset
+  // tree itself is still random.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  a_response_time : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                     ($past(reset_seen, 2) && $past(beat_valid & (beat.kind != KIND_PIXEL), 4))
+                                     |-> response_valid);
+  a_one_source : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                  ($past(reset_seen, 2) && (drift_read | drift_write)) |-> ~beat_valid);
 
 endmodule

@@ -423,7 +423,17 @@ module dcu_drift
   end
 
   // CHECKS
-  a_calibration_slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                             calibration_pending |-> ~c6_valid);
+  // The checks wait for a reset, because a random start state need not meet
+  // them. The two-edge history also masks the first edges, where the reset
+  // tree itself is still random.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  a_calibration_slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                             ($past(reset_seen, 2) && calibration_pending) |-> ~c6_valid);
 
 endmodule

@@ -91,8 +91,17 @@ module dcu_egress
   end
 
   always_ff @(posedge clk) begin
-    if (load_output & (from_queue | in_valid)) begin
+    if (load_output & (from_queue | in_valid))
       m_axis_tdata <= from_queue ? head.data : arriving.data;
+  end
+
+  // TUSER and TLAST are reset with the valid flag, so that no control output
+  // is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tuser <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (load_output & (from_queue | in_valid)) begin
       m_axis_tuser <= from_queue ? head.user : arriving.user;
       m_axis_tlast <= from_queue ? head.last : arriving.last;
     end
@@ -109,11 +118,23 @@ module dcu_egress
   end
 
   // CHECKS
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (count < 5'(DEPTH)));
-  a_hold_stalled : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                    (m_axis_tvalid & ~m_axis_tready) |=> (m_axis_tvalid & $stable(m_axis_tdata)
-                                                                          & $stable(m_axis_tuser) & $stable(m_axis_tlast)));
-  a_direct : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                              (in_valid & ~from_queue & load_output) |=> m_axis_tvalid);
+  // The checks wait for a reset, because a random start state need not meet
+  // them. The two-edge history also masks the first edges, where the reset
+  // tree itself is still random.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                   ($past(reset_seen, 2) && push) |-> (count < 5'(DEPTH)));
+  a_hold_stalled : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                    ($past(reset_seen, 2) && m_axis_tvalid && !m_axis_tready)
+                                    |=> (m_axis_tvalid & $stable(m_axis_tdata)
+                                         & $stable(m_axis_tuser) & $stable(m_axis_tlast)));
+  a_direct : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                              ($past(reset_seen, 2) && in_valid && !from_queue && load_output) |=> m_axis_tvalid);
 
 endmodule

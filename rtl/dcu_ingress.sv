@@ -46,6 +46,7 @@ module dcu_ingress
   logic [5:0] entry_count;
   logic [7:0] row_count;
   logic       count_last;
+  logic       in_valid;      // input register holds a beat
 
   assign accept        = s_axis_tvalid & tready;
   assign port_start    = (s_axis_tuser == 2'b01);
@@ -112,6 +113,10 @@ module dcu_ingress
     end
   end
 
+  // A waiting start marker is reported only once the beats ahead of it have
+  // left the decode register. The configuration unit has then applied their
+  // register writes and taken their read values before arming changes the
+  // snapshot, the busy flag and the shutter flag.
   always_ff @(posedge clk) begin
     if (rst) begin
       start_waiting <= 1'b0;
@@ -119,7 +124,7 @@ module dcu_ingress
       frame_last    <= 1'b0;
       frame_short   <= 1'b0;
     end else begin
-      start_waiting <= s_axis_tvalid & port_start & ~frame_open & ~accept;
+      start_waiting <= s_axis_tvalid & port_start & ~frame_open & ~accept & ~in_valid & ~decode_valid;
       frame_begin   <= begin_now;
       frame_last    <= last_now;
       frame_short   <= short_now;
@@ -127,7 +132,6 @@ module dcu_ingress
   end
 
   // INPUT REGISTER
-  logic         in_valid;
   logic [127:0] in_data;
   logic [1:0]   in_user;
   logic         in_last;
@@ -312,8 +316,21 @@ module dcu_ingress
   assign sb_error = error_flag;
 
   // CHECKS
-  a_no_accept_in_hold : assert property (@(posedge clk) disable iff (rst !== 1'b0) hold |-> ~accept);
-  a_stop_reaction     : assert property (@(posedge clk) disable iff (rst !== 1'b0) stop_relay |=> ~tready);
-  a_decode_next       : assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |=> in_valid);
+  // The checks wait for a reset, because a random start state need not meet
+  // them. The two-edge history also masks the first edges, where the reset
+  // tree itself is still random.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  a_no_accept_in_hold : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                         ($past(reset_seen, 2) && hold) |-> ~accept);
+  a_stop_reaction     : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                         ($past(reset_seen, 2) && stop_relay) |=> ~tready);
+  a_decode_next       : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                         ($past(reset_seen, 2) && accept) |=> in_valid);
 
 endmodule

@@ -512,7 +512,19 @@ module dcu_lane
   assign last_y = slot_y[PIX-1];
 
   // CHECKS
-  a_queue_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> (queue_count != 4'd0));
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 4'(DEPTH));
+  // The checks wait for a reset, because a random start state need not meet
+  // them. The two-edge history also masks the first edges, where the reset
+  // tree itself is still random.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  a_queue_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                   ($past(reset_seen, 2) && pop) |-> (queue_count != 4'd0));
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                   $past(reset_seen, 2) |-> (queue_count <= 4'(DEPTH)));
 
 endmodule
