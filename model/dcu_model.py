@@ -426,13 +426,14 @@ class Dcu:
     def drift(self, snapshot):
         ctrl = snapshot[CTRL]
         shutter = self.shutter_frame
+        blends = not shutter and bool(ctrl & 4) and self.cal_valid
         new_table = list(self.table)
         for column in range(COLUMNS):
             j = column_entry(column)
             cal_index, slot = calibration_slot(column)
             word = self.table[j]
             cal_word = self.table[cal_index]
-            if word is None or (cal_word is None and not shutter):
+            if word is None or (cal_word is None and blends):
                 new_table[j] = None
                 if shutter:
                     new_table[cal_index] = None

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import copy
 import os
 import random
 import sys
@@ -27,6 +28,8 @@ C_WAIT_RESET = 0x0A
 C_TEL_RESET = 0x0B
 C_CHECK = 0x0C
 C_IDLE_WINDOW = 0x0D
+C_TEL_RACE = 0x0E
+C_SCAN = 0x0F
 
 # EXPECTED CODES
 E_BEAT = 0x01
@@ -35,6 +38,8 @@ E_STORE_ECHO = 0x03
 E_SEGMENT = 0x04
 E_MASKED = 0x05
 E_MASK = 0x06
+E_EITHER = 0x07
+E_OTHER = 0x08
 
 # RESET KINDS
 R_CORE = 1
@@ -90,16 +95,31 @@ class Scenario:
         self.pending_tel = []
         self.temps_unknown = False
         self.abort_kind = 0
+        self.alt = None
+        self.races = 0
+        self.hashed = False
+
+    def models(self):
+        return [self.model] if self.alt is None else [self.model, self.alt]
+
+    def converge(self):
+        """Drops the other history once both models hold the same state."""
+        if self.alt is not None:
+            assert vars(self.alt) == vars(self.model), "histories differ at the merge"
+            self.alt = None
 
     # LOW LEVEL
 
     def command(self, op, arg=0, data=0):
         self.commands.append((op, arg, data))
 
-    def expect(self, kind, tuser=0, tlast=0, data=0, ref=None):
-        self.expected.append((kind, tuser, tlast, data, ref))
+    def expect(self, kind, tuser=0, tlast=0, data=0, ref=None, branch=0):
+        self.expected.append((kind, tuser, tlast, data, ref, branch))
 
-    def output(self, out):
+    def output(self, out, other=None):
+        if other is not None and other != out:
+            self.output_either(out, other)
+            return
         tuser, tlast, data, unknown = out
         if isinstance(data, tuple):
             _, pixels = data
@@ -114,18 +134,40 @@ class Scenario:
         else:
             self.expect(E_BEAT, tuser, tlast, data)
 
+    def output_either(self, out, other):
+        """A beat that differs between the two histories of a race."""
+        assert out[:2] == other[:2] and not isinstance(out[2], tuple)
+        unknown = out[3] | other[3]
+        known = ((1 << 128) - 1) & ~unknown
+        self.expect(E_EITHER, out[0], out[1], out[2] & known, branch=self.races - 1)
+        self.expect(E_OTHER, other[0], other[1], other[2] & known)
+        self.expect(E_MASK, 0, 0, known)
+
+    def apply(self, tuser, tlast, data):
+        """One beat into every history, with the sb_error change it gives."""
+        before = self.model.sb_error
+        outs = [model.beat(tuser, tlast, data) for model in self.models()]
+        after = self.model.sb_error
+        for model in self.models():
+            assert model.sb_error == after
+        for out in outs[1:]:
+            assert (out is None) == (outs[0] is None)
+            if out is not None and isinstance(out[2], tuple):
+                assert out == outs[0], "pixel data differs between histories"
+        return outs[0], (outs[1] if len(outs) > 1 else None), int(after and not before), int(before and not after)
+
     def beat(self, tuser, tlast, data, masked_bits=0):
-        error_before = self.model.sb_error
-        out = self.model.beat(tuser, tlast, data)
+        out, other, raised, cleared = self.apply(tuser, tlast, data)
         if out is not None and isinstance(out[2], tuple):
             self.track_pixel(out)
-        raised = int(self.model.sb_error and not error_before)
         kept = out is not None
-        self.command(C_BEAT, tuser | (tlast << 2) | (int(kept) << 3) | (raised << 4), data)
+        self.command(C_BEAT, tuser | (tlast << 2) | (int(kept) << 3) | (raised << 4) | (cleared << 5), data)
         if kept:
             if masked_bits:
                 out = (out[0], out[1], out[2], out[3] | masked_bits)
-            self.output(out)
+                if other is not None:
+                    other = (other[0], other[1], other[2], other[3] | masked_bits)
+            self.output(out, other)
         return out
 
     def track_pixel(self, out):
@@ -142,21 +184,28 @@ class Scenario:
 
     # FRAMES
 
-    def frame(self, raw, first=0, count=m.FRAME_BEATS, racing=False):
+    def frame(self, raw, first=0, count=m.FRAME_BEATS, race_word=None):
         """Streams raw beats first .. first + count - 1 as one burst. Words
-        still on the way count after the arming; with racing set they may
-        meet it, and the run must not depend on the order."""
-        assert (racing or not self.pending_tel or self.pending_tel[0][1] >= TEL_LEAD_MIN
-                or self.model.in_frame)
+        still on the way count after the arming. A race word meets the
+        arming, and the other history takes it after the arming."""
+        assert (race_word is not None or not self.pending_tel
+                or self.pending_tel[0][1] >= TEL_LEAD_MIN or self.model.in_frame)
+        if race_word is not None:
+            assert self.alt is None and first == 0
+            self.alt = copy.deepcopy(self.model)
+            self.model.telemetry(race_word)
+            self.races += 1
         raw_beats = self.raws[raw]
         group = None
         for index in range(first, first + count):
             tuser = raw_tuser(index)
             tlast = raw_tlast(index)
-            error_before = self.model.sb_error
             drift_on = bool(self.model.in_frame and self.model.snapshot[m.CTRL] & 1)
-            out = self.model.beat(tuser, tlast, raw_beats[index % m.FRAME_BEATS])
-            raised = int(self.model.sb_error and not error_before)
+            late = int(tuser == m.START and self.model.in_frame)
+            out, _, raised, cleared = self.apply(tuser, tlast, raw_beats[index % m.FRAME_BEATS])
+            assert not cleared
+            if race_word is not None and index == 0:
+                self.alt.telemetry(race_word)
             kept = out is not None
             frame = self.track_pixel(out) if kept else None
             ends = kept and out[2][0] == m.FRAME_BEATS - 1
@@ -166,7 +215,7 @@ class Scenario:
                 if group is not None:
                     self.close_group(group)
                 group = {"kept": kept, "frame": frame, "first": index, "count": 0,
-                         "raised": raised, "drift": 0, "raw": raw}
+                         "raised": raised, "drift": 0, "raw": raw, "late": late}
             else:
                 assert not raised
             group["count"] += 1
@@ -176,7 +225,7 @@ class Scenario:
 
     def close_group(self, group):
         arg = (int(group["kept"]) << 3) | (group["raised"] << 4) | (group["drift"] << 5)
-        arg |= group["raw"] << 8
+        arg |= (group["late"] << 6) | (group["raw"] << 8)
         self.command(C_FRAME, arg, group["first"] | (group["count"] << 16))
         if group["kept"]:
             self.expect(E_FRAME, data=group["first"] | (group["count"] << 16), ref=group["frame"])
@@ -227,15 +276,17 @@ class Scenario:
     def store_load(self, start=0, beats=STORE_BEATS):
         """A STORE_WRITE packet whose data the testbench takes from coef.hex."""
         data = m.STORE_WRITE | (start << 96)
-        self.output(self.model.beat(m.HEADER, 0, data))
+        out, other, raised, _ = self.apply(m.HEADER, 0, data)
+        assert not raised
+        self.output(out, other)
         for n in range(beats):
             value = 0
             for k in range(3):
                 index = start + 3 * n + k
                 if index < m.PIXELS:
                     value |= self.coef[index] << (39 * k)
-            out = self.model.beat(m.DATA, int(n == beats - 1), value)
-            assert out[2] == value
+            out, other, _, _ = self.apply(m.DATA, int(n == beats - 1), value)
+            assert out[2] == value and (other is None or other == out)
         self.command(C_STORE_LOAD, 0, start | (beats << 32))
         self.expect(E_STORE_ECHO, data=start | (beats << 32))
 
@@ -247,7 +298,8 @@ class Scenario:
 
     def tel_sync(self, cycles=TEL_SETTLE):
         for word, _ in self.pending_tel:
-            self.model.telemetry(word)
+            for model in self.models():
+                model.telemetry(word)
             self.temps_unknown = False
         self.pending_tel = []
         self.command(C_TEL_SYNC, cycles)
@@ -261,7 +313,16 @@ class Scenario:
         self.command(C_DRAIN, cycles)
 
     def check(self):
+        for model in self.models():
+            assert (model.sb_error, model.frame_done_pulses) == (self.model.sb_error, self.model.frame_done_pulses)
         self.command(C_CHECK, 0, int(self.model.sb_error) | (self.model.frame_done_pulses << 16))
+
+    def race(self, word, delay_ps):
+        """Times the next race word against the start beat that follows:
+        captured delay_ps before its presentation, or for a negative delay
+        sent that long after it."""
+        self.command(C_TEL_RACE, 0, word | ((delay_ps & 0xFFFFFFFF) << 32))
+        return word
 
     def idle_window(self, cycles):
         self.command(C_IDLE_WINDOW, cycles)
@@ -272,22 +333,24 @@ class Scenario:
         self.command(C_RESET_AFTER, kind, delay)
         if kind & R_CORE:
             self.abort_kind = kind
-            self.model.write_log = []
+            for model in self.models():
+                model.write_log = []
 
     def segment(self):
         """The point where the stream resumes after an aborting reset."""
         kind = self.abort_kind
         assert kind
-        log = self.model.write_log
-        self.model.write_log = None
-        self.model.reset_core()
-        if kind & R_TEL:
-            self.model.reset_tel()
-        for memory, index in log:
-            if memory == "store":
-                self.model.store[index] = None
-            else:
-                self.model.table[index] = None
+        for model in self.models():
+            log = model.write_log
+            model.write_log = None
+            model.reset_core()
+            if kind & R_TEL:
+                model.reset_tel()
+            for memory, index in log:
+                if memory == "store":
+                    model.store[index] = None
+                else:
+                    model.table[index] = None
         self.abort_kind = 0
         self.current = None
         self.temps_unknown = bool(self.pending_tel)
@@ -299,7 +362,8 @@ class Scenario:
         """Waits for a non-aborting (clk_tel) reset to end. Words on the way
         during the reset may be lost, so the newest temperatures are open
         until the next word."""
-        self.model.reset_tel()
+        for model in self.models():
+            model.reset_tel()
         self.temps_unknown = True
         self.pending_tel = []
         self.command(C_WAIT_RESET)
@@ -307,16 +371,32 @@ class Scenario:
     def tel_reset(self, kind, word, offset_ps, jitter_ps):
         """Sends one word and starts a reset offset_ps after its capture."""
         assert not self.pending_tel
-        self.model.telemetry(word)
         self.command(C_TEL_RESET, kind, word | (offset_ps << 32) | (jitter_ps << 64))
+        for model in self.models():
+            model.telemetry(word)
+            if kind & R_CORE:
+                model.reset_core()
+                if kind & R_TEL:
+                    model.reset_tel()
+            else:
+                model.reset_tel()
         if kind & R_CORE:
-            self.model.reset_core()
-            if kind & R_TEL:
-                self.model.reset_tel()
             self.expect(E_SEGMENT)
         else:
-            self.model.reset_tel()
             self.temps_unknown = True
+
+    def scan(self, cycles):
+        """Shift mode with write packets at the port, then both resets.
+        The macros are not enabled in test mode, so the memories keep their
+        words."""
+        self.command(C_SCAN, cycles)
+        for model in self.models():
+            model.reset_core()
+            model.reset_tel()
+        self.temps_unknown = bool(self.pending_tel) or self.temps_unknown
+        self.pending_tel = []
+        self.current = None
+        self.expect(E_SEGMENT)
 
     def end(self):
         self.command(C_END)
@@ -396,6 +476,16 @@ T0 = tel_word(DIE_T0, HOUSING_T0)
 TERMS_T0 = (300, 87, -200)
 
 
+def aim_terms(s, frame_terms):
+    """Sets the references so that the next arming forms the given T1 and T3."""
+    model = s.model
+    shifts = model.regs[m.FILTER]
+    f_die = m.filter_step(model.filter_die, model.temp_die, shifts & 7, model.seeded)
+    f_housing = m.filter_step(model.filter_housing, model.temp_housing, (shifts >> 4) & 7, model.seeded)
+    s.reg_write(m.DIE_REF, (f_die >> 4) - frame_terms[0])
+    s.reg_write(m.HOUSING_REF, (f_housing >> 4) - frame_terms[2])
+
+
 def set_registers(s):
     s.reg_write(m.DIE_REF, 7700)
     s.reg_write(m.HOUSING_REF, 7200)
@@ -470,6 +560,7 @@ def run_workload(coef, raws, table):
 def run_stalls(coef, raws, table):
     s = Scenario("stalls", coef, raws)
     baseline(s, table)
+    s.frame(0, 0, 700)
     s.frame(0, 0, 3000)
     s.reg_read(m.STATUS)
     s.reg_read(m.TERMS_A)
@@ -552,6 +643,18 @@ def run_config(coef, raws, table):
     s.reg_write(m.ERROR_CLEAR, 0)
     s.store_read(m.PIXELS - 3, 1)
 
+    # fields that the opcode does not use
+    s.header(m.STORE_READ, address=0xEE, value=0xDEADBEEF, start=m.PIXELS - 3, tlast=0)
+    s.data_beat(0, 1)
+    s.header(m.TABLE_READ, address=0x7F, value=0x12345678, start=m.TABLE_ENTRIES - 1, tlast=0)
+    s.data_beat(0, 1)
+    s.header(m.REG_READ, m.GAINS, value=0xCAFE, start=0x1FFFF, extra=0xFF << 16 | 0xF << 120)
+    s.reg_write(m.EDGE_THR, 0x1FF)
+    s.reg_read(m.EDGE_THR)
+    s.reg_write(m.EDGE_THR, 0x40)
+    s.reg_read(m.STATUS)
+    s.check()
+
     # table ends
     s.table_write(m.TABLE_ENTRIES - 2, [rng.getrandbits(64) for _ in range(2)])
     s.table_read(m.TABLE_ENTRIES - 2, 2)
@@ -590,7 +693,28 @@ def run_config(coef, raws, table):
     s.table_read(5, 1)
     s.header(m.STORE_WRITE, start=200, tlast=1)
     s.reg_read(m.STATUS)
-    s.frame(0, 3020, m.FRAME_BEATS - 3020)
+
+    # status order inside a frame, and ERROR_CLEAR between pixel beats
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.reg_read(m.STATUS)
+    s.header(m.STORE_READ, start=m.PIXELS, tlast=0)
+    s.data_beat(0, 1)
+    s.header(m.TABLE_WRITE, start=0x1FFFF, tlast=0)
+    s.data_beat(0x5555, 1)
+    s.frame(0, 3020, 5)
+    s.header(0, address=0x7F, start=m.PIXELS, tlast=1)
+    s.header(12, address=m.CTRL, tlast=1)
+    s.reg_read(0x44)
+    s.reg_write(0x0E, 0x1)
+    s.reg_read(m.STATUS)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.frame(0, 3025, 3)
+    s.reg_read(0x44)
+    s.reg_read(m.STATUS)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.header(m.REG_READ, m.CTRL, start=m.PIXELS + 5, tlast=1)
+    s.reg_read(m.STATUS)
+    s.frame(0, 3028, m.FRAME_BEATS - 3028)
 
     # the start of frame 2 meets the drift update of frame 1
     s.frame(0, 0, 1)
@@ -681,6 +805,46 @@ def run_malformed(coef, raws, table):
     s.reg_write(m.ERROR_CLEAR, 0)
     s.reg_read(m.STATUS)
     s.check()
+    s.table_write(0, table)
+
+    # a start marker inside a packet inside a frame records PACKET_BREAK and
+    # ends the frame; the error is cleared inside the next frame
+    s.frame(0, 0, 900)
+    s.header(m.REG_READ, m.CTRL, tlast=0)
+    s.data_beat(0, 0)
+    s.frame(0, 0, 80)
+    s.reg_read(m.STATUS)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.reg_read(m.STATUS)
+    s.frame(0, 80, 1)
+    s.frame(0, 0, 41)
+    s.reg_read(m.STATUS)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.frame(0, 41, m.FRAME_BEATS - 41)
+    s.drain()
+    s.reg_read(m.STATUS)
+    s.check()
+
+    # headers inside open packets end them without an error
+    rng = random.Random(7600)
+    s.header(m.TABLE_WRITE, start=m.TABLE_ENTRIES - 3, tlast=0)
+    s.data_beat(rng.getrandbits(64), 0)
+    s.header(m.TABLE_READ, start=m.TABLE_ENTRIES - 4, tlast=0)
+    for n in range(5):
+        s.data_beat(0, 0)
+    s.header(m.STORE_WRITE, start=m.PIXELS - 5, tlast=0)
+    s.data_beat(rng.getrandbits(117), 0)
+    s.header(m.STORE_READ, start=m.PIXELS - 6, tlast=0)
+    s.data_beat(0, 0)
+    s.data_beat(0, 0)
+    s.header(m.REG_WRITE, m.EDGE_THR, 0x41, tlast=0)
+    s.data_beat(0x99, 0)
+    s.reg_read(m.EDGE_THR)
+    s.reg_read(m.STATUS)
+    s.check()
+    s.data_beat(0x1, 1)
+    s.reg_read(m.STATUS)
+    s.check()
     s.end()
     return s
 
@@ -726,6 +890,13 @@ def run_reset_core(coef, raws, table):
     s.store_load(3000, 600)
     resume_after_core_reset(s, table, m.TERMS_A, reload=False)
     s.store_load(3000, 600)
+
+    # shift mode keeps the store and the tables
+    s.scan(200)
+    s.gap(RESET_SETTLE)
+    set_registers(s)
+    s.tel(T0)
+    s.tel_sync()
 
     # a good frame after the resets
     s.frame(0)
@@ -815,13 +986,19 @@ def run_reset_both(coef, raws, table):
     return s
 
 
+RACE_DELAYS_PS = (24000, 16000, 12000, 10000, 8000, 4000, -1)
+
+
 def run_telemetry(coef, raws, table):
-    """Frames without the coefficient store: pixel data is not checked."""
+    """Frames are checked by a checksum of their pixel data, to keep the
+    vector set small."""
     s = Scenario("telemetry", coef, raws)
+    s.hashed = True
     s.reg_write(m.DIE_REF, 0)
     s.reg_write(m.HOUSING_REF, 16383)
     s.reg_write(m.FILTER, 0x70)
     s.table_write(0, table)
+    s.store_load()
 
     # full-rate bursts: TEMPS follows the newest word
     for k in range(64):
@@ -847,6 +1024,7 @@ def run_telemetry(coef, raws, table):
     s.tel_sync()
     for address in (m.STATUS, m.TERMS_A, m.TERMS_B, m.TEMPS):
         s.reg_read(address)
+    s.table_read(0, m.TABLE_ENTRIES)
 
     # no shutter word: a plain frame, the calibration stays valid
     s.reg_write(m.DIE_REF, 9000)
@@ -855,6 +1033,7 @@ def run_telemetry(coef, raws, table):
     s.drain()
     for address in (m.STATUS, m.TERMS_A, m.TERMS_B):
         s.reg_read(address)
+    s.table_read(0, m.TABLE_ENTRIES)
 
     # a shutter word at full rate in the last burst before a frame
     for k in range(30):
@@ -866,26 +1045,48 @@ def run_telemetry(coef, raws, table):
     s.reg_read(m.STATUS)
     s.check()
 
-    # a shutter word that meets the arming makes this frame or the next one
-    # the shutter frame, and after both the calibration is valid
-    s.tel_reset(R_CORE, tel_word(3000, 3000), 0, 0)
-    s.gap(RESET_SETTLE)
-    s.reg_write(m.DIE_REF, 2900)
-    s.reg_write(m.HOUSING_REF, 3100)
-    s.table_write(0, table)
-    s.tel(tel_word(3000, 3000))
-    s.tel_sync()
-    s.reg_read(m.STATUS)
-    s.tel(tel_word(3000, 3000, shutter=True), lead=2)
-    s.frame(0, racing=True)
-    s.drain()
-    s.tel_sync()
-    s.reg_read(m.STATUS, masked=0xC << 32)
-    s.reg_read(m.TERMS_A)
+    # residuals driven into both rails by the blind rows and the scene step;
+    # the terms are those of the raw frames, so the scene edges stay sharp
+    s.reg_write(m.CTRL, 3)
+    s.reg_write(m.GAINS, 4 << 8 | 31 << 12)
+    s.reg_write(m.EDGE_THR, 0xFF)
+    for blind_level in (0xFFFF, 0):
+        aim_terms(s, TERMS_T0)
+        s.reg_write(m.BLIND_LEVEL, blind_level)
+        s.frame(0)
+        s.drain()
+        for address in (m.STATUS, m.TERMS_A, m.TERMS_B):
+            s.reg_read(address)
+        s.table_read(0, m.TABLE_ENTRIES)
+    s.reg_write(m.CTRL, 7)
+
+    # a shutter word that meets the arming is taken by this frame or stays
+    # pending for the next one, never both and never neither
+    for delay in RACE_DELAYS_PS:
+        s.tel_reset(R_CORE, tel_word(3000, 3000), 0, 0)
+        s.gap(RESET_SETTLE)
+        s.reg_write(m.DIE_REF, 3100)
+        s.reg_write(m.HOUSING_REF, 2900)
+        s.table_write(0, table)
+        s.converge()
+        s.tel(tel_word(3000, 3000))
+        s.tel_sync()
+        s.reg_read(m.STATUS)
+        word = s.race(tel_word(3000, 3000, shutter=True), delay)
+        s.frame(0, 0, 600, race_word=word)
+        s.reg_read(m.STATUS)
+        s.frame(0, 600, m.FRAME_BEATS - 600)
+        s.drain()
+        s.reg_read(m.STATUS)
+        s.reg_read(m.TERMS_A)
+        for t in range(m.LANES):
+            s.table_read(64 * t + m.CAL_FIRST, 10)
+
+    # the frame after the last race blends or calibrates
     s.frame(0)
     s.drain()
     s.reg_read(m.STATUS)
-    s.reg_read(m.TERMS_A)
+    s.table_read(0, m.TABLE_ENTRIES)
     s.check()
     s.end()
     return s
@@ -905,11 +1106,20 @@ def hex_lines(path, width, values):
             handle.write(format(value, "0%dx" % digits) + "\n")
 
 
+def frame_hash(beats):
+    value = 0xCBF29CE484222325
+    for beat in beats:
+        for k in range(4):
+            value ^= (beat >> (32 * k)) & 0xFFFFFFFF
+            value = (value * 0x100000001B3) & m.MASK64
+    return value
+
+
 def assign_frame_files(scenarios):
     frames = []
     for s in scenarios:
         for frame in s.frames:
-            if not frame.masked:
+            if not frame.masked and not s.hashed:
                 frames.append(frame)
     frames.sort(key=lambda frame: -frame.used)
     files = []
@@ -936,11 +1146,15 @@ def encode_commands(s):
 
 def encode_expected(s):
     words = []
-    for kind, tuser, tlast, data, ref in s.expected:
-        flags = tuser | (tlast << 2)
+    for kind, tuser, tlast, data, ref, branch in s.expected:
+        flags = tuser | (tlast << 2) | (branch << 8)
         if kind == E_FRAME:
             if ref.masked:
                 data |= 1 << 48
+            elif s.hashed:
+                first = data & 0xFFFF
+                count = (data >> 16) & 0xFFFF
+                data |= (1 << 49) | (frame_hash(ref.beats[first:first + count]) << 64)
             else:
                 data |= ref.file << 40
         words.append((kind << 152) | (flags << 128) | data)

@@ -11,7 +11,9 @@ module dcu_tb;
   localparam int REACTION = 4;
   localparam int ARMING_LIMIT = 64;
   localparam int DRIFT_LIMIT = 2048;
-  localparam int ERROR_LIMIT = LATENCY + 1;
+  localparam int LATE_LIMIT = 2 * LATENCY + ARMING_LIMIT;
+  localparam int RESET_EXIT = 8;
+  localparam int RACES = 16;
   localparam int WAIT_LIMIT = 40000;
 
   localparam logic [7:0] C_END = 8'h00;
@@ -28,6 +30,8 @@ module dcu_tb;
   localparam logic [7:0] C_TEL_RESET = 8'h0B;
   localparam logic [7:0] C_CHECK = 8'h0C;
   localparam logic [7:0] C_IDLE_WINDOW = 8'h0D;
+  localparam logic [7:0] C_TEL_RACE = 8'h0E;
+  localparam logic [7:0] C_SCAN = 8'h0F;
 
   localparam logic [7:0] E_END = 8'h00;
   localparam logic [7:0] E_BEAT = 8'h01;
@@ -35,6 +39,7 @@ module dcu_tb;
   localparam logic [7:0] E_STORE_ECHO = 8'h03;
   localparam logic [7:0] E_SEGMENT = 8'h04;
   localparam logic [7:0] E_MASKED = 8'h05;
+  localparam logic [7:0] E_EITHER = 8'h07;
 
   // PORTS
   logic         clk_core;
@@ -105,7 +110,8 @@ module dcu_tb;
   localparam int RANDOM_GAP = 0;
   localparam int RANDOM_READY = 1;
   localparam int RANDOM_RESET = 2;
-  int unsigned random_state [3];
+  localparam int RANDOM_SCAN = 3;
+  int unsigned random_state [4];
 
   function automatic int pick(input int source, input int low, input int high);
     int unsigned state;
@@ -156,7 +162,8 @@ module dcu_tb;
     random_state[RANDOM_GAP] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     random_state[RANDOM_READY] = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     random_state[RANDOM_RESET] = 32'h0BAD_F00D ^ (seed * 32'hC2B2_AE35);
-    for (int i = 0; i < 3; i++)
+    random_state[RANDOM_SCAN] = 32'h5CA7_7E57 ^ (seed * 32'h27D4_EB2F);
+    for (int i = 0; i < 4; i++)
       if (random_state[i] == 0)
         random_state[i] = 1;
     stalls_on = (test == "stalls");
@@ -189,33 +196,43 @@ module dcu_tb;
 
   // CYCLE COUNT AND RESET STATE
   int core_reset_edges;
+  int core_run_edges;
   bit started;
   bit core_abort;
   bit reset_pending;
+  bit scan_active;
   bit at_segment;
 
   initial begin
     cycle = 0;
     core_reset_edges = 0;
+    core_run_edges = 0;
   end
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+    core_run_edges <= rst_core_n ? core_run_edges + 1 : 0;
   end
 
   // INPUT DRIVER STATE
   logic in_kept;
   logic in_raised;
+  logic in_cleared;
+  logic in_late;
   logic in_drift;
   int   in_frame_index;
   int   present_cycle;
+  event beat_presented;
   bit   present_idle;
 
   // OUTPUT MONITOR STATE
   int unsigned acc_count;
   int unsigned out_count;
   int          acc_edges [$];
+  bit          acc_late [$];
+  int          late_seen;
+  int          late_max;
   logic [12:0] ready_hist;
   int          last_ready_low;
   int          latency_min;
@@ -237,9 +254,19 @@ module dcu_tb;
   real         frame_start_ns;
   real         frame_end_ns;
   int          full_frames;
-  bit          error_wait;
-  int          error_wait_edges;
-  int          error_delay_max;
+  bit          error_model;
+  logic [1:0]  error_stage [2];
+  bit          error_mismatch;
+  int          error_events;
+  bit          frame_window;
+  logic [31:0] ready_long;
+  int          race_branch [RACES];
+  bit          expect_either;
+  logic [127:0] expect_other;
+  int          expect_branch;
+  bit          expect_hashed;
+  logic [63:0] macro_hash;
+  logic [63:0] frame_hash;
   bit          drift_wait;
   int          drift_start;
   int          drift_max;
@@ -262,8 +289,19 @@ module dcu_tb;
     frame_cycles_max = -1;
     frame_cycles_min = 1 << 30;
     full_frames = 0;
-    error_wait = 0;
-    error_delay_max = -1;
+    error_model = 0;
+    error_stage[0] = '0;
+    error_stage[1] = '0;
+    error_mismatch = 0;
+    error_events = 0;
+    frame_window = 0;
+    ready_long = '1;
+    late_seen = 0;
+    late_max = -1;
+    for (int i = 0; i < RACES; i++)
+      race_branch[i] = 0;
+    expect_either = 0;
+    expect_hashed = 0;
     drift_wait = 0;
     drift_max = -1;
     arming_max = -1;
@@ -273,9 +311,12 @@ module dcu_tb;
     started = 0;
     core_abort = 0;
     reset_pending = 0;
+    scan_active = 0;
     at_segment = 0;
     in_kept = 0;
     in_raised = 0;
+    in_cleared = 0;
+    in_late = 0;
     in_drift = 0;
     in_frame_index = -1;
     present_idle = 0;
@@ -319,6 +360,8 @@ module dcu_tb;
                                        output logic [127:0] data, output logic [127:0] mask,
                                        output string where);
     logic [159:0] entry;
+    expect_either = 0;
+    expect_hashed = 0;
     while (macro_left == 0) begin
       entry = expected[exp_pointer];
       if (entry[159:152] == E_END || entry[159:152] == E_SEGMENT)
@@ -336,13 +379,29 @@ module dcu_tb;
         where = $sformatf("expected entry %0d", exp_pointer - 1);
         return 1;
       end
+      if (entry[159:152] == E_EITHER) begin
+        tuser = entry[129:128];
+        tlast = entry[130];
+        data = entry[127:0];
+        expect_either = 1;
+        expect_branch = int'(entry[143:136]);
+        expect_other = expected[exp_pointer][127:0];
+        mask = expected[exp_pointer + 1][127:0];
+        exp_pointer += 2;
+        where = $sformatf("expected entry %0d (race %0d)", exp_pointer - 3, expect_branch);
+        return 1;
+      end
       macro_kind = entry[159:152];
       if (macro_kind == E_FRAME) begin
         macro_index = int'(entry[15:0]);
         macro_left = int'(entry[31:16]);
         macro_file = int'(entry[47:40]);
-        macro_masked = entry[48];
-        if (!macro_masked)
+        macro_masked = entry[48] || entry[49];
+        macro_hash = entry[127:64];
+        frame_hash = 64'hCBF2_9CE4_8422_2325;
+        if (entry[49])
+          expect_hashed = 1;
+        else if (!macro_masked)
           load_out_file(macro_file);
       end else if (macro_kind == E_STORE_ECHO) begin
         macro_start = int'(entry[16:0]);
@@ -360,6 +419,7 @@ module dcu_tb;
       tlast = (macro_index % 40) == 39;
       data = macro_masked ? '0 : out_mem[macro_file * FRAME_BEATS + macro_index];
       mask = macro_masked ? '0 : '1;
+      expect_hashed = macro_kind == E_FRAME && expected[exp_pointer - 1][49];
       where = $sformatf("frame beat %0d (row %0d, columns %0d to %0d) of out_%0d",
                         macro_index, macro_index / 40, 8 * (macro_index % 40),
                         8 * (macro_index % 40) + 7, macro_file);
@@ -384,17 +444,24 @@ module dcu_tb;
     else
       fail("core reset with no segment mark in the expected list");
     acc_edges.delete();
+    acc_late.delete();
     acc_count = 0;
     out_count = 0;
     frame_done_count = 0;
     frame_first_cycle = -1;
-    error_wait = 0;
+    error_model = 0;
+    error_stage[0] = '0;
+    error_stage[1] = '0;
+    error_mismatch = 0;
+    frame_window = 0;
     drift_wait = 0;
   endfunction
 
   // MONITOR
   wire accept = s_axis_tvalid && s_axis_tready;
   wire accept_kept = accept && in_kept;
+  wire accept_timed = accept_kept && !in_late;
+  wire idle_checked = started && rst_core_n && !core_abort && core_run_edges > RESET_EXIT + 2;
   wire output_taken = m_axis_tvalid && m_axis_tready;
   wire quiet = !m_axis_tvalid && !s_axis_tready && !sb_busy && !sb_frame_done && !sb_error;
 
@@ -406,25 +473,42 @@ module dcu_tb;
     string where;
     int latency;
     int accepted_at;
+    bit late;
+    bit matches_first;
+    bit matches_other;
 
     ready_hist <= {ready_hist[11:0], m_axis_tready};
+    ready_long <= {ready_long[30:0], m_axis_tready};
     if (!m_axis_tready)
       last_ready_low <= cycle;
 
     if (started && rst_core_n && !core_abort) begin
+      // sb_error follows the beats that set and clear it, one edge after
+      // their acceptance
+      if (error_stage[1][1])
+        error_model = error_stage[1][0];
+      error_stage[1] = error_stage[0];
+      error_stage[0] = {accept && (in_raised || in_cleared), in_raised};
+      if (accept && (in_raised || in_cleared))
+        error_events++;
+      if (sb_error !== error_model && !error_mismatch)
+        fail($sformatf("sb_error %b, expected %b from the beats accepted two edges before", sb_error, error_model));
+      error_mismatch = sb_error !== error_model;
+
       if (accept) begin
+        if (in_late || (in_kept && in_frame_index == FRAME_BEATS - 1))
+          frame_window <= 0;
+        else if (in_kept && !s_axis_tuser[1])
+          frame_window <= 1;
         if (in_kept) begin
           acc_edges.push_back(cycle);
+          acc_late.push_back(in_late);
           acc_count <= acc_count + 1;
           if (s_axis_tuser[1] == 1'b0 && !sb_busy)
             fail("pixel beat accepted with sb_busy low");
         end
         if (drift_wait)
           fail("beat accepted between the last beat of a frame and the end of its drift update");
-        if (in_raised && !sb_error) begin
-          error_wait <= 1;
-          error_wait_edges <= 0;
-        end
         if (s_axis_tuser == 2'b01 && in_kept) begin
           frame_first_cycle <= cycle;
           frame_first_ns = $realtime;
@@ -449,19 +533,6 @@ module dcu_tb;
         end
       end
 
-      if (error_wait) begin
-        if (sb_error) begin
-          error_wait <= 0;
-          if (error_wait_edges > error_delay_max)
-            error_delay_max = error_wait_edges;
-        end else if (error_wait_edges >= ERROR_LIMIT) begin
-          fail($sformatf("sb_error not set %0d cycles after the beat that caused an error", ERROR_LIMIT));
-          error_wait <= 0;
-        end else begin
-          error_wait_edges <= error_wait_edges + 1;
-        end
-      end
-
       if (sb_frame_done) begin
         frame_done_count <= frame_done_count + 1;
         if (drift_wait) begin
@@ -477,27 +548,60 @@ module dcu_tb;
         out_count <= out_count + 1;
         if (window_open)
           fail("output beat inside the idle window");
+        late = 0;
         if (acc_edges.size() == 0) begin
           fail("output beat with no accepted beat behind it");
           accepted_at = cycle;
         end else begin
           accepted_at = acc_edges.pop_front();
+          late = acc_late.pop_front();
         end
         latency = cycle - accepted_at - 1;
-        if (last_ready_low < accepted_at - REACTION) begin
+        if (late) begin
+          // The marker that ends a short frame waits through drain and the
+          // next arming, so it alone is held to a bound instead of L.
+          late_seen++;
+          if (latency > late_max)
+            late_max = latency;
+          if (latency <= LATENCY || (latency > LATE_LIMIT && last_ready_low < accepted_at - REACTION))
+            fail($sformatf("short frame's marker left after %0d cycles, expected %0d to %0d", latency, LATENCY + 1, LATE_LIMIT));
+        end else if (last_ready_low < accepted_at - REACTION) begin
           latency_seen++;
           if (latency < latency_min)
             latency_min = latency;
           if (latency > latency_max)
             latency_max = latency;
+          if (latency != LATENCY)
+            fail($sformatf("output beat %0d left %0d cycles after its acceptance, expected %0d", out_count, latency, LATENCY));
         end
         if (!next_expected(tuser, tlast, data, mask, where)) begin
           fail($sformatf("unexpected output beat tuser %b tlast %b data %h", m_axis_tuser, m_axis_tlast, m_axis_tdata));
+        end else if (expect_either) begin
+          matches_first = m_axis_tuser === tuser && m_axis_tlast === tlast && ((m_axis_tdata ^ data) & mask) === '0;
+          matches_other = m_axis_tuser === tuser && m_axis_tlast === tlast && ((m_axis_tdata ^ expect_other) & mask) === '0;
+          if (race_branch[expect_branch] == 0 && (matches_first || matches_other)) begin
+            race_branch[expect_branch] = matches_first ? 1 : 2;
+            if (matches_first)
+              $display("race %0d: the arming took the shutter word (cycle %0d)", expect_branch, cycle);
+            else
+              $display("race %0d: the shutter word stayed pending for the next arming (cycle %0d)", expect_branch, cycle);
+          end
+          if (!(race_branch[expect_branch] == 1 ? matches_first : matches_other))
+            fail($sformatf("output beat %0d, %s: expected data %h (or %h on the other side of race %0d), seen tuser %b tlast %b data %h",
+                           out_count, where, data & mask, expect_other & mask, expect_branch,
+                           m_axis_tuser, m_axis_tlast, m_axis_tdata & mask));
         end else if (m_axis_tuser !== tuser || m_axis_tlast !== tlast
                      || ((m_axis_tdata ^ data) & mask) !== '0) begin
           fail($sformatf("output beat %0d, %s: expected tuser %b tlast %b data %h, seen tuser %b tlast %b data %h",
                          out_count, where, tuser, tlast, data & mask, m_axis_tuser, m_axis_tlast,
                          m_axis_tdata & mask));
+        end
+        if (expect_hashed) begin
+          for (int k = 0; k < 4; k++)
+            frame_hash = (frame_hash ^ {32'd0, m_axis_tdata[32 * k +: 32]}) * 64'h0000_0100_0000_01B3;
+          if (macro_left == 0 && frame_hash !== macro_hash)
+            fail($sformatf("frame beats %0d to %0d: pixel checksum %h, expected %h", macro_index - int'(expected[exp_pointer - 1][31:16]),
+                           macro_index - 1, frame_hash, macro_hash));
         end
       end
     end
@@ -508,11 +612,11 @@ module dcu_tb;
   // histories, which all simulators here take. The same rules stand again
   // in sequence form for the simulators that take sequences.
   a_fixed_latency: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || core_abort)
-    ($past(accept_kept, LATENCY + 1) && (&ready_hist))
+    ($past(accept_timed, LATENCY + 1) && (&ready_hist))
       |-> (m_axis_tvalid && out_count == $past(acc_count, LATENCY + 1)))
     else fail("fixed-latency rule: beat not on m_axis 8 cycles after acceptance with m_axis_tready high");
 
-  a_m_stable: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n)
+  a_m_stable: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || scan_active)
     (m_axis_tvalid && !m_axis_tready)
       |=> (m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tuser) && $stable(m_axis_tlast)))
     else fail("m_axis beat changed or dropped before its handshake");
@@ -526,17 +630,32 @@ module dcu_tb;
     (!rst_core_n && core_reset_edges >= REACTION) |-> quiet)
     else fail("control output not 0 four cycles into a clk_core reset");
 
-  a_done_pulse: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n)
+  a_done_pulse: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || scan_active)
     sb_frame_done |=> !sb_frame_done)
     else fail("sb_frame_done longer than one cycle");
 
+  // Between frames a beat is taken every second cycle at best, and inside a
+  // frame at every cycle once the output has been ready for a while.
+  a_idle_ready: assert property (@(posedge clk_core) disable iff (!idle_checked)
+    (s_axis_tready && !sb_busy && !$past(sb_busy)) |-> ($past(s_axis_tvalid) && !$past(accept)))
+    else fail("s_axis_tready high between frames without a beat presented in the cycle before");
+
+  a_idle_pace: assert property (@(posedge clk_core) disable iff (!idle_checked)
+    (s_axis_tvalid && !s_axis_tready && s_axis_tuser != 2'b01 && !sb_busy && !$past(sb_busy) && (&ready_long))
+      |=> (s_axis_tready || sb_busy))
+    else fail("beat between frames not accepted in the cycle after its presentation");
+
+  a_frame_rate: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || core_abort)
+    (frame_window && (&ready_long)) |-> s_axis_tready)
+    else fail("s_axis_tready low inside a frame with m_axis_tready high");
+
 `ifndef VERILATOR
   s_fixed_latency: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || core_abort)
-    (accept_kept && (&ready_hist[REACTION-1:0])) ##0 m_axis_tready [*LATENCY+1]
+    (accept_timed && (&ready_hist[REACTION-1:0])) ##0 m_axis_tready [*LATENCY+1]
       |=> (m_axis_tvalid && out_count == $past(acc_count, LATENCY + 1)))
     else fail("fixed-latency sequence");
 
-  s_m_hold: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n)
+  s_m_hold: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || scan_active)
     (m_axis_tvalid && !m_axis_tready) [*1:$] ##1 m_axis_tready |-> m_axis_tvalid)
     else fail("m_axis valid dropped before its handshake");
 
@@ -544,7 +663,7 @@ module dcu_tb;
     (!rst_core_n) [*REACTION+1] |-> quiet)
     else fail("control output not 0 in a clk_core reset");
 
-  s_done_pulse: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n)
+  s_done_pulse: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || scan_active)
     $rose(sb_frame_done) |=> (!sb_frame_done) [*2])
     else fail("sb_frame_done pulse");
 `endif
@@ -669,6 +788,8 @@ module dcu_tb;
     s_axis_tvalid = 1'b0;
     in_kept = 1'b0;
     in_raised = 1'b0;
+    in_cleared = 1'b0;
+    in_late = 1'b0;
     in_drift = 1'b0;
     in_frame_index = -1;
   endtask
@@ -678,7 +799,8 @@ module dcu_tb;
   endtask
 
   task automatic send_beat(input logic [1:0] tuser, input logic tlast, input logic [127:0] data,
-                           input logic kept, input logic raised, input int frame_index, input logic drift);
+                           input logic kept, input logic raised, input int frame_index, input logic drift,
+                           input logic cleared = 1'b0, input logic late = 1'b0);
     int waited;
     if (core_abort)
       return;
@@ -699,9 +821,12 @@ module dcu_tb;
     s_axis_tdata = data;
     in_kept = kept;
     in_raised = raised;
+    in_cleared = cleared;
+    in_late = late;
     in_drift = drift;
     in_frame_index = frame_index;
     present_cycle = cycle;
+    -> beat_presented;
     present_idle = !sb_busy && !stalls_on;
     waited = 0;
     forever begin
@@ -728,6 +853,74 @@ module dcu_tb;
         break;
       end
     end
+  endtask
+
+  // Shift mode with the functional logic still fed: store write packets
+  // that reach every bank and table write packets to every table run while
+  // test_mode holds the macro enables low, so that nothing may be written.
+  task automatic scan_shift(input int cycles);
+    logic [127:0] beats [36];
+    logic [1:0]   kinds [36];
+    logic         lasts [36];
+    int           count;
+    int           next;
+    count = 0;
+    for (int bank = 0; bank < 5; bank++) begin
+      beats[count] = '0;
+      beats[count][3:0] = 4'd3;
+      beats[count][112:96] = 17'(bank * 16384);
+      kinds[count] = 2'b11;
+      lasts[count] = 1'b0;
+      count++;
+      for (int n = 0; n < 3; n++) begin
+        beats[count] = {pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF), pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF),
+                        pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF), pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF)};
+        kinds[count] = 2'b10;
+        lasts[count] = n == 2;
+        count++;
+      end
+    end
+    for (int t = 0; t < 8; t++) begin
+      beats[count] = '0;
+      beats[count][3:0] = 4'd5;
+      beats[count][112:96] = 17'(64 * t + 7 * t);
+      kinds[count] = 2'b11;
+      lasts[count] = 1'b0;
+      count++;
+      beats[count] = {64'd0, pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF), pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF)};
+      kinds[count] = 2'b10;
+      lasts[count] = 1'b1;
+      count++;
+    end
+    idle_port();
+    core_abort = 1;
+    scan_active = 1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    next = 0;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk_core);
+      scan_in = pick(RANDOM_SCAN, 0, 32'h7FFF_FFFF);
+      if (next < count) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tuser = kinds[next];
+        s_axis_tdata = beats[next];
+        s_axis_tlast = lasts[next];
+      end else begin
+        s_axis_tvalid = 1'b0;
+      end
+      @(posedge clk_core);
+      if (s_axis_tready && next < count)
+        next++;
+    end
+    if (next < count)
+      fail($sformatf("shift mode took %0d of %0d beats", next, count));
+    @(negedge clk_core);
+    s_axis_tvalid = 1'b0;
+    scan_in = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_active = 0;
   endtask
 
   task automatic tel_sync(input int cycles);
@@ -758,6 +951,7 @@ module dcu_tb;
     real          start_ns;
     real          delay_ns;
     int           jitter;
+    int           race_delay;
 
     pointer = 0;
     forever begin
@@ -776,7 +970,7 @@ module dcu_tb;
           return;
         end
         C_BEAT: begin
-          send_beat(arg[1:0], arg[2], data, arg[3], arg[4], -1, 1'b0);
+          send_beat(arg[1:0], arg[2], data, arg[3], arg[4], -1, 1'b0, arg[5]);
         end
         C_GAP: begin
           idle_port();
@@ -794,7 +988,7 @@ module dcu_tb;
             index = first + k;
             send_beat(index == 0 ? 2'b01 : 2'b00, (index % 40) == 39,
                       raw_mem[raw * FRAME_BEATS + index % FRAME_BEATS], arg[3], arg[4] && k == 0,
-                      arg[3] ? index : -1, arg[5] && index == FRAME_BEATS - 1);
+                      arg[3] ? index : -1, arg[5] && index == FRAME_BEATS - 1, 1'b0, arg[6] && k == 0);
           end
         end
         C_STORE_LOAD: begin
@@ -845,6 +1039,34 @@ module dcu_tb;
           pulse_reset(arg[1:0]);
           core_abort = 0;
           tel_sync(0);
+        end
+        C_TEL_RACE: begin
+          idle_port();
+          race_delay = int'(data[63:32]);
+          if (race_delay >= 0) begin
+            tel_queue.push_back('{word: data[31:0], lead: 0});
+            tel_outstanding++;
+            @(tel_captured);
+            #(race_delay / 1000.0);
+          end else begin
+            fork
+              automatic logic [31:0] word = data[31:0];
+              automatic real after_ns = -race_delay / 1000.0;
+              begin
+                @(beat_presented);
+                #(after_ns);
+                tel_queue.push_back('{word: word, lead: 0});
+                tel_outstanding++;
+              end
+            join_none
+          end
+        end
+        C_SCAN: begin
+          drain("scan");
+          scan_shift(int'(arg));
+          reset_pending = 1;
+          pulse_reset(2'd3);
+          core_abort = 0;
         end
         C_CHECK: begin
           drain("check");
@@ -951,8 +1173,8 @@ module dcu_tb;
       if (latency_max != LATENCY)
         fail($sformatf("latency %0d cycles, %0d expected", latency_max, LATENCY));
     end
-    $display("summary: %0d beats out, latency %0d to %0d over %0d beats, arming at most %0d, drift at most %0d, sb_error after at most %0d cycles",
-             out_count, latency_min, latency_max, latency_seen, arming_max, drift_max, error_delay_max);
+    $display("summary: %0d beats out, latency %0d to %0d over %0d beats, %0d short-frame markers after at most %0d, arming at most %0d, drift at most %0d, %0d sb_error changes",
+             out_count, latency_min, latency_max, latency_seen, late_seen, late_max, arming_max, drift_max, error_events);
     if (errors == 0)
       $display("BENCH PASS");
     else
