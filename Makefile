@@ -43,7 +43,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn place cts route early check-floorplan image versions clean
+.PHONY: FORCE synth floorplan pdn place cts route finish gds views signoff early check-floorplan image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -87,15 +87,50 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl $(S
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/route.log flow/route.tcl
 
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb flow/setup.tcl flow/finish.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
+
+# The GDS merge is KLayout's, on the final DEF.
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,klayout)
+
+$(BUILD_DIR)/dcu.gds: $(BUILD_DIR)/gds.stamp
+	klayout -zz -r flow/gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own corner.
+VIEW_CORNERS := slow typical fast
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(VIEW_CORNERS) $(LAYOUT))
+
+$(BUILD_DIR)/views/dcu.lef: $(BUILD_DIR)/views.stamp
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD_DIR)/views/$$corner.log flow/views.tcl; \
+	done
+	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/dcu.v
+	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/dcu.spef
+	cp $(BUILD_DIR)/final.sdc $(BUILD_DIR)/views/dcu.sdc
+	cp $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.gds
+
 floorplan: $(BUILD_DIR)/pdn.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/dcu.gds
+views: $(BUILD_DIR)/views/dcu.lef
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/dcu.toml --early $(BUILD_DIR)/place.def --out build/signoff/dcu.early
+
+signoff: $(BUILD_DIR)/dcu.gds
+	signoff run signoff/dcu.toml
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --flow flow
@@ -103,7 +138,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 # PICTURE
 IMAGE_STAGE ?= place
 image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
-	IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=runs/layout.png IMAGE_WIDTH=3000 \
+	IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=runs/layout.png IMAGE_WIDTH=1600 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
 
 versions:

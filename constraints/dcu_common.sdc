@@ -21,7 +21,10 @@ set_case_analysis $test_level [get_ports test_mode]
 set_case_analysis $test_level [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views of the block leave the driver out, since a model would count it into every arc.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # DERATES

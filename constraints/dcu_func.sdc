@@ -6,9 +6,11 @@ set tel_period 5000.0
 source constraints/dcu_common.sdc
 
 # SCAN PORTS
-# The scan inputs reach only the flops' scan inputs, which scan_en = 0 deselects in this mode,
-# so their budget holds in shift mode alone.
-set_false_path -from [get_ports scan_in*]
+# The scan inputs reach only the flops' scan inputs, which scan_en = 0 deselects in this mode, so
+# their setup budget holds in shift mode alone. Hold stays, since shift mode checks the same paths
+# for it, and the layout repairs them from this file.
+set_false_path -setup -from [get_ports scan_in*]
 
-# The scan outputs carry a functional flop while scan_en is low, and only shift mode observes them.
-set_false_path -to [get_ports scan_out*]
+# The scan outputs carry a functional flop while scan_en is low, and only shift mode observes
+# them. Their hold check stays for the same reason.
+set_false_path -setup -to [get_ports scan_out*]

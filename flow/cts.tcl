@@ -41,7 +41,7 @@ report_worst_slack -max > $build/reports/cts_timing_before.txt
 report_worst_slack -min >> $build/reports/cts_timing_before.txt
 
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 

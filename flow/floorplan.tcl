@@ -15,7 +15,8 @@ proc dbu {microns} { expr {round($microns * $::dbu)} }
 # Two rows of twenty upright coefficient memories take the full width with ten channels and the
 # notch, and the band between the rows holds the logic. The margin is a multiple of both the
 # row height (0.27) and the M4 pitch (0.048), so rows and memory pins land on their grids. The
-# core height puts the pins of the flipped north memories on M4 tracks as well.
+# core is 10,186 sites wide and 1,612 rows high, the nearest row count that also puts the pins of
+# the flipped north memories on M4 tracks.
 set margin   2.16
 set ram_w    20.33
 set ram_h    166.6
@@ -54,6 +55,7 @@ proc coefficient_slot {lane bank} {
 }
 
 set placed {}
+set rams 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
@@ -71,9 +73,10 @@ foreach inst [$block getInsts] {
     }
     place_macro -macro_name $name -location [list [slot_x $slot] $y] -orientation $orient -exact
     dict set placed $lane $bank $slot
+    incr rams
 }
-if {[dict size $placed] != 8 || [llength [concat {*}[dict values $placed]]] != 80} {
-    error "expected 40 coefficient memories in 8 lanes, found [dict size $placed] lanes"
+if {$rams != 40 || [dict size $placed] != 8} {
+    error "expected 40 coefficient memories in 8 lanes, found $rams in [dict size $placed] lanes"
 }
 
 # COLUMN TABLES

@@ -17,21 +17,29 @@ close $report
 
 global_placement -incremental -timing_driven -density $density
 
-release_fences *
+# FENCES
+# The fences serve global placement alone. Repair and clock buffers join no group, and the
+# legalizer would keep them out of every fence.
+foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
 
 # REPAIR
-# The repair leaves the nets of ports under case analysis alone, and scan_en reaches every flop
-# and clock gate. Both test inputs are freed while the design is repaired, so that they get
-# buffer trees, and the constraints are read again after it.
+# Timing is repaired on the legal placement. The channels hold long read data wires but no rows,
+# so a buffer that the repair puts on such a wire is moved out to the band, and only a second
+# repair on the legal placement sees what that costs.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-read_sdc $::env(FLOW_SDC)
-repair_timing -setup
-
-# DETAILED PLACEMENT
+repair_design_with_test_inputs
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # REPORTS

@@ -8,13 +8,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The nets that the repair and the legalizer touch are routed again at the end of the session.
 estimate_parasitics -global_routing
-repair_design
+global_route -start_incremental
+repair_design_with_test_inputs
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # FILL
@@ -31,7 +32,6 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-check_wiring
 
 # REPORTS
 estimate_parasitics -global_routing

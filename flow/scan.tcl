@@ -18,10 +18,8 @@ proc swap_scan_flops {} {
             set net [[$inst findITerm $pin] getNet]
             if {$net ne "NULL"} { [$twin findITerm $pin] connect $net }
         }
-        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         $twin rename $name
-        if {$group ne "NULL"} { $group addInst $twin }
         [$twin findITerm SE] connect $scan_enable
         incr swapped
     }
@@ -152,6 +150,22 @@ proc serpentine {flops stripe} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Within a chain, flops that share a clock net stay together, in the order in which the group
+# first appears, because a link between two branches of the tree carries their skew and needs
+# hold buffers.
+proc group_by_clock {flops} {
+    set rank {}
+    set keyed {}
+    set position 0
+    foreach inst $flops {
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $rank $clock]} { dict set rank $clock [dict size $rank] }
+        lappend keyed [list [dict get $rank $clock] $position $inst]
+        incr position
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+
 # STITCHING
 # Chains 0 to 30 share the clk_core flops in serpentine order, balanced to within one flop, and
 # chain 31 takes the clk_tel flops. SDFH has QN alone, so every link inverts.
@@ -189,7 +203,7 @@ proc stitch_scan_chains {} {
 
     set report {}
     for {set chain 0} {$chain < 32} {incr chain} {
-        set flops [lindex $chains $chain]
+        set flops [group_by_clock [lindex $chains $chain]]
         set other [expr {$chain == 31 ? $in_core : $in_tel}]
         # Move a capturing flop off the end of the chain.
         set end [expr {[llength $flops] - 1}]
@@ -204,6 +218,7 @@ proc stitch_scan_chains {} {
     return $report
 }
 
+# Each chain gets a buffer at both of its ports, so that no port meets a flop directly.
 proc connect_chain {chain flops} {
     set block [ord::get_db_block]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -211,6 +226,11 @@ proc connect_chain {chain flops} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "no scan port for chain $chain" }
 
     set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_${chain}"]
+        $scan_in connect $net
+    }
+    set net [port_buffer $net "scan_in_buffer_$chain"]
     foreach inst $flops {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
@@ -223,6 +243,16 @@ proc connect_chain {chain flops} {
 
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    $scan_out connect [port_buffer $net "scan_out_buffer_$chain"]
     remove_if_unread $tied
+}
+
+# A buffer that the net drives, and the new net behind it.
+proc port_buffer {net name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $output
 }

@@ -11,11 +11,11 @@ proc read_technology {} {
     read_lef $::platform/lef/fakeregfile_64x64.lef
 }
 
-proc read_libraries {} {
+proc read_libraries {{corners {slow SS fast FF}}} {
     # The kit's libraries come first at each corner, since the first sets the units (ps, fF).
-    # The memories have a typical view only, which serves both corners.
-    define_corners slow fast
-    foreach {corner tag} {slow SS fast FF} {
+    # The memories have a typical view only, which serves every corner.
+    define_corners {*}[dict keys $corners]
+    foreach {corner tag} $corners {
         foreach vt {RVT LVT SLVT} {
             foreach family {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                             AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
@@ -51,13 +51,11 @@ proc write_stage {name} {
     write_def $::build/$name.def
 }
 
-# Fences serve global placement alone: repair and clock buffers join no group, and the
-# legalizer would keep them out of every fence.
-proc release_fences {pattern} {
-    foreach group [[ord::get_db_block] getGroups] {
-        if {![string match $pattern [$group getName]]} continue
-        set region [$group getRegion]
-        odb::dbGroup_destroy $group
-        if {$region ne "NULL"} { odb::dbRegion_destroy $region }
-    }
+# The repair leaves the nets of ports under case analysis alone, and scan_en reaches every flop
+# and clock gate. Both test inputs are freed while the design is repaired, so that their trees
+# are buffered and sized too, and the constraints are read again after it.
+proc repair_design_with_test_inputs {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    read_sdc $::env(FLOW_SDC)
 }

@@ -356,16 +356,16 @@ def check_layers(block, checks, flow_dir):
         if name.endswith(".tcl"):
             with open(os.path.join(flow_dir, name)) as text:
                 for line in text:
-                    found = re.search(r"set_routing_layers\s+(.*)", line)
+                    found = re.search(r"(set_routing_layers|detailed_route)\s+(.*)", line)
                     if found and not line.lstrip().startswith("#"):
-                        settings.append((name, found.group(1)))
+                        settings.append((name, found.group(2)))
     problems = []
     for name, words in settings:
-        for top in re.findall(r"-(?:signal|clock)\s+M\d+-M(\d+)", words):
+        for top in re.findall(r"-(?:signal\s+M\d+-|clock\s+M\d+-|top_routing_layer\s+)M(\d+)", words):
             if int(top) > TOP_SIGNAL_LAYER:
                 problems.append(f"{name} routes up to M{top}")
-    if not settings:
-        problems.append("no set_routing_layers in the flow")
+    if not any("-signal" in words for _, words in settings):
+        problems.append("no set_routing_layers -signal in the flow")
 
     high = 0
     for net in block.getNets():
