@@ -15,10 +15,11 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours] + \
     [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram7_2048x39", "fakeregfile_64x64")]
 
-# Cells take their drawing from the kit's GDS, never from LEF.
+# Cells take their drawing from the kit's GDS, never from LEF. Mode 2 takes every macro from the
+# layout files; mode 1 had drawn the cells from their LEF abstracts, which LVS rejects.
 config.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds")
                              for flavour in flavours]
-config.macro_resolution_mode = 1
+config.macro_resolution_mode = 2
 options.lefdef_config = config
 
 layout = pya.Layout()
