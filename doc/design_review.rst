@@ -103,6 +103,24 @@ state of each run is in the README.
      - Port budgets count from the mean clock arrival at the registers (the constraints use the sign-off's reference pin). The integration notes give the measured insertion delay per corner.
      - sign-off timing and clocks checks
 
+Later work changed the plan in one place, and the change was read in the
+same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The planned test-mode bypass of the reset synchronizers, and a gate that let the port assert the reset tree at once, put the raw asynchronous reset port on the reset path of every flop in functional mode (the sign-off crossing search listed 906 such crossings).
+     - serious
+     - The port feeds only the synchronizer's first flop, and there is no bypass. The synchronizers are on the scan chains. Control outputs now fall within 6 cycles of the port instead of 4.
+     - sign-off crossings check, test=reset_core
+
 The LANES = 4 build is elaborated and synthesized, but the bench runs only
 the 8-lane build, because a bench may not override parameters. No finding
 of the plan was left without a fix.

@@ -440,7 +440,7 @@ Outcomes where requests meet
    * - telemetry during either reset
      - dropped; words captured later are kept normally
    * - rst_core_n alone in mid-frame
-     - every clk_core control output is 0 from at most 4 cycles after the port falls; registers, calibration valid, the filter seed, the shutter flag and the FIFO return to reset; SRAM contents are kept, except a word whose write was in flight; the clk_tel side of the FIFO is also cleared
+     - every clk_core control output is 0 from at most 6 cycles after the port falls; registers, calibration valid, the filter seed, the shutter flag and the FIFO return to reset; SRAM contents are kept, except a word whose write was in flight; the clk_tel side of the FIFO is also cleared
    * - rst_tel_n alone
      - the FIFO on both sides and the sticky shutter flag are cleared; the newest temperatures are kept; frames go on
    * - first access after a reset
@@ -448,14 +448,5 @@ Outcomes where requests meet
    * - both resets together
      - as each alone; the block starts as after power-up, with SRAM contents kept
 
-Integration
------------
-
-* The block needs both clocks running through each reset, and each reset
-  held low for at least 64 clk_core cycles and 8 clk_tel cycles.
-* The port budgets count from the mean clock arrival at the block's
-  registers. Integration balances the clk_core port by the insertion delay
-  that the run record gives for each corner.
-* SRAM contents are not cleared by reset. After power-up the host loads the
-  coefficient store and the column tables before the first frame.
-* scan_en and test_mode must be 0 in functional operation.
+Integration rules (clocks, resets, SRAM loading, test straps) are in the
+integration notes (doc/integration.rst).

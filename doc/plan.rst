@@ -450,9 +450,11 @@ Each reset port must be held low for at least 64 clk_core cycles and at
 least 8 clk_tel cycles, with both clocks running. That covers the two-flop
 synchronizer, the registered reset tree (two stages), the cross reset into
 the other domain and its way back (about 2 x (3 + 3) cycles of the slower
-clock), and the clearing of gated flops. After the port rises, clk_core
-logic leaves reset within 8 clk_core cycles and clk_tel logic within 4
-clk_tel cycles.
+clock), and the clearing of gated flops. The port reaches only the
+synchronizer's first flop, so the internal reset follows the port by four
+edges in both directions. Control outputs are 0 from at most 6 cycles after
+the port falls. After the port rises, clk_core logic leaves reset within 8
+clk_core cycles and clk_tel logic within 4 clk_tel cycles.
 
 Floorplan
 ---------
@@ -509,8 +511,11 @@ Full scan. Every flop is a DFFHQN with a synchronous reset and is swapped to
 SDFH after the floorplan. Chains are stitched by location after global
 placement, per clock domain, 32 chains balanced from the flop count, and no
 chain ends on a synchronizer's first stage. Chain 31 carries the clk_tel
-flops. Clock gates take scan_en on their test enable. In test_mode the reset
-synchronizers are bypassed and the macros' chip enables are held low.
+flops. Clock gates take scan_en on their test enable. In test_mode the macros'
+chip enables are held low. The reset synchronizers are not bypassed in
+test_mode. Their flops are on the chains, so a test sets the internal
+resets by shifting, and a bypass would put the raw asynchronous port on the
+reset path of every flop in functional mode too.
 
 Power
 -----

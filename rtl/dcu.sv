@@ -86,14 +86,12 @@ module dcu
   dcu_reset_sync u_reset_core (
     .clk       (clk_centre),
     .rst_n     (rst_core_n),
-    .test_mode (test_mode),
     .rst       (rst_core)
   );
 
   dcu_reset_sync u_reset_tel (
     .clk       (clk_tel),
     .rst_n     (rst_tel_n),
-    .test_mode (test_mode),
     .rst       (rst_tel)
   );
 
