@@ -51,6 +51,7 @@ TEL_LEAD = 24        # clk_tel cycles before the first word sent during a frame
 TEL_LEAD_MIN = 20    # shortest lead that keeps a word clear of the arming before it
 TEL_SETTLE = 44      # clk_core cycles after the last capture before it is relied on
 RESET_SETTLE = 60    # clk_core cycles after a reset before a telemetry word counts
+TEL_EXIT = 4         # clk_tel cycles from a clk_tel reset's release to a kept word
 
 
 def tel_word(die, housing, shutter=False):
@@ -933,7 +934,7 @@ def run_reset_tel(coef, raws, table):
     s.reset_after(R_TEL, 10)
     s.wait_reset()
     s.reg_read(m.STATUS)
-    s.tel(tel_word(DIE_T0 + 3, HOUSING_T0 + 3, shutter=True), lead=8)
+    s.tel(tel_word(DIE_T0 + 3, HOUSING_T0 + 3, shutter=True), lead=TEL_EXIT)
     s.tel_sync()
     s.reg_read(m.TEMPS)
     s.reg_read(m.STATUS)

@@ -9,6 +9,8 @@ module dcu_tb;
   localparam int OUT_FILES = 8;
   localparam int LATENCY = 8;
   localparam int REACTION = 4;
+  localparam int RESET_REACTION = 6;
+  localparam int RESET_FOLLOW = 4;
   localparam int ARMING_LIMIT = 64;
   localparam int DRIFT_LIMIT = 2048;
   localparam int LATE_LIMIT = 2 * LATENCY + ARMING_LIMIT;
@@ -461,7 +463,7 @@ module dcu_tb;
   wire accept = s_axis_tvalid && s_axis_tready;
   wire accept_kept = accept && in_kept;
   wire accept_timed = accept_kept && !in_late;
-  wire idle_checked = started && rst_core_n && !core_abort && core_run_edges > RESET_EXIT + 2;
+  wire idle_checked = started && rst_core_n && !core_abort && core_run_edges >= RESET_EXIT;
   wire output_taken = m_axis_tvalid && m_axis_tready;
   wire quiet = !m_axis_tvalid && !s_axis_tready && !sb_busy && !sb_frame_done && !sb_error;
 
@@ -627,8 +629,14 @@ module dcu_tb;
     else fail("s_axis beat changed or dropped before its handshake");
 
   a_quiet_in_reset: assert property (@(posedge clk_core)
-    (!rst_core_n && core_reset_edges >= REACTION) |-> quiet)
-    else fail("control output not 0 four cycles into a clk_core reset");
+    (!rst_core_n && core_reset_edges >= RESET_REACTION) |-> quiet)
+    else fail("control output not 0 six cycles into a clk_core reset");
+
+  // The internal reset is released four edges after the port, so the block
+  // must not answer a beat presented at once.
+  a_quiet_leaving_reset: assert property (@(posedge clk_core)
+    (rst_core_n && core_run_edges <= RESET_FOLLOW) |-> quiet)
+    else fail("control output not 0 in the four edges after a clk_core reset");
 
   a_done_pulse: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || scan_active)
     sb_frame_done |=> !sb_frame_done)
@@ -660,8 +668,12 @@ module dcu_tb;
     else fail("m_axis valid dropped before its handshake");
 
   s_quiet_in_reset: assert property (@(posedge clk_core)
-    (!rst_core_n) [*REACTION+1] |-> quiet)
+    (!rst_core_n) [*RESET_REACTION+1] |-> quiet)
     else fail("control output not 0 in a clk_core reset");
+
+  s_quiet_leaving_reset: assert property (@(posedge clk_core)
+    $rose(rst_core_n) |-> quiet [*RESET_FOLLOW+1])
+    else fail("control output not 0 while leaving a clk_core reset");
 
   s_done_pulse: assert property (@(posedge clk_core) disable iff (!started || !rst_core_n || scan_active)
     $rose(sb_frame_done) |=> (!sb_frame_done) [*2])
@@ -825,7 +837,9 @@ module dcu_tb;
     in_late = late;
     in_drift = drift;
     in_frame_index = frame_index;
-    present_cycle = cycle;
+    // A beat presented while the block may still be leaving reset is timed
+    // from the latest edge at which it must be out of reset.
+    present_cycle = cycle + (core_run_edges < RESET_EXIT ? RESET_EXIT - core_run_edges : 0);
     -> beat_presented;
     present_idle = !sb_busy && !stalls_on;
     waited = 0;
