@@ -43,6 +43,12 @@ Test
 ----
 
 * scan_en and test_mode are static in functional operation and held at 0.
+* Shifting leaves every flop, the reset synchronizers included, in an
+  arbitrary state, and only test_mode keeps the memories disabled. To leave
+  test mode without writing stray words into the memories, drop scan_en,
+  hold both reset ports low for at least 8 clk_core cycles and 8 clk_tel
+  cycles while test_mode is still 1, and only then drop test_mode. The
+  resets then run for their full minimum length as after power-up.
 * In shift mode both clocks run at 250 MHz, and the 32 chains are shifted
   from scan_in to scan_out. Chain 31 is clocked by clk_tel and the others by
   clk_core. A chain may invert its data, since the scan flops have only an

@@ -447,6 +447,8 @@ Outcomes where requests meet
      - a beat presented in the first cycle after the reset ends waits until the block leaves reset and is then handled normally
    * - both resets together
      - as each alone; the block starts as after power-up, with SRAM contents kept
+   * - leaving test mode
+     - memory contents are kept only if both resets were held low for 8 cycles of each clock before test_mode fell (integration notes); otherwise they are undefined
 
 Integration rules (clocks, resets, SRAM loading, test straps) are in the
 integration notes (doc/integration.rst).
