@@ -17,6 +17,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.l
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
+CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
 SDC_FILES := constraints/dcu_common.sdc constraints/dcu_func.sdc constraints/dcu_shift.sdc
 FLOW_SDC  := constraints/dcu_func.sdc
 export RTL_FILES FLOW_SDC
@@ -43,7 +44,8 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn place cts route finish gds views signoff early check-floorplan image versions clean
+.PHONY: FORCE synth floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
+        check-skew check-cells check-scan check-power xcheck eqcheck ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -124,16 +126,87 @@ route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/dcu.gds
 views: $(BUILD_DIR)/views/dcu.lef
+layout: finish gds
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
-	signoff run signoff/dcu.toml --early $(BUILD_DIR)/place.def --out build/signoff/dcu.early
-
-signoff: $(BUILD_DIR)/dcu.gds
-	signoff run signoff/dcu.toml
+	signoff run signoff/dcu.toml -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/dcu.early
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --flow flow
+
+SKEW_LIMIT ?= 60
+check-skew: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	SKEW_DEF=$(BUILD_DIR)/final.def SKEW_SPEF=$(BUILD_DIR)/final.spef SKEW_SDC=$(FLOW_SDC) SKEW_LIMIT_PS=$(SKEW_LIMIT) \
+	    $(SKEW_CHECK) 2>&1 | tee $(BUILD_DIR)/reports/skew_check.txt | grep '^\(late\|early\|SKEW\)'
+
+check-cells: $(BUILD_DIR)/final.odb
+	$(PYTHON) scripts/check_cells.py --def $(BUILD_DIR)/final.def
+
+check-scan: $(BUILD_DIR)/final.odb
+	$(PYTHON) scripts/sim_cells.py --out $(SIM_CELLS)
+	$(PYTHON) scripts/scan_chains.py --netlist $(BUILD_DIR)/final.v --report $(BUILD_DIR)/reports/place_chains.txt \
+	    --out $(BUILD_DIR)/scan/chains.txt
+	$(SCAN_SIM) > $(BUILD_DIR)/scan/shift.log 2>&1 || { tail -n 20 $(BUILD_DIR)/scan/shift.log; exit 1; }
+	grep '^SCAN PASS' $(BUILD_DIR)/scan/shift.log
+
+check-power: $(BUILD_DIR)/final.odb
+	$(PYTHON) scripts/sim_cells.py --out $(SIM_CELLS)
+	$(PYTHON) scripts/check_power_ratio.py --netlist $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def \
+	    --work $(BUILD_DIR)/power --threads 3
+
+# The four-state check runs on the RTL, with the memories' models and the kit's sequential cells.
+XCHECK_LOG := $(BUILD_DIR)/xcheck/xcheck.log
+xcheck:
+	@mkdir -p $(BUILD_DIR)/xcheck
+	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    tb/dcu_xcheck_tb.sv > $(BUILD_DIR)/xcheck/files.f
+	$(XCHECK_SIM) > $(XCHECK_LOG) 2>&1 || { tail -n 20 $(XCHECK_LOG); exit 1; }
+	@if [ "$$(tail -n 1 $(XCHECK_LOG))" = "BENCH PASS" ]; then echo "XCHECK PASS: $(XCHECK_LOG)"; \
+	else tail -n 20 $(XCHECK_LOG); echo "XCHECK FAIL: the last line of $(XCHECK_LOG) is not BENCH PASS"; exit 1; fi
+
+eqcheck: $(BUILD_DIR)/final.odb
+	$(EQCHECK)
+
+# STEPS
+# Each step is a make call of its own, so that a failed step leaves the later ones to run. Its
+# output goes to a log of its own, and the tail of that log is shown when the step fails.
+define run_steps
+@passed=0; failed=0; mkdir -p $(2); \
+for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then \
+        result=PASS; passed=$$((passed + 1)); \
+    else \
+        result=FAIL; failed=$$((failed + 1)); tail -n 30 $(2)/$$step.log; \
+    fi; \
+    echo "$$result $$step ($$(( $$(date +%s) - start )) s, log $(2)/$$step.log)"; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# SIGN-OFF
+# Sign-off runs take most of the memory, so they are held to four jobs.
+ci-function:
+	signoff run signoff/dcu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-early: $(BUILD_DIR)/place.odb
+	signoff run signoff/dcu.toml -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/ci-early
+
+ci-layout: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds
+	signoff run signoff/dcu.toml -j 4 --only placement,macros,grid,routing,slack,constrained,sdc,exceptions \
+	    --out build/signoff/ci-layout
+
+ci:
+	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout eqcheck check-cells xcheck,build/ci)
+
+signoff-full: $(BUILD_DIR)/dcu.gds
+	signoff run signoff/dcu.toml -j 4 --out build/signoff/dcu
+
+signoff:
+	$(call run_steps,layout signoff-full check-floorplan check-skew check-cells check-scan check-power xcheck eqcheck,build/steps)
 
 # PICTURE
 IMAGE_STAGE ?= place

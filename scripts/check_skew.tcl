@@ -1,0 +1,82 @@
+# Run from the project's root with SKEW_DEF, SKEW_SPEF, SKEW_SDC and SKEW_LIMIT_PS set.
+set platform $::env(PLATFORM_DIR)
+set clock clk_core
+set limit $::env(SKEW_LIMIT_PS)
+
+# LAYOUT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# SLOW CORNER
+# The memories have a typical view only, which stands in at the slow corner as in sign-off.
+foreach vt {RVT LVT SLVT} {
+    foreach family {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                    AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+read_def $::env(SKEW_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SKEW_SDC)
+read_spef $::env(SKEW_SPEF)
+
+proc fail {message} {
+    puts "SKEW FAIL: $message"
+    exit 1
+}
+
+# SINKS
+# An ideal clock gives every sink the same arrival, which would read as no skew at all.
+if {![get_property [get_clocks $clock] is_propagated]} {
+    fail "$clock is not propagated"
+}
+set unclocked [expr {[llength [all_registers -edge_triggered]] - [llength [all_registers -edge_triggered -clock [all_clocks]]]}]
+if {$unclocked != 0} {
+    fail "$unclocked registers have no clock"
+}
+set macros [get_cells -filter "ref_name =~ fake*"]
+set registers {}
+foreach register [all_registers -clock $clock -edge_triggered] {
+    if {![string match fake* [get_property $register ref_name]]} { lappend registers $register }
+}
+set register_pins [get_pins -of_objects $registers -filter "is_register_clock == 1"]
+set macro_pins [get_pins -of_objects $macros -filter "is_clock == 1"]
+if {[llength $register_pins] == 0 || [llength $macros] == 0 || [llength $macro_pins] < [llength $macros]} {
+    fail "found [llength $register_pins] register and [llength $macro_pins] macro clock pins on $clock"
+}
+
+# ARRIVALS
+# Early and late arrivals are compared apart, so the spread does not hold the 5% derates.
+set worst 0.0
+foreach edge {late early} kind {max min} {
+    set low {}
+    set high {}
+    foreach pin [concat $register_pins $macro_pins] {
+        set arrival [get_property $pin arrival_${kind}_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            fail "no $edge arrival at [get_full_name $pin]"
+        }
+        if {$low eq "" || $arrival < [lindex $low 0]} { set low [list $arrival [get_full_name $pin]] }
+        if {$high eq "" || $arrival > [lindex $high 0]} { set high [list $arrival [get_full_name $pin]] }
+    }
+    set macro_arrivals [lmap pin $macro_pins { get_property $pin arrival_${kind}_rise }]
+    set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+    puts [format "%s: skew %.1f ps, from %.1f ps at %s to %.1f ps at %s, macros %.1f to %.1f ps" \
+        $edge $skew [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1] \
+        [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+    set worst [expr {max($worst, $skew)}]
+}
+
+set summary [format "%s skew %.1f ps over %d registers and %d macro clock pins, slow corner, limit %s ps" \
+    $clock $worst [llength $register_pins] [llength $macro_pins] $limit]
+if {$worst > $limit} {
+    fail $summary
+}
+puts "SKEW PASS: $summary"
