@@ -15,14 +15,16 @@ proc dbu {microns} { expr {round($microns * $::dbu)} }
 # Two rows of twenty upright coefficient memories take the full width with ten channels and the
 # notch, and the band between the rows holds the logic. The margin is a multiple of both the
 # row height (0.27) and the M4 pitch (0.048), so rows and memory pins land on their grids. The
-# core is 10,186 sites wide and 1,612 rows high, the nearest row count that also puts the pins of
-# the flipped north memories on M4 tracks.
+# core is 10,186 sites wide. Its height comes from 63% utilization of the memories and the
+# synthesized cells at RTL freeze (137,352 + 6,888 um2 over 0.63, 228,952 um2, so 416.2 um at
+# this width), rounded to 1,540 rows, the nearest count that also puts the pins of the flipped
+# north memories on M4 tracks (a multiple of 8 rows plus 4).
 set margin   2.16
 set ram_w    20.33
 set ram_h    166.6
 set channel  12.0
 set core_w   550.044
-set core_h   435.24
+set core_h   415.8
 set notch    [expr {$core_w - 20 * $ram_w - 10 * $channel}]
 set core_x0  $margin
 set core_y0  $margin
