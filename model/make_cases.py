@@ -387,9 +387,9 @@ class Scenario:
             self.temps_unknown = True
 
     def scan(self, cycles):
-        """Shift mode with write packets at the port, then both resets.
-        The macros are not enabled in test mode, so the memories keep their
-        words."""
+        """Shift mode with write packets at the port, then both resets,
+        asserted while test_mode is still 1. The macros are not enabled in
+        test mode, so the memories keep their words."""
         self.command(C_SCAN, cycles)
         for model in self.models():
             model.reset_core()

@@ -101,6 +101,7 @@ module dcu_tb;
   real core_high_ns;
   real core_low_ns;
   real reset_hold_ns;
+  real test_exit_ns;
   int unsigned tel_phase_ps;
   bit stalls_on;
   bit gaps_on;
@@ -160,6 +161,7 @@ module dcu_tb;
     core_high_ns = $floor(period_ns * 500.0) / 1000.0;
     core_low_ns = period_ns - core_high_ns;
     reset_hold_ns = 64.0 * period_ns > 40.0 ? 64.0 * period_ns + 0.002 : 40.002;
+    test_exit_ns = 8.0 * period_ns > 40.0 ? 8.0 * period_ns + 0.002 : 40.002;
     tel_phase_ps = (seed * 7919 + 1234) % 5000;
     random_state[RANDOM_GAP] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     random_state[RANDOM_READY] = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
@@ -872,6 +874,8 @@ module dcu_tb;
   // Shift mode with the functional logic still fed: store write packets
   // that reach every bank and table write packets to every table run while
   // test_mode holds the macro enables low, so that nothing may be written.
+  // The task returns with both resets low and test_mode 0, and the caller
+  // then holds the resets for their full minimum length.
   task automatic scan_shift(input int cycles);
     logic [127:0] beats [36];
     logic [1:0]   kinds [36];
@@ -929,11 +933,19 @@ module dcu_tb;
     end
     if (next < count)
       fail($sformatf("shift mode took %0d of %0d beats", next, count));
+
+    // Leaving test mode
+    // The flops still hold shifted data, so both resets must have acted
+    // before test_mode releases the macro enables.
     @(negedge clk_core);
     s_axis_tvalid = 1'b0;
     scan_in = '0;
-    test_mode = 1'b0;
     scan_en = 1'b0;
+    rst_core_n = 1'b0;
+    rst_tel_n = 1'b0;
+    #(test_exit_ns);
+    @(negedge clk_core);
+    test_mode = 1'b0;
     scan_active = 0;
   endtask
 
