@@ -209,9 +209,9 @@ signoff:
 	$(call run_steps,layout signoff-full check-floorplan check-skew check-cells check-scan check-power xcheck eqcheck,build/steps)
 
 # PICTURE
-IMAGE_STAGE ?= place
+IMAGE_STAGE ?= final
 image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
-	IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=runs/layout.png IMAGE_WIDTH=1600 \
+	IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=runs/layout.png IMAGE_WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
 
 versions:

@@ -459,8 +459,33 @@ clk_core cycles and clk_tel logic within 4 clk_tel cycles.
 Floorplan
 ---------
 
-The outline is set at RTL freeze from a starting utilization of 63%. The
-macros take 137,400 um\ :sup:`2` (40 x 20.33 x 166.6 plus 8 x 8.36 x 28).
+The outline was fixed at RTL freeze from a starting utilization of 63%. The
+macros take 137,352 um\ :sup:`2` (40 x 20.33 x 166.6 plus 8 x 8.36 x 28),
+and the frozen RTL synthesizes to 6,888 um\ :sup:`2` of cells, so the core
+needs 228,952 um\ :sup:`2`. Two rows of twenty memories with ten channels
+of 12 um and the notch fix the core width at 550.044 um, which gives a
+height of 416.2 um. We round it to 1,540 rows (415.8 um), the nearest count
+that keeps the pins of the flipped north memories on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 550.044
+     - 415.800
+     - 228,708
+   * - die (2.16 um margin)
+     - 554.364
+     - 420.120
+     - 232,899
+
+The core is 1.32 : 1 and the band between the memory rows is 82.6 um high.
+Starting utilization is 63.1%, and the routed block, with scan flops, the
+clock trees and repair buffers, uses 65% of the core.
 
 * Coefficient macros stand upright in two rows of 20, the north row flush
   with the core's top edge and the south row flush with its bottom edge. The

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something. Times are at the slow corner for setup and the fast corner for
+hold, with the derates and uncertainties of the specification. WNS and hold
+are worst slacks, TNS is the total negative setup slack, overflow is the
+global router's count of tracks over the adjusted capacity, and DRC is the
+router's count after detailed routing. Area is standard-cell area without
+taps, fill and memories. The records beside this file give the failing
+lines, the diagnosis and the fix of each run that changed the design or the
+flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and scripts
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - first RTL, units incomplete
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48,720 cells
+     - synth_cells.rst
+   * - place-1
+     - RTL of commit 2441151
+     - placement, ideal clocks
+     - +19.6
+     - 0
+     - 
+     - 
+     - 
+     - 10,645
+     - flow_timing.rst
+   * - route-1
+     - commit b1f7e37
+     - detailed routing
+     - +13.0
+     - 0
+     - +10.1
+     - 
+     - 614
+     - 
+     - route_drc.rst
+   * - final-1
+     - commit 6d45b89
+     - extraction, GDS
+     - +15.7
+     - 0
+     - +10.9
+     - 72 on 69 edges
+     - 0
+     - 11,135
+     - flow_timing.rst
+   * - signoff-1
+     - layout of final-1, configuration of commit 6f2c1f3
+     - full sign-off
+     - +20.4
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 11,135
+     - signoff_1.rst
