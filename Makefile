@@ -45,7 +45,7 @@ endef
 
 FORCE:
 .PHONY: FORCE synth floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
-        check-skew check-cells check-scan check-power xcheck eqcheck ci ci-function ci-early ci-layout image versions clean
+        check-skew check-cells check-scan check-power xcheck equivalence ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -166,7 +166,7 @@ xcheck:
 	@if [ "$$(tail -n 1 $(XCHECK_LOG))" = "BENCH PASS" ]; then echo "XCHECK PASS: $(XCHECK_LOG)"; \
 	else tail -n 20 $(XCHECK_LOG); echo "XCHECK FAIL: the last line of $(XCHECK_LOG) is not BENCH PASS"; exit 1; fi
 
-eqcheck: $(BUILD_DIR)/final.odb
+equivalence: $(BUILD_DIR)/final.odb
 	$(EQCHECK)
 
 # STEPS
@@ -200,13 +200,13 @@ ci-layout: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds
 	    --out build/signoff/ci-layout
 
 ci:
-	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout eqcheck check-cells xcheck,build/ci)
+	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells xcheck,build/ci)
 
 signoff-full: $(BUILD_DIR)/dcu.gds
 	signoff run signoff/dcu.toml -j 4 --out build/signoff/dcu
 
 signoff:
-	$(call run_steps,layout signoff-full check-floorplan check-skew check-cells check-scan check-power xcheck eqcheck,build/steps)
+	$(call run_steps,layout signoff-full check-floorplan check-skew check-cells check-scan check-power xcheck equivalence,build/steps)
 
 # PICTURE
 IMAGE_STAGE ?= final
