@@ -16,8 +16,9 @@ Placement and supplies
   the supplies VDD and VSS are fed on M9. Nothing of the parent may route
   over the block on M1 to M9.
 * The specification's static IR-drop limit of 3% per rail is shared between
-  the block and its parent, since their drops add. The block's own share is
-  in the README.
+  the block and its parent, since their drops add. The block's own static
+  drop is 2.31% (16.2 mV) with the supplies fed at its M9 pins, which leaves
+  0.69% for the parent.
 
 Clocks and resets
 -----------------
@@ -29,8 +30,24 @@ Clocks and resets
   in any order.
 * The port budgets count from the mean clock arrival at the block's
   registers. The parent balances its flops at the block's ports against the
-  insertion delay from the clk_core pin to that mean arrival, which the run
-  record of the sign-off gives for each corner.
+  insertion delay from the clock pin to that mean arrival, measured in the
+  sign-off run signoff-2:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - slow (SS)
+       - typical (TT)
+       - fast (FF)
+     * - clk_core
+       - 377 ps
+       - 287 ps
+       - 235 ps
+     * - clk_tel
+       - 166 ps
+       - 122 ps
+       - 97 ps
 
 Memories
 --------

@@ -74,3 +74,23 @@ flow.
      - 0
      - 11,135
      - signoff_1.rst
+   * - final-2
+     - RTL of commit 6f2c1f3, outline of commit 5e3e67d
+     - extraction, GDS
+     - +18.5
+     - 0
+     - +10.5
+     - 248 on 243 edges
+     - 0
+     - 11,161
+     - signoff_2.rst
+   * - signoff-2
+     - layout of final-2, bench of commit 32d6e8d
+     - full sign-off, SIGNOFF PASS
+     - +34.8
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 11,161
+     - signoff_2.rst
