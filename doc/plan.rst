@@ -459,7 +459,9 @@ clk_core cycles and clk_tel logic within 4 clk_tel cycles.
 Floorplan
 ---------
 
-The outline was fixed at RTL freeze from a starting utilization of 63%. The
+The RTL is frozen as of commit 6f2c1f3, and later changes need a reason
+from a report, a review or a failing test. The outline was fixed at that
+freeze from a starting utilization of 63%. The
 macros take 137,352 um\ :sup:`2` (40 x 20.33 x 166.6 plus 8 x 8.36 x 28),
 and the frozen RTL synthesizes to 6,888 um\ :sup:`2` of cells, so the core
 needs 228,952 um\ :sup:`2`. Two rows of twenty memories with ten channels
