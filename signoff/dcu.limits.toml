@@ -61,3 +61,9 @@ max = 10240
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze from 63% starting utilization:
+# die 554.364 x 420.120 um (core 550.044 x 415.800 um), 1.32:1.
+[[goal]]
+figure = "die_area_um2"
+max = 232900
