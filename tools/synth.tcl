@@ -22,7 +22,12 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SYNTH_DONT_USE_CELLS)]
 
 # SOURCES
-read_rtl -top $top {*}$::env(RTL_FILES)
+# A build at another lane count names its parameters in SYNTH_PARAMETERS (LANES=4).
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $parameter }
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 # REGISTERS
 # Registers keep the names and polarity of the RTL, also where they are constant or equal from
