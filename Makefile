@@ -44,7 +44,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
+.PHONY: FORCE synth unit-cells floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
         check-skew check-cells check-scan check-power xcheck equivalence ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
@@ -57,6 +57,26 @@ $(BUILD_DIR)/dcu.v: $(BUILD_DIR)/synth.stamp
 	cp $(BUILD_DIR)/synth/dcu.v $@
 
 synth: $(BUILD_DIR)/dcu.v
+
+# CELLS BY UNIT
+# The tables in runs/ are written from the synthesized netlists with the slow corner's areas.
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+                 INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                 AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+LANES4_DIR := build/lanes4
+
+$(LANES4_DIR)/synth/dcu.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	@mkdir -p $(LANES4_DIR)/synth
+	SYNTH_DIR=$(LANES4_DIR)/synth SYNTH_SDC=$(FLOW_SDC) SYNTH_PARAMETERS=LANES=4 $(SYNTH) > $(LANES4_DIR)/synth/synth.log 2>&1 \
+	    || { tail -n 20 $(LANES4_DIR)/synth/synth.log; exit 1; }
+
+unit-cells: $(BUILD_DIR)/dcu.v $(LANES4_DIR)/synth/dcu.v
+	$(PYTHON) scripts/unit_cells.py --netlist $(BUILD_DIR)/dcu.v $(addprefix --lib ,$(CELL_LIBS)) \
+	    --title "Cells by unit, 8 lanes" --source "the synthesized netlist of make synth" \
+	    --out runs/synth_cells_8.rst
+	$(PYTHON) scripts/unit_cells.py --netlist $(LANES4_DIR)/synth/dcu.v $(addprefix --lib ,$(CELL_LIBS)) \
+	    --title "Cells by unit, 4 lanes" --source "the synthesized netlist at LANES = 4" \
+	    --out runs/synth_cells_4.rst
 
 # LAYOUT STAGES
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/dcu.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) FORCE

@@ -121,6 +121,29 @@ same way:
      - The port feeds only the synchronizer's first flop, and there is no bypass. The synchronizers are on the scan chains. Control outputs now fall within 6 cycles of the port instead of 4.
      - sign-off crossings check, test=reset_core
 
-The LANES = 4 build is elaborated and synthesized, but the bench runs only
-the 8-lane build, because a bench may not override parameters. No finding
-of the plan was left without a fix.
+A reading of what landed, against the requirements and the specification,
+found these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The pixels per lane are 8 / LANES with no check, so LANES = 6, inside the requirements' range of 4 to 8, elaborates and leaves pixels 6 and 7 of every beat unprocessed (output 0, store read-back unknown).
+     - serious
+     - An elaboration error for every count but 8 and 4. The specification now says what LANES = 4 builds: a full slot per pixel, a beat every other cycle, no smaller than 8 lanes (51,761 cells against 52,700).
+     - synthesis at LANES = 6 stops with the error; runs/synth_cells.rst (make unit-cells) for the 4-lane size
+   * - 20
+     - The cell table in runs/ came from an unfinished RTL, and the outline was derived from a cell area of 6,888 um2, where the frozen RTL has 8,413 um2.
+     - minor
+     - The table is written again by script from the frozen RTL. The specification gives the measured size (52,700 cells synthesized, 66,747 routed) in place of the estimate of 80,000, and the starting utilization of the locked outline as 63.7%.
+     - make unit-cells, runs/synth_cells.rst
+
+The bench runs only the 8-lane build, because a bench may not override
+parameters, so the 4-lane build is synthesized but not simulated. No
+finding was left without a fix.

@@ -77,10 +77,17 @@ Units
      - both
      - clock gate, two-flop synchronizer, reset synchronizer
 
-The sizing parameter is ``LANES``, 8 as built. The RTL also builds at 4.
-The macro count does not depend on LANES: every pixel has one coefficient
-word and every column one table entry, so a lane owns 40/LANES coefficient
-banks and 8/LANES column tables.
+The sizing parameter is ``LANES``, 8 as built. The RTL also elaborates
+at 4, and stops with an elaboration error at any other count, because only
+8 and 4 map every pixel of a beat to a lane. The macro count does not depend
+on LANES: every pixel has one coefficient word and every column one table
+entry, so a lane owns 40/LANES coefficient banks and 8/LANES column tables.
+
+Synthesis of the frozen RTL gives 52,700 cells at 8 lanes (8,413
+um\ :sup:`2`, 17,842 registers, 1,607 clock gates), and the routed block has
+66,747 with scan, the clock trees and the repair buffers. That is the
+block's size. The requirements' estimate of about 80,000 cells at 8 lanes
+was an estimate, and nothing is added to reach it.
 
 Pixel order and lane mapping
 ----------------------------
@@ -96,10 +103,15 @@ Its coefficient for beat ``b`` is in bank ``b / 2048`` (0 to 4) at address
 ``b mod 2048``, and its column word for beat ``b`` is entry ``b mod 40`` of
 its table.
 
-At 4 lanes, lane ``k`` takes pixels ``2k`` and ``2k+1`` of a beat in two
-cycles, using the banks and table that lanes ``2k`` and ``2k+1`` own at 8
-lanes, with one five-way select for each half-beat. A beat then takes two
-cycles, and a frame 20,480.
+At 4 lanes, lane ``k`` takes pixels ``2k`` and ``2k+1`` of a beat, using
+the banks and table that lanes ``2k`` and ``2k+1`` own at 8 lanes, with one
+five-way select for each pixel. The input accepts a beat every other cycle,
+so a frame takes 20,480 cycles. As built, each of the two pixels has a full
+slot of its own (coefficient read, polynomial, correction and statistics),
+so the 4-lane build has the same arithmetic as the 8-lane one and is no
+smaller: it synthesizes to 51,761 cells. A lane that shares one slot over
+two cycles, which would halve the arithmetic, is not built. The 4-lane
+build is synthesized but not simulated.
 
 Global indices, which do not depend on LANES:
 
@@ -463,8 +475,8 @@ The RTL is frozen as of commit 6f2c1f3, and later changes need a reason
 from a report, a review or a failing test. The outline was fixed at that
 freeze from a starting utilization of 63%. The
 macros take 137,352 um\ :sup:`2` (40 x 20.33 x 166.6 plus 8 x 8.36 x 28),
-and the frozen RTL synthesizes to 6,888 um\ :sup:`2` of cells, so the core
-needs 228,952 um\ :sup:`2`. Two rows of twenty memories with ten channels
+and the cell area recorded at freeze was 6,888 um\ :sup:`2`, so the core
+needed 228,952 um\ :sup:`2`. Two rows of twenty memories with ten channels
 of 12 um and the notch fix the core width at 550.044 um, which gives a
 height of 416.2 um. We round it to 1,540 rows (415.8 um), the nearest count
 that keeps the pins of the flipped north memories on M4 tracks.
@@ -486,8 +498,11 @@ that keeps the pins of the flipped north memories on M4 tracks.
      - 232,899
 
 The core is 1.32 : 1 and the band between the memory rows is 82.6 um high.
-Starting utilization is 63.1%, and the routed block, with scan flops, the
-clock trees and repair buffers, uses 65% of the core.
+That cell area was low. Summed by Liberty area, the synthesized netlist
+of the frozen RTL has 8,413 um\ :sup:`2` of cells (runs/synth_cells.rst),
+so the starting utilization of the fixed outline is 63.7%, not the 63.1%
+derived at freeze. The routed block, with scan flops, the clock trees and
+repair buffers, uses 65% of the core.
 
 * Coefficient macros stand upright in two rows of 20, the north row flush
   with the core's top edge and the south row flush with its bottom edge. The

@@ -36,6 +36,12 @@ module dcu
 
   localparam int unsigned PIX = 8 / LANES;   // pixels of a beat per lane
 
+  // LANE COUNT
+  // Only 8 lanes (a pixel a lane) and 4 lanes (two pixels a lane) map every pixel of a beat.
+  if (LANES != 8 && LANES != 4) begin : g_lanes_unsupported
+    $error("dcu: LANES = %0d is not built; use 8 or 4", LANES);
+  end
+
   // CLOCKS AND RESETS
   logic clk_west;
   logic clk_centre;

@@ -1,56 +1,29 @@
-Cells by unit after synthesis
-=============================
+Size of the frozen RTL
+======================
 
-The counts come from the flat netlist of ``make synth``, whose cells are named by the path of
-their unit (build/dcu/synth/unit_cells.txt). Registers are kept as in the RTL, clock gates are
-inferred, and the flops are still plain DFFHQN, before the scan swap. The RTL was still being
-completed at this synthesis, so the figures will move.
+We count the synthesized netlist of the frozen RTL by unit with
+scripts/unit_cells.py (``make unit-cells``), which sums each cell's area
+from the slow-corner Liberty files. The netlist is flat, and each cell is
+named by the path of its unit. Flops are still plain DFFHQN before the scan
+swap, clock gates are the RTL's wrappers and the gates that synthesis
+infers, and the memories are left out of the counts. The two tables below
+are written by that script, at 8 lanes (the built design) and at 4.
 
-.. list-table::
-   :header-rows: 1
+* At 8 lanes the block synthesizes to 52,700 cells and 8,413 um2. The
+  routed block of run signoff-2 has 66,747 cells, since scan, the two clock
+  trees, hold buffers and repair add about a quarter. The requirements
+  estimate about 80,000 cells at 8 lanes, the top of the accepted range of
+  4 to 8. We take the measured figure as the block's size and add nothing
+  to reach the estimate.
+* At 4 lanes the RTL synthesizes to 51,761 cells, not the 52,000 or so
+  that the requirements expect as a reduction. Each 4-lane lane has a full
+  slot for each of its two pixels, so the arithmetic is the same as at 8
+  lanes and only the input pacing differs. The 4-lane build is not
+  simulated and not laid out.
+* The cell area of 8,413 um2 is above the 6,888 um2 recorded when the
+  outline was fixed, which puts the starting utilization of the outline at
+  63.7% (the specification, section Floorplan).
 
-   * - unit
-     - cells
-     - note
-   * - lanes (8 x dcu_lane)
-     - 36,054
-     - 4,427 to 4,561 a lane, six memories each
-   * - u_config
-     - 4,025
-     - 
-   * - u_egress
-     - 4,416
-     - 
-   * - u_drift
-     - 1,995
-     - 
-   * - u_basis
-     - 1,062
-     - 
-   * - u_ingress
-     - 699
-     - 
-   * - u_gather
-     - 552
-     - 
-   * - u_dist
-     - 487
-     - 
-   * - u_telemetry
-     - 477
-     - 
-   * - u_align
-     - 23
-     - 
-   * - reset synchronizers, unit gates
-     - 23
-     - u_reset_core, u_reset_tel, u_icg_*
-   * - top level
-     - 964
-     - port buffers, ties, logic between units
-   * - total
-     - 50,777
-     - 17,842 registers, 1,552 clock gates
+.. include:: synth_cells_8.rst
 
-The cell area is 6,888 um2 beside 137,352 um2 of memories, which puts the
-synthesized design at 60.3 % of the 550 x 435 um core.
+.. include:: synth_cells_4.rst
