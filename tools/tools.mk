@@ -13,8 +13,8 @@ export LAYOUT_HOOKS
 # The RTL ties scan_out low, so that port is taken off the reference and off a copy of the netlist,
 # and scan_en is held at 0.
 EQUIVALENCE      = eqcheck
-EQCHECK_DIR     ?= $(BUILD_DIR)/eqcheck
-EQCHECK_NETLIST ?= $(BUILD_DIR)/final.v
+EQCHECK_DIR     ?= $(CHECK_DIR)/eqcheck
+EQCHECK_NETLIST ?= $(CHECK_DIR)/final.v
 EQCHECK_LIBS     = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
                        INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                        AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
@@ -47,8 +47,8 @@ endef
 # SIMULATION
 SIMULATOR          = poppy
 SIM_CELLS          = $(BUILD_DIR)/sim_cells
-GATE_SIM           = poppy sim -f $(SIM_CELLS)/cells.f models/fakeram7_2048x39.v models/fakeregfile_64x64.v $(BUILD_DIR)/final.v -nospecify --threads 3 --build-threads 3 --cache $(BUILD_DIR)/sim_cache
-SCAN_SIM           = $(GATE_SIM) tb/dcu_scan_tb.sv --top dcu_scan_tb +chains=$(BUILD_DIR)/scan/chains.txt
+GATE_SIM           = poppy sim -f $(SIM_CELLS)/cells.f models/fakeram7_2048x39.v models/fakeregfile_64x64.v $(CHECK_DIR)/final.v -nospecify --threads 3 --build-threads 3 --cache $(CHECK_DIR)/sim_cache
+SCAN_SIM           = $(GATE_SIM) tb/dcu_scan_tb.sv --top dcu_scan_tb +chains=$(CHECK_DIR)/scan/chains.txt
 POWER_WORKLOAD_CMD = $(GATE_SIM) tb/dcu_tb.sv --top dcu_tb +test=workload
 POWER_ACTIVITY_CMD = $(GATE_SIM) tb/dcu_tb.sv tb/dcu_power_tb.sv --top dcu_power_tb +test=workload +stop_ns={to_ns} --activity {out} --activity-scope dcu_power_tb.bench.dut --activity-from {from_ps}
 export POWER_WORKLOAD_CMD POWER_ACTIVITY_CMD
