@@ -44,7 +44,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth unit-cells floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
+.PHONY: FORCE synth unit-cells kit kit-trial floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
         check-skew check-cells check-scan check-power xcheck equivalence ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
@@ -138,6 +138,44 @@ $(BUILD_DIR)/views/dcu.lef: $(BUILD_DIR)/views.stamp
 	cp $(BUILD_DIR)/final.sdc $(BUILD_DIR)/views/dcu.sdc
 	cp $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.gds
 
+# KIT UPDATE
+# The late kit update is a changed copy of the installed kit under build/kit, made at build time
+# and compared with the installed one figure by figure.
+KIT_DIR := build/kit
+
+kit:
+	$(PYTHON) scripts/kit_update.py --out $(KIT_DIR)
+	$(PYTHON) scripts/check_kit_update.py --kit $(KIT_DIR)
+
+# KIT TRIAL
+# The frozen layout is timed unrepaired with the installed and the updated extraction rules. The
+# sign-off extracts with OpenRCX, so the trial extracts with it as well as with the layout tool.
+# The layout is not a prerequisite, because a changed stage input would rebuild it.
+TRIAL_DIR := build/trial
+kit-trial: kit
+	@for file in $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def; do \
+	    test -s $$file || { echo "KIT TRIAL FAIL: $$file is missing"; exit 1; }; done
+	@mkdir -p $(TRIAL_DIR)
+	for rules in installed updated; do \
+	    if [ $$rules = installed ]; then kit=$(PLATFORM_DIR); else kit=$(KIT_DIR); fi; \
+	    TIME_DB=$(BUILD_DIR)/final.odb TIME_RULES=$$kit/rcx_patterns.rules TIME_LAYER_RC=$$kit/setRC.tcl \
+	        TIME_SPEF=$(TRIAL_DIR)/layout_$$rules.spef $(LAYOUT) scripts/time_corner.tcl > $(TRIAL_DIR)/layout_$$rules.log 2>&1 \
+	        || { tail -n 5 $(TRIAL_DIR)/layout_$$rules.log; exit 1; }; \
+	    TIME_DEF=$(BUILD_DIR)/final.def TIME_RULES=$$kit/rcx_patterns.rules TIME_LAYER_RC=$$kit/setRC.tcl \
+	        TIME_SPEF=$(TRIAL_DIR)/openrcx_$$rules.spef openroad -no_splash -exit scripts/time_corner.tcl \
+	        > $(TRIAL_DIR)/openrcx_$$rules.log 2>&1 || { tail -n 5 $(TRIAL_DIR)/openrcx_$$rules.log; exit 1; }; \
+	done
+	for extraction in layout openrcx; do for rules in installed updated; do for mode in func shift; do for corner in SS TT FF; do \
+	    out=$(TRIAL_DIR)/$$extraction/$$rules/$${mode}_$$corner; mkdir -p $$out; \
+	    TIME_DB=$(BUILD_DIR)/final.odb TIME_SPEF=$(TRIAL_DIR)/$${extraction}_$$rules.spef TIME_SDC=constraints/dcu_$$mode.sdc \
+	        TIME_CORNER=$$corner TIME_OUT=$$out $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 \
+	        || { tail -n 5 $$out/session.log; exit 1; }; \
+	done; done; done; done
+	for extraction in layout openrcx; do \
+	    $(PYTHON) scripts/timing_classes.py --before $(TRIAL_DIR)/$$extraction/installed --after $(TRIAL_DIR)/$$extraction/updated \
+	        --csv $(TRIAL_DIR)/$$extraction/classes.csv | tee $(TRIAL_DIR)/$$extraction/classes.txt; \
+	done
+
 floorplan: $(BUILD_DIR)/pdn.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
@@ -152,29 +190,38 @@ layout: finish gds
 early: $(BUILD_DIR)/place.odb
 	signoff run signoff/dcu.toml -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/dcu.early
 
-check-floorplan: $(BUILD_DIR)/place.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py --def $(BUILD_DIR)/place.def --flow flow
+# A check reads the layout in CHECK_DIR, the frozen one unless named. It depends on that layout's
+# last stage, or on CHECK_LAYOUT where that is given (empty checks the files as they are).
+CHECK_DIR    ?= $(BUILD_DIR)
+CHECK_LAYOUT ?= $(CHECK_DIR)/final.odb
+export CHECK_DIR
+
+check-floorplan: $(if $(filter $(BUILD_DIR),$(CHECK_DIR)),$(BUILD_DIR)/place.odb,$(CHECK_LAYOUT))
+	openroad -python -no_splash -exit scripts/check_floorplan.py --flow flow \
+	    $(if $(filter $(BUILD_DIR),$(CHECK_DIR)),--def $(BUILD_DIR)/place.def,--def $(CHECK_DIR)/final.def --frozen $(BUILD_DIR)/final.def)
 
 SKEW_LIMIT ?= 60
-check-skew: $(BUILD_DIR)/final.odb
-	@mkdir -p $(BUILD_DIR)/reports
-	SKEW_DEF=$(BUILD_DIR)/final.def SKEW_SPEF=$(BUILD_DIR)/final.spef SKEW_SDC=$(FLOW_SDC) SKEW_LIMIT_PS=$(SKEW_LIMIT) \
-	    $(SKEW_CHECK) 2>&1 | tee $(BUILD_DIR)/reports/skew_check.txt | grep '^\(late\|early\|SKEW\)'
+check-skew: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/reports
+	SKEW_DEF=$(CHECK_DIR)/final.def SKEW_SPEF=$(CHECK_DIR)/final.spef SKEW_SDC=$(FLOW_SDC) SKEW_LIMIT_PS=$(SKEW_LIMIT) \
+	    $(SKEW_CHECK) 2>&1 | tee $(CHECK_DIR)/reports/skew_check.txt | grep '^\(late\|early\|SKEW\)'
 
-check-cells: $(BUILD_DIR)/final.odb
-	$(PYTHON) scripts/check_cells.py --def $(BUILD_DIR)/final.def
+check-cells: $(CHECK_LAYOUT)
+	$(PYTHON) scripts/check_cells.py --def $(CHECK_DIR)/final.def
 
-check-scan: $(BUILD_DIR)/final.odb
+# The chains keep the order stitched in the frozen placement.
+check-scan: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/scan
 	$(PYTHON) scripts/sim_cells.py --out $(SIM_CELLS)
-	$(PYTHON) scripts/scan_chains.py --netlist $(BUILD_DIR)/final.v --report $(BUILD_DIR)/reports/place_chains.txt \
-	    --out $(BUILD_DIR)/scan/chains.txt
-	$(SCAN_SIM) > $(BUILD_DIR)/scan/shift.log 2>&1 || { tail -n 20 $(BUILD_DIR)/scan/shift.log; exit 1; }
-	grep '^SCAN PASS' $(BUILD_DIR)/scan/shift.log
+	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_DIR)/final.v --report $(BUILD_DIR)/reports/place_chains.txt \
+	    --out $(CHECK_DIR)/scan/chains.txt
+	$(SCAN_SIM) > $(CHECK_DIR)/scan/shift.log 2>&1 || { tail -n 20 $(CHECK_DIR)/scan/shift.log; exit 1; }
+	grep '^SCAN PASS' $(CHECK_DIR)/scan/shift.log
 
-check-power: $(BUILD_DIR)/final.odb
+check-power: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/sim_cells.py --out $(SIM_CELLS)
-	$(PYTHON) scripts/check_power_ratio.py --netlist $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def \
-	    --work $(BUILD_DIR)/power --threads 3
+	$(PYTHON) scripts/check_power_ratio.py --netlist $(CHECK_DIR)/final.v --def $(CHECK_DIR)/final.def \
+	    --work $(CHECK_DIR)/power --threads 3
 
 # The four-state check runs on the RTL, with the memories' models and the kit's sequential cells.
 XCHECK_LOG := $(BUILD_DIR)/xcheck/xcheck.log
@@ -186,7 +233,7 @@ xcheck:
 	@if [ "$$(tail -n 1 $(XCHECK_LOG))" = "BENCH PASS" ]; then echo "XCHECK PASS: $(XCHECK_LOG)"; \
 	else tail -n 20 $(XCHECK_LOG); echo "XCHECK FAIL: the last line of $(XCHECK_LOG) is not BENCH PASS"; exit 1; fi
 
-equivalence: $(BUILD_DIR)/final.odb
+equivalence: $(CHECK_LAYOUT)
 	$(EQCHECK)
 
 # STEPS

@@ -579,3 +579,8 @@ builds a changed copy of the kit at build time: capacitance per unit length
 x1.10 on M2 to M7, and the banned masters marked don't-use. The ECO runs on
 the frozen routed database, repairs timing at the new RC by sizing and
 buffering, and keeps outline, pins and macro placement.
+
+To leave the ECO room, the frozen layout keeps at least 20 ps of setup
+slack at the slow corner after extraction on wire-dominated paths, and an
+SLVT share of at most 24%, so that Vt swaps in the ECO stay under the
+specification's 28%.

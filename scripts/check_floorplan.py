@@ -391,10 +391,49 @@ def check_layers(block, checks, flow_dir):
                   f"signals on M1 to M{TOP_SIGNAL_LAYER} by {len(settings)} settings and the wires present")
 
 
+def pin_shapes(block):
+    shapes = {}
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for b in bpin.getBoxes():
+                shapes.setdefault(plain(bterm.getName()), []).append(
+                    (b.getTechLayer().getName(), b.xMin(), b.yMin(), b.xMax(), b.yMax()))
+    return {name: sorted(boxes) for name, boxes in shapes.items()}
+
+
+def macro_places(block):
+    return {plain(inst.getName()): (inst.getLocation(), inst.getOrient())
+            for inst in block.getInsts() if inst.getMaster().getName() in (RAM, TABLE)}
+
+
+def check_frozen(block, checks, frozen_path):
+    frozen = load(frozen_path)
+    die, frozen_die = block.getDieArea(), frozen.getDieArea()
+    core, frozen_core = block.getCoreArea(), frozen.getCoreArea()
+    same = all(getattr(a, f)() == getattr(b, f)() for a, b in ((die, frozen_die), (core, frozen_core))
+               for f in ("xMin", "yMin", "xMax", "yMax"))
+    checks.report("frozen outline", same, "die and core equal the frozen layout's" if same else
+                  "die or core differ from the frozen layout's")
+
+    macros, frozen_macros = macro_places(block), macro_places(frozen)
+    moved = sorted(name for name in frozen_macros if macros.get(name) != frozen_macros[name])
+    added = sorted(set(macros) - set(frozen_macros))
+    checks.report("frozen macros", len(frozen_macros) == 48 and not moved and not added,
+                  f"{len(frozen_macros)} memories at the frozen places and orientations" if not moved and not added
+                  else f"moved or removed: {moved[:5]}, added: {added[:5]}")
+
+    pins, frozen_pins = pin_shapes(block), pin_shapes(frozen)
+    changed = sorted(name for name in set(pins) | set(frozen_pins) if pins.get(name) != frozen_pins.get(name))
+    checks.report("frozen pins", bool(frozen_pins) and not changed,
+                  f"{len(frozen_pins)} pins with the frozen shapes" if not changed
+                  else f"{len(changed)} pins differ, such as {changed[:5]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--frozen", help="a layout whose outline, memory places and pins must be kept")
     args = parser.parse_args()
 
     checks = Checks()
@@ -410,6 +449,8 @@ def main():
             check_pins(block, checks, um, rows)
         check_chains(block, checks)
         check_layers(block, checks, args.flow)
+        if args.frozen:
+            check_frozen(block, checks, args.frozen)
     except Exception as error:  # a check that cannot run fails
         checks.report("run", False, f"{type(error).__name__}: {error}")
     print(f"{checks.passed} passed, {checks.failed} failed")
