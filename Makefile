@@ -196,9 +196,11 @@ CHECK_DIR    ?= $(BUILD_DIR)
 CHECK_LAYOUT ?= $(CHECK_DIR)/final.odb
 export CHECK_DIR
 
-check-floorplan: $(if $(filter $(BUILD_DIR),$(CHECK_DIR)),$(BUILD_DIR)/place.odb,$(CHECK_LAYOUT))
-	openroad -python -no_splash -exit scripts/check_floorplan.py --flow flow \
-	    $(if $(filter $(BUILD_DIR),$(CHECK_DIR)),--def $(BUILD_DIR)/place.def,--def $(CHECK_DIR)/final.def --frozen $(BUILD_DIR)/final.def)
+# The frozen design is checked as placed, and a changed layout also against the frozen one.
+FROZEN_CHECK   = $(filter $(BUILD_DIR),$(CHECK_DIR))
+FLOORPLAN_ARGS = $(if $(FROZEN_CHECK),--def $(BUILD_DIR)/place.def,--def $(CHECK_DIR)/final.def --frozen $(BUILD_DIR)/final.def)
+check-floorplan: $(if $(CHECK_LAYOUT),$(if $(FROZEN_CHECK),$(BUILD_DIR)/place.odb,$(CHECK_LAYOUT)))
+	openroad -python -no_splash -exit scripts/check_floorplan.py --flow flow $(FLOORPLAN_ARGS)
 
 SKEW_LIMIT ?= 60
 check-skew: $(CHECK_LAYOUT)

@@ -87,3 +87,49 @@ reason = "a FIFO word is read only once the synchronized write pointer shows it 
 what = "unread_input"
 names = ["tel_data[29]", "tel_data[30]", "tel_data[31]"]
 reason = "bits 31:29 of the telemetry word are reserved and ignored by the specification"
+
+# FAULTS
+# Each fault damages one built file of the frozen layout, and one of our own checks must fail on
+# it. The checks then run on the files as they are (CHECK_LAYOUT empty), so nothing is rebuilt.
+[[fault]]
+name = "memory_turned"
+build = "python3 tests/faults/plant.py turn_memory build/dcu"
+command = "make check-floorplan CHECK_LAYOUT="
+says = "FAIL memory rows"
+needs = ["build/dcu/place.def", "build/dcu/final.def"]
+
+[[fault]]
+name = "clock_leaf_loaded"
+build = "python3 tests/faults/plant.py slow_clock_leaf build/dcu"
+command = "make check-skew CHECK_LAYOUT="
+says = "SKEW FAIL"
+needs = ["build/dcu/final.def", "build/dcu/final.spef"]
+
+[[fault]]
+name = "banned_master"
+build = "python3 tests/faults/plant.py banned_master build/dcu"
+command = "make check-cells CHECK_LAYOUT="
+says = "CELLS FAIL"
+needs = ["build/dcu/final.def"]
+
+[[fault]]
+name = "kit_figure"
+build = "make kit && python3 tests/faults/plant.py kit_figure build/kit"
+command = "python3 scripts/check_kit_update.py --kit build/kit"
+says = "KIT UPDATE FAIL"
+
+[[fault]]
+name = "clock_gates_open"
+build = "python3 tests/faults/plant.py gates_open build/dcu"
+command = "make check-power CHECK_LAYOUT="
+says = "POWER RATIO FAIL"
+needs = ["build/dcu/final.v", "build/dcu/final.def"]
+release = true
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/plant.py scan_enable_cut build/dcu"
+command = "make check-scan CHECK_LAYOUT="
+says = "SCAN FAIL"
+needs = ["build/dcu/final.v"]
+release = true
