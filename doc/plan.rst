@@ -522,24 +522,68 @@ repair buffers, uses 65% of the core.
   height, on M4 and M6. Telemetry, sideband, test, clock and reset pins are
   on the south edge at the notch, on M5 and M7.
 * Each lane's column table sits in the band, against its own macro row,
-  below the lane's middle macro.
-* The drift estimator, configuration and basis unit sit in the middle of the
-  band, the input stage at its west end and the output stage at its east end.
+  below the lane's middle macro. Rows end 4 um short of each side of it,
+  which leaves the router the horizontal tracks that the table's blockage
+  and the power straps take from the gcells beside it.
+* Each lane's logic is fenced, for global placement only, into the half of
+  the band that faces its own memories. A strip of 28 um along the middle of
+  the band is left for the distribution and gathering pipes, and the lane
+  fences stop 30 um short of the notch, so that the drift estimator,
+  configuration and basis unit have the middle of the band at full height.
+* The input stage is fenced into the west 110 um of the strip and the output
+  stage, with its queue, into the east 110 um, each next to its own pins.
+  The cells of the configuration unit keep two free sites on each side, since
+  its read-back multiplexers gather the tables and banks of all eight lanes.
 * Signals route on M1 to M7. M8 and M9 carry only the power mesh, fed at the
   block's supply pins on M9.
 
 Clock structure
 ---------------
 
-clk_core enters at the south edge in the notch and rises through it to the
-band's centre. From a root buffer there, a balanced trunk feeds one tap per
-lane and one each for the west, centre and east logic. The lane clock gates
-sit at the trunk's taps, so that a lane's whole subtree stops when the unit
-is idle. The west, centre and east taps carry an always-enabled gate of the
-same cell. Synthesis adds fine-grain gates below them. The tree must hold
-clk_core skew to the specification's 60 ps over every register, gated or
-not, and we aim at 35 ps. Macro clock pins are balanced with the lane
-registers. clk_tel has a small tree of its own.
+clk_core enters at the south edge in the notch, where a BUFx12f next to
+the pin drives the wire up to the band. The tree is built from that buffer
+through the eight lane gates and the west, centre, east, basis and drift
+gates, each placed by placement at the centre of its own registers, and on
+below them through the fine-grain gates that synthesis adds. The tree
+builder balances each gate's branch against the others, so a lane's whole
+subtree stops with its gate when the unit is idle. The west, centre and
+east gates are always enabled and use the same cell as the lane gates.
+The tree must hold clk_core skew to the specification's 60 ps over every
+register and memory clock pin, gated or not, and we aim at 35 ps. clk_tel
+has a small tree of its own.
+
+The plan first put a root buffer in the middle of the band, with a
+balanced trunk to taps near it and the thirteen gates at the taps. We
+built that structure from the same placement (runs/clock_structure.rst)
+and kept the tree from the entry buffer instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, clk_core
+     - tree through the gates (built)
+     - trunk with the gates at its taps
+   * - skew SS / TT / FF, registers and memory clock pins
+     - 40.8 / 28.8 / 25.0 ps
+     - 41.8 / 30.0 / 31.7 ps
+   * - insertion delay per branch, SS
+     - 391 to 413 ps
+     - 414 to 440 ps
+   * - ungated part, idle power
+     - 0.352 mW (12.5% of idle)
+     - 0.066 mW (1.5% of idle)
+   * - idle against full load, standard cells
+     - 5.2%
+     - 7.1%
+   * - setup / hold after extraction, SS
+     - +18.5 / +10.5 ps
+     - -1.3 / -6.2 ps
+
+The trunk saves power above the gates, but the always-enabled west, centre
+and east branches then fan out from the middle of the band as trees of
+their own, and they cost more than the trunk saves. The figures are from
+the layout of commit f329bdf. The tree of the current layout is measured
+again at sign-off (README).
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the insertion delay of the tree is not part of them. Integration balances

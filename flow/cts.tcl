@@ -12,15 +12,18 @@ foreach clock {clk_core clk_tel} {
     set pin [[$block findBTerm $clock] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
     set y [expr {[$pin yMax] / double($dbu) + 4.0}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $clock -location [list $x $y] \
-        -buffer_name ${clock}_entry -net_name ${clock}_entry
-    set_dont_touch [get_cells ${clock}_entry]
+    # The layout tool appends a number to the name it is given, so the buffer is kept by handle.
+    set entry [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $clock -location [list $x $y] \
+        -buffer_name ${clock}_entry -net_name ${clock}_entry]
+    set_dont_touch $entry
 }
 
 # CLOCK TREES
 # clk_core reaches five always-enabled or unit gates and one gate a lane, which placement put at
-# the centres of their own registers. The tree is built from the port through them, so that the
-# lane gates stand at the trunk's taps and every branch is balanced against the others.
+# the centres of their own registers. The tree is built from the entry buffer through them, so
+# that each gate's branch is balanced against the others. A trunk with the gates at taps near the
+# band's centre skewed no better and drew more power at idle, since the always-enabled branches
+# then fan out from the centre.
 set cts_options [list -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40]

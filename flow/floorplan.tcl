@@ -117,9 +117,13 @@ foreach inst [$block getInsts] {
 # ROWS
 # Rows stay in the band and in the notch. The channels and the gap in the middle of the north row
 # get none, and a hard blockage over each keeps the placer out as well: cells there would only be
-# drawn toward the far ends of the memories, where the read data pins lie.
+# drawn toward the far ends of the memories, where the read data pins lie. The rows beside each
+# column table end 4 um short of it, because the global router ran short of horizontal tracks in
+# the gcells at the table's sides, where its blockage and the power straps leave few. No rows
+# stand beside the memories.
 set halo 2.0
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+set side_halo 4.0
+cut_rows -halo_width_x $side_halo -halo_width_y $halo -row_min_width 14
 set south_top [expr {$core_y0 + $ram_h}]
 set north_bottom [expr {$core_y1 - $ram_h}]
 set notch_x0 [expr {[slot_x 10] - $notch}]
@@ -145,7 +149,7 @@ create_blockage -region [list $notch_x0 $north_bottom $notch_x1 $core_y1]
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+    -halo_width_x $side_halo -halo_width_y $halo -row_min_width 14
 
 # PINS
 # Pixel input on the west edge and pixel output on the east edge, spread over the band on M4 and
@@ -221,9 +225,9 @@ foreach name $south {
 # read data run up the channels and straight into their lane. The fences leave a strip along the
 # middle of the band for the distribution and gathering pipes, and room at both ends and at the
 # centre for the input, output and central units.
-set strip 20.0
+set strip 28.0
 set trim_end 24.0
-set trim_centre 10.0
+set trim_centre 30.0
 set band_mid [expr {($south_top + $north_bottom) / 2}]
 for {set lane 0} {$lane < 8} {incr lane} {
     set slots [dict values [dict get $placed $lane]]
@@ -247,6 +251,24 @@ for {set lane 0} {$lane < 8} {incr lane} {
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
         if {[string first "g_lane\[$lane\].u_lane." $name] == 0} { $group addInst $inst }
+    }
+}
+
+# STREAM ENDS
+# The input stage sits at the west end of the strip and the output stage, with its queue, at the
+# east end, each next to its own pins. Left to global placement, the output queue settled in the
+# strip beside lanes 2 and 5, where the global router found the band's horizontal tracks short.
+set end_length 110.0
+set strip_y0 [expr {$band_mid - $strip / 2}]
+set strip_y1 [expr {$band_mid + $strip / 2}]
+foreach {unit x0 x1} [list u_ingress $core_x0 [expr {$core_x0 + $end_length}] \
+                           u_egress [expr {$core_x1 - $end_length}] $core_x1] {
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $strip_y0] [dbu $x1] [dbu $strip_y1]
+    set group [odb::dbGroup_create $region $unit]
+    foreach inst [$block getInsts] {
+        if {[string first "$unit." [$inst getName]] == 0} { $group addInst $inst }
     }
 }
 

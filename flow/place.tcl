@@ -7,6 +7,13 @@ file mkdir $build/reports
 # A first pass places the flops for the chains, and the timing-driven pass refines it with
 # the chains in.
 set density 0.60
+
+# CONFIGURATION UNIT
+# The read-back multiplexers of the configuration unit gather the tables and banks of all eight
+# lanes, and the global router ran short of horizontal tracks over them. Their cells keep free
+# sites on each side.
+set_placement_padding -instances [get_cells u_config.*] -left 2 -right 2
+
 global_placement -density $density
 
 # SCAN CHAINS

@@ -4,8 +4,12 @@ read_stage cts
 file mkdir $build/reports
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+# Pin access needs most of the reserve on M2 and M3. Above them a smaller reserve serves, and the
+# horizontal tracks beside the column tables and over the configuration unit need all that it
+# leaves. The router may go on past the point where its rounds gain little.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # The nets that the repair and the legalizer touch are routed again at the end of the session.

@@ -33,7 +33,7 @@ flow.
      - 
      - 
      - 48,720 cells
-     - synth_cells.rst
+     - (replaced by synth-2)
    * - place-1
      - RTL of commit 2441151
      - placement, ideal clocks
@@ -94,3 +94,53 @@ flow.
      - 0
      - 11,161
      - signoff_2.rst
+   * - synth-2
+     - frozen RTL with the lane-count check, commit 12741c5
+     - synthesis at 8 and 4 lanes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,413 (52,700 cells); 4 lanes 8,252 (51,761 cells)
+     - synth_cells.rst
+   * - kit-1
+     - layout of final-2 at the updated kit's RC, unrepaired
+     - timing, both modes, three corners
+     - +27.6
+     - 0
+     - +6.9
+     - 
+     - 
+     - 
+     - kit_trial.rst
+   * - cong-1 to cong-10
+     - floorplan, placement and global-route settings
+     - detailed routing
+     - +4.4 to +35.7 (global route)
+     - 0
+     - 
+     - 8 to 176
+     - 0
+     - 
+     - congestion.rst
+   * - cong-11
+     - input and output stages at the strip's ends, reserve 0.10 on M4 to M7
+     - detailed routing
+     - +6.2 (global route)
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - congestion.rst
+   * - clock-1
+     - trunk with the gates at its taps, placement of final-2
+     - extraction
+     - -1.3
+     - 
+     - -6.2
+     - 
+     - 0
+     - 
+     - clock_structure.rst
