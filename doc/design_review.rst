@@ -143,6 +143,11 @@ found these faults:
      - minor
      - The table is written again by script from the frozen RTL. The specification gives the measured size (52,700 cells synthesized, 66,747 routed) in place of the estimate of 80,000, and the starting utilization of the locked outline as 63.7%.
      - make unit-cells, runs/synth_cells.rst
+   * - 21
+     - A Verilator run of the routed netlist with the kit's cell models fails from the first frame, while the simulator and the sign-off's gate simulation pass. A design fault behind it would reach silicon unseen.
+     - serious until explained
+     - Not a design fault: Verilator builds the kit's scan flop model (an edge table) as a blocking update, so a flop can take its driver's new value in the same edge. With plain flop models the twelve runs pass in Verilator. No RTL change.
+     - runs/verilator_gatesim.rst
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. No
