@@ -3,7 +3,7 @@ SHELL        := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN_TOP   := dcu
-THREADS      ?= 6
+THREADS      ?= 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD_DIR    := build/dcu
 PYTHON       ?= python3
@@ -44,8 +44,8 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth unit-cells kit kit-trial floorplan pdn place cts route finish gds views layout signoff signoff-full early check-floorplan \
-        check-skew check-cells check-scan check-power xcheck equivalence ci ci-function ci-early ci-layout image versions clean
+.PHONY: FORCE synth unit-cells kit kit-trial eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco early check-floorplan \
+        check-skew check-cells check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -122,30 +122,19 @@ $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb flow/gds.py FORCE
 $(BUILD_DIR)/dcu.gds: $(BUILD_DIR)/gds.stamp
 	klayout -zz -r flow/gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@
 
-# HAND-OFF VIEWS
-# Each timing view is written in a session of its own corner.
-VIEW_CORNERS := slow typical fast
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(VIEW_CORNERS) $(LAYOUT))
-
-$(BUILD_DIR)/views/dcu.lef: $(BUILD_DIR)/views.stamp
-	@mkdir -p $(@D)
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD_DIR)/views/$$corner.log flow/views.tcl; \
-	done
-	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/dcu.v
-	cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/dcu.spef
-	cp $(BUILD_DIR)/final.sdc $(BUILD_DIR)/views/dcu.sdc
-	cp $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.gds
-
 # KIT UPDATE
 # The late kit update is a changed copy of the installed kit under build/kit, made at build time
 # and compared with the installed one figure by figure.
 KIT_DIR := build/kit
 
-kit:
+KIT_FILES := $(addprefix $(KIT_DIR)/,rcx_patterns.rules setRC.tcl banned.txt manifest.txt)
+
+# The copy is written afresh each time, and a file is rewritten only when its content changes.
+$(KIT_FILES) &: scripts/kit_update.py scripts/check_kit_update.py FORCE
 	$(PYTHON) scripts/kit_update.py --out $(KIT_DIR)
 	$(PYTHON) scripts/check_kit_update.py --kit $(KIT_DIR)
+
+kit: $(KIT_FILES)
 
 # KIT TRIAL
 # The frozen layout is timed unrepaired with the installed and the updated extraction rules. The
@@ -176,6 +165,70 @@ kit-trial: kit
 	        --csv $(TRIAL_DIR)/$$extraction/classes.csv | tee $(TRIAL_DIR)/$$extraction/classes.txt; \
 	done
 
+# ECO
+# The late kit update's ECO runs on the frozen routed database with the kit under build/kit. It
+# never reruns synthesis, placement or the clock trees.
+ECO_DIR := build/eco
+export ECO_DIR KIT_DIR
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(KIT_FILES) flow/setup.tcl flow/eco.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(DONT_USE_CELLS) $(LAYOUT))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
+	$(LAYOUT) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,klayout)
+
+$(ECO_DIR)/dcu.gds: $(ECO_DIR)/gds.stamp
+	klayout -zz -r flow/gds.py -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@
+
+eco: $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/dcu.gds
+
+# HAND-OFF VIEWS
+# Views are built for the frozen layout and for the ECO layout, the hand-off. Each timing view is
+# written in a session of its own corner, and the shift mode's constraints in one of their own.
+# The tool's own header line is dropped, so that the views can be compared with the committed
+# copies. The kit's one set of extraction rules gives the same parasitics at every corner.
+VIEW_CORNERS := slow typical fast
+define view_rules
+$(1)/views.stamp: $(1)/final.odb $(1)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) FORCE
+	$$(call stamp,$(VIEW_CORNERS) $$(LAYOUT))
+
+$(1)/views/dcu.lef: $(1)/views.stamp
+	@mkdir -p $(1)/views
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_DIR=$(1) VIEW_CORNER=$$$$corner $$(LAYOUT) -log $(1)/views/$$$$corner.log flow/views.tcl; \
+	done
+	VIEW_DIR=$(1) VIEW_CORNER=typical VIEW_MODE=shift $$(LAYOUT) -log $(1)/views/shift.log flow/views.tcl
+	sed -i '1{/generated-by/d}' $(1)/views/dcu.lef $(1)/views/dcu_*.lib $(1)/views/dcu_*.sdc
+	cp $(1)/final.v $(1)/views/dcu.v
+	for corner in SS TT FF; do cp $(1)/final.spef $(1)/views/dcu_$$$$corner.spef; done
+	cp $(1)/dcu.gds $(1)/views/dcu.gds
+endef
+$(eval $(call view_rules,$(BUILD_DIR)))
+$(eval $(call view_rules,$(ECO_DIR)))
+
+# The committed abstracts are those of the hand-off, and of the frozen layout under views/frozen.
+VIEW_FILES := dcu.lef dcu_slow.lib dcu_typical.lib dcu_fast.lib dcu_func.sdc dcu_shift.sdc
+views-commit: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef
+	@mkdir -p views/frozen
+	cp $(addprefix $(ECO_DIR)/views/,$(VIEW_FILES)) views/
+	cp $(addprefix $(BUILD_DIR)/views/,$(VIEW_FILES)) views/frozen/
+
+# TRUNK TRIAL
+# The planned trunk with the gates at its taps, built on the frozen placement and taken through
+# routing and extraction for comparison with the tree of flow/cts.tcl (runs/clock_structure.rst).
+TRUNK_DIR := build/trunk
+trunk-trial: $(BUILD_DIR)/place.odb
+	@mkdir -p $(TRUNK_DIR)
+	cp $(BUILD_DIR)/place.odb $(TRUNK_DIR)/place.odb
+	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/cts.log flow/cts_trunk.tcl
+	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/route.log flow/route.tcl
+	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/final.log flow/finish.tcl
+	$(MAKE) --no-print-directory check-skew check-power CHECK_DIR=$(TRUNK_DIR) CHECK_LAYOUT=
+
 floorplan: $(BUILD_DIR)/pdn.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
@@ -183,7 +236,7 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/dcu.gds
-views: $(BUILD_DIR)/views/dcu.lef
+views: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef
 layout: finish gds
 
 # CHECKS
@@ -271,11 +324,23 @@ ci-layout: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds
 ci:
 	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells xcheck,build/ci)
 
-signoff-full: $(BUILD_DIR)/dcu.gds
-	signoff run signoff/dcu.toml -j 4 --out build/signoff/dcu
+# The frozen layout and the ECO layout are each signed off with every own check. SIGNOFF_ARGS
+# can add --release or --record. Only one sign-off runs at a time, since each takes most of the
+# memory.
+SIGNOFF_ARGS ?=
+signoff-frozen: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
+	signoff run signoff/dcu.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu
+
+signoff-eco: $(ECO_DIR)/dcu.gds $(ECO_DIR)/views/dcu.lef $(KIT_FILES)
+	signoff run signoff/dcu_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu_eco
+
+FROZEN_CHECKS := check-floorplan check-skew check-cells check-scan check-power equivalence
+ECO_CHECKS    := $(addsuffix -eco,$(FROZEN_CHECKS))
+$(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory $* CHECK_DIR=$(ECO_DIR)
 
 signoff:
-	$(call run_steps,layout signoff-full check-floorplan check-skew check-cells check-scan check-power xcheck equivalence,build/steps)
+	$(call run_steps,layout views kit signoff-frozen $(FROZEN_CHECKS) xcheck signoff-eco $(ECO_CHECKS),build/steps)
 
 # PICTURE
 IMAGE_STAGE ?= final

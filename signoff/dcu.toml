@@ -133,3 +133,17 @@ command = "make check-scan CHECK_LAYOUT="
 says = "SCAN FAIL"
 needs = ["build/dcu/final.v"]
 release = true
+
+# VIEWS
+# The frozen layout's abstracts, committed under views/frozen by make views-commit.
+[[rebuilt]]
+committed = "views/frozen/*.lef"
+built = "build/dcu/views/*.lef"
+
+[[rebuilt]]
+committed = "views/frozen/*.lib"
+built = "build/dcu/views/*.lib"
+
+[[rebuilt]]
+committed = "views/frozen/*.sdc"
+built = "build/dcu/views/*.sdc"
