@@ -44,7 +44,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth unit-cells kit kit-trial eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco early check-floorplan \
+.PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco early check-floorplan \
         check-skew check-cells check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
@@ -164,6 +164,25 @@ kit-trial: kit
 	    $(PYTHON) scripts/timing_classes.py --before $(TRIAL_DIR)/$$extraction/installed --after $(TRIAL_DIR)/$$extraction/updated \
 	        --csv $(TRIAL_DIR)/$$extraction/classes.csv | tee $(TRIAL_DIR)/$$extraction/classes.txt; \
 	done
+
+# ECO TIMING
+# The ECO layout is timed as the trial timed the frozen one, with OpenRCX and the updated rules,
+# and compared by path class with the frozen layout before the update and unrepaired after it.
+eco-timing: eco kit-trial
+	@mkdir -p $(TRIAL_DIR)
+	TIME_DEF=$(ECO_DIR)/final.def TIME_RULES=$(KIT_DIR)/rcx_patterns.rules TIME_LAYER_RC=$(KIT_DIR)/setRC.tcl \
+	    TIME_SPEF=$(TRIAL_DIR)/openrcx_eco.spef openroad -no_splash -exit scripts/time_corner.tcl \
+	    > $(TRIAL_DIR)/openrcx_eco.log 2>&1 || { tail -n 5 $(TRIAL_DIR)/openrcx_eco.log; exit 1; }
+	for mode in func shift; do for corner in SS TT FF; do \
+	    out=$(TRIAL_DIR)/openrcx/eco/$${mode}_$$corner; mkdir -p $$out; \
+	    TIME_DB=$(ECO_DIR)/final.odb TIME_SPEF=$(TRIAL_DIR)/openrcx_eco.spef TIME_SDC=constraints/dcu_$$mode.sdc \
+	        TIME_CORNER=$$corner TIME_OUT=$$out $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 \
+	        || { tail -n 5 $$out/session.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/timing_classes.py --before $(TRIAL_DIR)/openrcx/updated --after $(TRIAL_DIR)/openrcx/eco \
+	    --csv $(TRIAL_DIR)/openrcx/eco_classes.csv | tee $(TRIAL_DIR)/openrcx/eco_classes.txt
+	$(PYTHON) scripts/timing_classes.py --before $(TRIAL_DIR)/openrcx/installed --after $(TRIAL_DIR)/openrcx/eco \
+	    --csv $(TRIAL_DIR)/openrcx/update_classes.csv > $(TRIAL_DIR)/openrcx/update_classes.txt
 
 # ECO
 # The late kit update's ECO runs on the frozen routed database with the kit under build/kit. It
@@ -343,9 +362,10 @@ signoff:
 	$(call run_steps,layout views kit signoff-frozen $(FROZEN_CHECKS) xcheck signoff-eco $(ECO_CHECKS),build/steps)
 
 # PICTURE
-IMAGE_STAGE ?= final
-image: $(BUILD_DIR)/$(IMAGE_STAGE).odb
-	IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=runs/layout.png IMAGE_WIDTH=640 \
+# The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).
+IMAGE_PNG ?= runs/layout.png
+image: $(CHECK_LAYOUT)
+	IMAGE_DEF=$(CHECK_DIR)/final.def IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
 
 versions:

@@ -144,3 +144,53 @@ flow.
      - 0
      - 
      - clock_structure.rst
+   * - verilator-1
+     - routed netlist of final-2 in Verilator with the kit's cell models
+     - gate simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - verilator_gatesim.rst
+   * - final-3
+     - RTL of commit 12741c5, scripts of commit 253ae06
+     - extraction, GDS
+     - +36.6
+     - 0
+     - +12.6
+     - 1 on 1 edge
+     - 0
+     - 10,911
+     - congestion.rst
+   * - signoff-3
+     - layout of final-3
+     - full sign-off, SIGNOFF PASS
+     - +40.3
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 10,911
+     - signoff_3.rst
+   * - kit-2, eco-1
+     - layout of final-3 at the updated RC; ECO of commit 253ae06
+     - timing by class; ECO to GDS
+     - +35.4 unrepaired, +31.2 after
+     - 0
+     - +8.9, +15.2
+     - none reported
+     - 0
+     - 10,918
+     - eco.rst
+   * - signoff-eco-1
+     - layout of eco-1, updated extraction rules
+     - full sign-off, SIGNOFF PASS
+     - +31.0
+     - 0
+     - +15.2
+     - 
+     - 0
+     - 10,918
+     - signoff_3.rst

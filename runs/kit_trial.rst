@@ -161,3 +161,8 @@ Not checked
 * Crosstalk, IR drop and power at the new capacitance were not looked at.
 * The memories have a typical view only, so the memory classes are
   estimates.
+
+The frozen layout of run final-3, which replaced that of final-2, was timed
+the same way before the ECO (run kit-2): setup falls from +40.0 ps to
++35.4 ps at the slow corner, and again nothing fails. Its figures are in
+the ECO record (eco.rst).
