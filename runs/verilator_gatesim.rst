@@ -1,5 +1,5 @@
 Gate simulation in Verilator with the kit's cell models
-======================================================
+=======================================================
 
 The routed netlist passes the testbench in the project's simulator, which
 reads the kit's cell models, and in the sign-off's gate simulation, which
