@@ -194,3 +194,13 @@ flow.
      - 0
      - 10,918
      - signoff_3.rst
+   * - signoff-3-release, signoff-eco-1-release
+     - layouts of final-3 and eco-1, commit 647c1bb
+     - release sign-off of both, SIGNOFF PASS
+     - +40.3, +31.0
+     - 0
+     - +5.7, +15.2
+     - 
+     - 0
+     - 10,911, 10,918
+     - signoff_3.rst

@@ -16,7 +16,18 @@ kept ports, pins, pin order, outline, logic and clock tree::
     PASS  frozen       6 of 6 items passed, 208 s
     PASS  goals        5 of 5 items passed, 0 s      (die area, frame, latency, no cell moved or removed)
 
-The faults check ran the four faults that are not kept for a release in
+Both configurations were then run with ``--release`` (runs
+signoff-3-release and signoff-eco-1-release), which plants the scan-shift
+and idle-power faults as well and compares every figure with the record::
+
+    PASS  faults       6 of 6 items passed, 388 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dcu: 31 passed; not applicable: frozen, antenna, levels
+    PASS  faults       6 of 6 items passed, 380 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dcu_eco: 32 passed; not applicable: antenna, levels
+
+In the recorded runs the faults check ran the four faults that are not kept for a release in
 each run (floorplan, skew, banned master, kit copy), and each turned its own
 check from pass to fail. The scan and idle-power faults run only with
 ``--release``. The drc check ran the deck on 482 of the die's 2,408
