@@ -13,12 +13,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST INPUTS
-# Functional mode holds both test inputs low, and shift mode holds both high.
+# Functional mode holds test_mode low and shift mode holds it high. The scan enable is held low
+# in functional mode only, and shift mode times it as data (SCAN below).
 set test_level [expr {$dcu_mode eq "shift" ? 1 : 0}]
 set_case_analysis $test_level [get_ports test_mode]
-
-# The scan enable is held in each mode, so no shift-to-capture transition is timed here.
-set_case_analysis $test_level [get_ports scan_en]
+if {$dcu_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # The timing views of the block leave the driver out, since a model would count it into every arc.
@@ -66,11 +67,20 @@ set_input_delay {*}$tel_outside -max 2500 $telemetry
 set_input_delay {*}$tel_outside -min 0 $telemetry
 
 # SCAN
+# Every scan port has 1.0 ns outside the block, in both modes, counted from the mean clock
+# arrival of its chain's clock.
+set scan_budget 1000
+
+# scan_en reaches the flops and clock gates of both domains, so it is timed against each clock.
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$tel_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$tel_outside -min 0 -add_delay [get_ports scan_en]
 for {set chain 0} {$chain < 32} {incr chain} {
     set outside [expr {$chain == 31 ? $tel_outside : $core_outside}]
-    set_input_delay {*}$outside -max 1000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 1000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
@@ -86,11 +96,12 @@ set_false_path -hold -from $reset_ports
 # TELEMETRY CROSSING
 # The Gray pointers, the FIFO words behind them and the cross-domain resets pass through
 # two-flop synchronizers. One functional clk_core period bounds their skew and the age of a
-# FIFO word when its pointer arrives.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_tel] -to [get_clocks clk_core] 740.7
+# FIFO word when its pointer arrives. The bound starts at registers, so that scan_en, which is
+# timed against both clocks, is not held to it.
+set_max_delay -ignore_clock_latency -from [all_registers -clock clk_tel] -to [get_clocks clk_core] 740.7
 
 # The same bound holds toward clk_tel for the read pointer and the clk_core reset.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tel] 740.7
+set_max_delay -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_tel] 740.7
 
 # Hold between asynchronous clocks is meaningless at a synchronizer, whose first stage may
 # go metastable by design.

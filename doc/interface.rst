@@ -140,8 +140,11 @@ m_axis_tuser and m_axis_tlast are only meaningful while m_axis_tvalid is high, a
 in reset. The timing budgets are those of the specification: 300 ps of input
 delay on the s_axis inputs and m_axis_tready, 335 ps of output delay on the
 m_axis outputs and s_axis_tready, 2.5 ns on tel_data and tel_valid. We give
-the sideband outputs 335 ps as well. In shift mode the scan inputs have
-1.0 ns of input delay and the scan outputs 1.0 ns of output delay. All
+the sideband outputs 335 ps as well. The scan ports (scan_en, scan_in and
+scan_out) have 1.0 ns outside the block in both modes, against the clock of
+their chain (scan_en against both clocks). Shift mode checks their setup
+and hold at 250 MHz. Functional mode holds scan_en at 0 and checks only the
+hold of scan_in and scan_out, since nothing captures them there. All
 budgets count from the mean clock arrival at the block's registers.
 
 Beat kinds

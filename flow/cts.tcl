@@ -45,6 +45,7 @@ report_worst_slack -min >> $build/reports/cts_timing_before.txt
 
 repair_timing -setup
 repair_timing -hold -hold_margin 20
+repair_shift_hold 20
 detailed_placement
 check_placement
 

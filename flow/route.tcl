@@ -18,6 +18,7 @@ global_route -start_incremental
 repair_design_with_test_inputs
 repair_timing -setup
 repair_timing -hold -hold_margin 20
+repair_shift_hold 20
 detailed_placement
 check_placement
 global_route -end_incremental

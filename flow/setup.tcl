@@ -59,3 +59,13 @@ proc repair_design_with_test_inputs {} {
     repair_design
     read_sdc $::env(FLOW_SDC)
 }
+
+# Shift mode times scan_en as data. Its paths into the flops' scan enables and the clock gates'
+# test enables get a hold repair of their own, with the shift constraints in place of the
+# functional ones, since a second SDC read in one session only adds to the first.
+proc repair_shift_hold {margin} {
+    unset_case_analysis [get_ports scan_en]
+    read_sdc constraints/dcu_shift.sdc
+    repair_timing -hold -hold_margin $margin
+    read_sdc $::env(FLOW_SDC)
+}

@@ -27,8 +27,8 @@ model = ["models/fakeregfile_64x64.v"]
 
 # PORTS
 # The sideband outputs leave from registers like the stream outputs and get
-# their budget. The scan ports and every port in shift mode follow the stream
-# ports' budgets, which the 4 ns shift period covers easily.
+# their budget. Every scan port has 1.0 ns outside the block in both modes,
+# and in shift mode the other ports keep their functional budgets.
 [[timing.port]]
 name = "sb_*"
 modes = ["func"]
@@ -36,7 +36,6 @@ output_ns = [0.0, 0.335]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
@@ -111,6 +110,13 @@ build = "python3 tests/faults/plant.py banned_master build/dcu"
 command = "make check-cells CHECK_LAYOUT="
 says = "CELLS FAIL"
 needs = ["build/dcu/final.def"]
+
+[[fault]]
+name = "timing_miss"
+build = "python3 tests/faults/plant.py timing_miss build/dcu"
+command = "python3 scripts/flow_timing.py --dir build/dcu/timing --title planted --out build/dcu/timing/planted.txt"
+says = "TIMING FAIL"
+needs = ["build/dcu/timing/func_SS/summary.txt", "build/dcu/timing/func_FF/summary.txt", "build/dcu/timing/shift_FF/summary.txt"]
 
 [[fault]]
 name = "kit_figure"
