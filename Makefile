@@ -44,7 +44,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco early check-floorplan \
+.PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement early check-floorplan \
         check-skew check-cells check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
@@ -115,6 +115,44 @@ $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb flow/setup.tcl flow/finish.tcl 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
+# EXTRACTION AND TIMING
+# The routed layout is extracted by OpenRCX, as in sign-off, with the vias' resistance from the
+# kit's layer RC file, since the technology LEF gives none. The layout tool's own extractor gave
+# other slacks than sign-off on the same layout (runs/extraction.rst). Each mode and corner is
+# then timed in a session of its own, the three corners of a mode side by side.
+define extract_layout
+TIME_DEF=$(1) TIME_RULES=$(2)/rcx_patterns.rules TIME_LAYER_RC=$(2)/setRC.tcl TIME_SPEF=$(3) \
+    openroad -no_splash -exit scripts/time_corner.tcl > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
+endef
+
+define time_layout
+for mode in func shift; do \
+    for corner in SS TT FF; do \
+        out=$(3)/$${mode}_$$corner; mkdir -p $$out; \
+        TIME_DB=$(1) TIME_SPEF=$(2) TIME_SDC=constraints/dcu_$$mode.sdc TIME_CORNER=$$corner TIME_OUT=$$out \
+            $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 & \
+    done; \
+    wait; \
+    for corner in SS TT FF; do \
+        grep -q '^TIME DONE' $(3)/$${mode}_$$corner/session.log || { tail -n 5 $(3)/$${mode}_$$corner/session.log; exit 1; }; \
+    done; \
+done
+$(PYTHON) scripts/flow_timing.py --dir $(3) --title $(4) --out $(3)/summary.txt $(5)
+endef
+
+$(BUILD_DIR)/extract.stamp: $(BUILD_DIR)/final.odb scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,openroad $(PLATFORM_DIR))
+
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/extract.stamp
+	$(call extract_layout,$(BUILD_DIR)/final.def,$(PLATFORM_DIR),$@)
+
+$(BUILD_DIR)/timing.stamp: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                           flow/setup.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD_DIR)/timing/summary.txt: $(BUILD_DIR)/timing.stamp
+	$(call time_layout,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/timing,"Frozen layout")
+
 # The GDS merge is KLayout's, on the final DEF.
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb flow/gds.py FORCE
 	$(call stamp,klayout)
@@ -165,36 +203,47 @@ kit-trial: kit
 	        --csv $(TRIAL_DIR)/$$extraction/classes.csv | tee $(TRIAL_DIR)/$$extraction/classes.txt; \
 	done
 
-# ECO TIMING
-# The ECO layout is timed as the trial timed the frozen one, with OpenRCX and the updated rules,
-# and compared by path class with the frozen layout before the update and unrepaired after it.
-eco-timing: eco kit-trial
-	@mkdir -p $(TRIAL_DIR)
-	TIME_DEF=$(ECO_DIR)/final.def TIME_RULES=$(KIT_DIR)/rcx_patterns.rules TIME_LAYER_RC=$(KIT_DIR)/setRC.tcl \
-	    TIME_SPEF=$(TRIAL_DIR)/openrcx_eco.spef openroad -no_splash -exit scripts/time_corner.tcl \
-	    > $(TRIAL_DIR)/openrcx_eco.log 2>&1 || { tail -n 5 $(TRIAL_DIR)/openrcx_eco.log; exit 1; }
-	for mode in func shift; do for corner in SS TT FF; do \
-	    out=$(TRIAL_DIR)/openrcx/eco/$${mode}_$$corner; mkdir -p $$out; \
-	    TIME_DB=$(ECO_DIR)/final.odb TIME_SPEF=$(TRIAL_DIR)/openrcx_eco.spef TIME_SDC=constraints/dcu_$$mode.sdc \
-	        TIME_CORNER=$$corner TIME_OUT=$$out $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 \
-	        || { tail -n 5 $$out/session.log; exit 1; }; \
-	done; done
-	$(PYTHON) scripts/timing_classes.py --before $(TRIAL_DIR)/openrcx/updated --after $(TRIAL_DIR)/openrcx/eco \
-	    --csv $(TRIAL_DIR)/openrcx/eco_classes.csv | tee $(TRIAL_DIR)/openrcx/eco_classes.txt
-	$(PYTHON) scripts/timing_classes.py --before $(TRIAL_DIR)/openrcx/installed --after $(TRIAL_DIR)/openrcx/eco \
-	    --csv $(TRIAL_DIR)/openrcx/update_classes.csv > $(TRIAL_DIR)/openrcx/update_classes.txt
-
 # ECO
 # The late kit update's ECO runs on the frozen routed database with the kit under build/kit. It
-# never reruns synthesis, placement or the clock trees.
+# never reruns synthesis, placement or the clock trees. The frozen layout is first extracted with
+# the updated rules and timed, and the ECO repairs what that timing shows. Its own layout is then
+# extracted and timed the same way.
 ECO_DIR := build/eco
 export ECO_DIR KIT_DIR
 
-$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(KIT_FILES) flow/setup.tcl flow/eco.tcl $(SDC_FILES) FORCE
+$(ECO_DIR)/before.stamp: $(BUILD_DIR)/final.odb $(KIT_FILES) scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,openroad)
+
+$(ECO_DIR)/before.spef: $(ECO_DIR)/before.stamp
+	@mkdir -p $(ECO_DIR)
+	$(call extract_layout,$(BUILD_DIR)/final.def,$(KIT_DIR),$@)
+
+$(ECO_DIR)/before_timing.stamp: $(ECO_DIR)/before.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                                flow/setup.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(ECO_DIR)/before/summary.txt: $(ECO_DIR)/before_timing.stamp
+	$(call time_layout,$(BUILD_DIR)/final.odb,$(ECO_DIR)/before.spef,$(ECO_DIR)/before,"Frozen layout with the updated rules",--report-only)
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before/summary.txt $(KIT_FILES) flow/setup.tcl flow/eco.tcl \
+                      $(SDC_FILES) $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(DONT_USE_CELLS) $(LAYOUT))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
-	$(LAYOUT) -log $(ECO_DIR)/eco.log flow/eco.tcl
+	ECO_TIMING=$(ECO_DIR)/before $(LAYOUT) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+$(ECO_DIR)/extract.stamp: $(ECO_DIR)/final.odb $(KIT_FILES) scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,openroad)
+
+$(ECO_DIR)/final.spef: $(ECO_DIR)/extract.stamp
+	$(call extract_layout,$(ECO_DIR)/final.def,$(KIT_DIR),$@)
+
+$(ECO_DIR)/timing.stamp: $(ECO_DIR)/final.spef $(ECO_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                         flow/setup.tcl $(SDC_FILES) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(ECO_DIR)/timing/summary.txt: $(ECO_DIR)/timing.stamp
+	$(call time_layout,$(ECO_DIR)/final.odb,$(ECO_DIR)/final.spef,$(ECO_DIR)/timing,"ECO layout with the updated rules")
 
 $(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb flow/gds.py FORCE
 	$(call stamp,klayout)
@@ -202,7 +251,15 @@ $(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb flow/gds.py FORCE
 $(ECO_DIR)/dcu.gds: $(ECO_DIR)/gds.stamp
 	klayout -zz -r flow/gds.py -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@
 
-eco: $(ECO_DIR)/final.odb
+# The ECO's timing by path class: the frozen layout with the installed rules (make's timing),
+# with the updated rules before the ECO, and the ECO layout.
+eco-timing: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/before/summary.txt $(ECO_DIR)/timing/summary.txt
+	$(PYTHON) scripts/timing_classes.py --before $(BUILD_DIR)/timing --after $(ECO_DIR)/before \
+	    --csv $(ECO_DIR)/update_classes.csv | tee $(ECO_DIR)/update_classes.txt
+	$(PYTHON) scripts/timing_classes.py --before $(ECO_DIR)/before --after $(ECO_DIR)/timing \
+	    --csv $(ECO_DIR)/eco_classes.csv | tee $(ECO_DIR)/eco_classes.txt
+
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/timing/summary.txt
 eco-gds: $(ECO_DIR)/dcu.gds
 
 # HAND-OFF VIEWS
@@ -212,7 +269,7 @@ eco-gds: $(ECO_DIR)/dcu.gds
 # copies. The kit's one set of extraction rules gives the same parasitics at every corner.
 VIEW_CORNERS := slow typical fast
 define view_rules
-$(1)/views.stamp: $(1)/final.odb $(1)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) FORCE
+$(1)/views.stamp: $(1)/final.odb $(1)/final.spef $(1)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) FORCE
 	$$(call stamp,$(VIEW_CORNERS) $$(LAYOUT))
 
 $(1)/views/dcu.lef: $(1)/views.stamp
@@ -246,6 +303,7 @@ trunk-trial: $(BUILD_DIR)/place.odb
 	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/cts.log flow/cts_trunk.tcl
 	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/route.log flow/route.tcl
 	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/final.log flow/finish.tcl
+	$(call extract_layout,$(TRUNK_DIR)/final.def,$(PLATFORM_DIR),$(TRUNK_DIR)/final.spef)
 	$(MAKE) --no-print-directory check-skew check-power CHECK_DIR=$(TRUNK_DIR) CHECK_LAYOUT=
 
 floorplan: $(BUILD_DIR)/pdn.odb
@@ -256,7 +314,7 @@ route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/dcu.gds
 views: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef
-layout: finish gds
+layout: finish gds $(BUILD_DIR)/final.spef $(BUILD_DIR)/timing/summary.txt
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
@@ -275,10 +333,17 @@ check-floorplan: $(if $(CHECK_LAYOUT),$(if $(FROZEN_CHECK),$(BUILD_DIR)/place.od
 	openroad -python -no_splash -exit scripts/check_floorplan.py --flow flow $(FLOORPLAN_ARGS)
 
 SKEW_LIMIT ?= 60
-check-skew: $(CHECK_LAYOUT)
+# Skew and insertion delay are read at each corner over every clk_core register and memory clock
+# pin, from the layout's extraction.
+check-skew: $(CHECK_LAYOUT) $(if $(CHECK_LAYOUT),$(CHECK_DIR)/final.spef)
 	@mkdir -p $(CHECK_DIR)/reports
-	SKEW_DEF=$(CHECK_DIR)/final.def SKEW_SPEF=$(CHECK_DIR)/final.spef SKEW_SDC=$(FLOW_SDC) SKEW_LIMIT_PS=$(SKEW_LIMIT) \
-	    $(SKEW_CHECK) 2>&1 | tee $(CHECK_DIR)/reports/skew_check.txt | grep '^\(late\|early\|SKEW\)'
+	@rm -f $(CHECK_DIR)/reports/skew_check.txt
+	for corner in SS TT FF; do \
+	    SKEW_DEF=$(CHECK_DIR)/final.def SKEW_SPEF=$(CHECK_DIR)/final.spef SKEW_SDC=$(FLOW_SDC) SKEW_CORNER=$$corner \
+	        SKEW_LIMIT_PS=$(SKEW_LIMIT) $(SKEW_CHECK) > $(CHECK_DIR)/reports/skew_check_$$corner.log 2>&1 || true; \
+	    grep '^\(SS\|TT\|FF\|SKEW\)' $(CHECK_DIR)/reports/skew_check_$$corner.log | tee -a $(CHECK_DIR)/reports/skew_check.txt; \
+	    grep -q '^SKEW PASS' $(CHECK_DIR)/reports/skew_check_$$corner.log || { echo "SKEW FAIL: no pass at $$corner"; exit 1; }; \
+	done
 
 check-cells: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DIR)/final.def
@@ -344,8 +409,8 @@ ci:
 	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells xcheck,build/ci)
 
 # The frozen layout and the ECO layout are each signed off with every own check. SIGNOFF_ARGS
-# can add --release or --record. Only one sign-off runs at a time, since each takes most of the
-# memory.
+# can add --release or --record. The two sign-offs run side by side at four jobs each, which
+# takes about half of the memory.
 SIGNOFF_ARGS ?=
 signoff-frozen: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
 	signoff run signoff/dcu.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu
@@ -358,8 +423,19 @@ ECO_CHECKS    := $(addsuffix -eco,$(FROZEN_CHECKS))
 $(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory $* CHECK_DIR=$(ECO_DIR)
 
+signoff-both:
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco
+
+# The flow's own timing of each layout is held to the sign-off's, mode by mode and corner by corner.
+AGREEMENT_PS ?= 2.0
+agreement:
+	$(PYTHON) scripts/timing_agreement.py --report build/signoff/dcu/report.json --flow $(BUILD_DIR)/timing \
+	    --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/agreement.txt
+	$(PYTHON) scripts/timing_agreement.py --report build/signoff/dcu_eco/report.json --flow $(ECO_DIR)/timing \
+	    --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/agreement.txt
+
 signoff:
-	$(call run_steps,layout views kit signoff-frozen $(FROZEN_CHECKS) xcheck signoff-eco $(ECO_CHECKS),build/steps)
+	$(call run_steps,layout eco eco-timing views kit signoff-both agreement $(FROZEN_CHECKS) xcheck $(ECO_CHECKS),build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).

@@ -33,70 +33,45 @@ set banned_libcells [get_lib_cells $banned]
 set_dont_use $banned_libcells
 puts "banned masters: [llength $banned] listed, [llength $banned_libcells] library cells barred over all corners"
 
-# MODES
-# Each mode is timed at every corner. The functional scenes are those of read_libraries, and
-# the shift scenes take the same files.
-proc corner_libraries {tag} {
-    set files {}
-    foreach vt {RVT LVT SLVT} {
-        foreach family {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                        AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                        SEQ_%s_%s_nldm_220123.lib} {
-            lappend files $::platform/lib/NLDM/asap7sc7p5t_[format $family $vt $tag]
+# TIMING AT THE NEW RC
+# The frozen layout was extracted with the updated rules and timed one mode and corner a session,
+# as sign-off times it (ECO_TIMING). The repair acts only on what that timing shows under its
+# margins. Setup keeps 10 ps for the rerouted nets' coupling, which the update does not model.
+# Hold keeps 6 ps, since flat timing at the parent can read hold inside the block a few ps worse
+# than the block alone.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 10.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 6.0}]
+set timing_dir $::env(ECO_TIMING)
+set setup_ends {}
+set hold_ends {}
+set electrical_before 0
+foreach mode {func shift} {
+    foreach corner {SS TT FF} {
+        set session $timing_dir/${mode}_$corner
+        foreach file {summary.txt endpoints.tsv} {
+            if {![file exists $session/$file]} { error "ECO FAIL: $session/$file is missing" }
         }
-    }
-    lappend files $::platform/lib/NLDM/fakeram7_2048x39.lib $::platform/lib/NLDM/fakeregfile_64x64.lib
-    return $files
-}
-
-set_mode func
-set_mode shift
-set scenes {}
-foreach {corner tag} {slow SS typical TT fast FF} {
-    define_scene shift_$corner -mode shift -liberty [corner_libraries $tag]
-    lappend scenes func $corner $corner shift $corner shift_$corner
-}
-set_mode func
-
-proc report_scenes {label} {
-    set file [open $::eco/reports/eco_slack_$label.txt w]
-    puts $file [format "%-6s %-8s %10s %10s %10s %10s" mode corner setup_ps setup_tns hold_ps hold_tns]
-    foreach {mode corner scene} $::scenes {
-        set setup [worst_slack -max -scene $scene]
-        set hold [worst_slack -min -scene $scene]
-        set setup_tns [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]
-        set hold_tns [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]
-        set row [format "%-6s %-8s %10.2f %10.2f %10.2f %10.2f" $mode $corner $setup $setup_tns $hold $hold_tns]
-        puts $file $row
-        puts "$label $row"
-        dict set ::slack $label $mode/$corner [list $setup $hold]
-    }
-    close $file
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::eco/reports/eco_electrical_$label.txt
-    set file [open $::eco/reports/eco_electrical_$label.txt]
-    dict set ::electrical $label [regexp -all {\(VIOLATED\)} [read $file]]
-    close $file
-    report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-        > $::eco/reports/eco_paths_$label.txt
-    report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-        >> $::eco/reports/eco_paths_$label.txt
-}
-
-# The specification limits the slew at every register clock pin at the typical corner. The
-# pin property gives the worst over all scenes, which bounds the typical one.
-set clock_slew_limit 60.0
-proc worst_clock_slew {} {
-    set worst 0.0
-    set worst_pin ""
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
+        set handle [open $session/summary.txt]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^(slew|cap|fanout)_violators (\d+)$} $line -> kind count]} {
+                incr electrical_before $count
+            }
         }
+        close $handle
+        set handle [open $session/endpoints.tsv]
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            lassign [split $line "\t"] side slack endpoint
+            if {$side eq "setup" && $slack < $setup_margin} { dict set setup_ends $endpoint 1 }
+            if {$side eq "hold" && $slack < $hold_margin} { dict set hold_ends $endpoint 1 }
+        }
+        close $handle
     }
-    return [list $worst $worst_pin]
 }
+set under_setup [dict size $setup_ends]
+set under_hold [dict size $hold_ends]
+puts "before the repair: $under_setup setup and $under_hold hold endpoints under the margins,\
+$electrical_before slew, capacitance and fanout violators"
 
 # SNAPSHOT
 proc snapshot {} {
@@ -152,33 +127,54 @@ proc banned_instances {} {
     return $found
 }
 
-# TIMING AT THE NEW RC
-# The design is routed, so the measurement before any edit is taken on extracted wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $eco/eco_before.spef
-read_spef $eco/eco_before.spef
+# REPAIR TIMING
+# The repair session reads both modes' constraints at every corner. The kit has one set of
+# extraction rules, so one SPEF serves every scene. Read for named corners only, it would leave
+# the shift scenes without parasitics.
+proc corner_libraries {tag} {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        foreach family {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                        AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                        SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_[format $family $vt $tag]
+        }
+    }
+    lappend files $::platform/lib/NLDM/fakeram7_2048x39.lib $::platform/lib/NLDM/fakeregfile_64x64.lib
+    return $files
+}
 
-# The port budgets count from the mean clock arrival, so the constraints are read once the
-# clock nets have their extracted wires. Their output loads are timed only after the
-# parasitics are read again.
-read_sdc -mode func constraints/dcu_func.sdc
-read_sdc -mode shift constraints/dcu_shift.sdc
-read_spef $eco/eco_before.spef
-report_scenes before
-set clock_slew_before [worst_clock_slew]
-puts "worst clock pin slew before: [lindex $clock_slew_before 0] ps at [lindex $clock_slew_before 1]"
+proc read_timing {} {
+    set_mode func
+    set_mode shift
+    foreach {corner tag} {slow SS typical TT fast FF} {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $tag]
+    }
+    set_mode func
+    read_spef $::eco/before.spef
+
+    # The port budgets count from the mean clock arrival, so the constraints are read once the
+    # clock nets have their extracted wires, and the output loads are timed only after the
+    # parasitics are read again.
+    read_sdc -mode func constraints/dcu_func.sdc
+    read_sdc -mode shift constraints/dcu_shift.sdc
+    read_spef $::eco/before.spef
+}
 
 # REPLACEMENT
-# Fillers are taken out before the first edit and put back after the repair.
-remove_fillers
 set cells_before [snapshot]
 set pins_before [net_pins]
+set repair [expr {$under_setup + $under_hold + $electrical_before > 0}]
+set replace_list [banned_instances]
+if {$repair || [llength $replace_list] > 0} {
+    # Fillers are taken out before the first edit and put back after the repair.
+    remove_fillers
+}
 sta::make_equiv_cells [get_libs *]
 set replaced 0
 set unreplaced {}
 set replacements [open $eco/reports/eco_banned.txt w]
-foreach inst [banned_instances] {
+foreach inst $replace_list {
     set old [[$inst getMaster] getName]
     set new [replacement $old]
     if {$new eq ""} {
@@ -197,49 +193,60 @@ if {[llength $unreplaced] > 0} {
 
 # REPAIR
 # The clock network is held as built, so its nets and the cells that drive them are set
-# dont_touch for the repair and freed again before routing.
-set clock_nets {}
-set clock_cells {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} { continue }
-    lappend clock_nets $net
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend clock_cells [$iterm getInst] }
+# dont_touch for the repair and freed again before routing. Cells that the repair leaves as they
+# are stay where they stand.
+if {$repair} {
+    read_timing
+    set clock_nets {}
+    set clock_cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        lappend clock_nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend clock_cells [$iterm getInst] }
+        }
     }
+    set clock_cells [lsort -unique $clock_cells]
+    foreach net $clock_nets { $net setDoNotTouch 1 }
+    foreach inst $clock_cells { $inst setDoNotTouch 1 }
+    puts "clock network held: [llength $clock_nets] nets, [llength $clock_cells] cells"
+
+    # Hold cells go only where an endpoint misses its margin, and take no setup slack below the
+    # setup margin, so that the memory control broadcast from the configuration unit keeps it.
+    if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+    set hold_options [expr {[info exists hold_repair_tool_options] ? $hold_repair_tool_options : {}}]
+    global_route -start_incremental
+    if {$electrical_before > 0} {
+        repair_design_with_test_inputs
+    }
+    if {$under_setup > 0} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$under_hold > 0} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
+    }
+
+    # Hold repair can leave a delay cell on a heavy load, such as a group of memory pins, so the
+    # slew and capacitance limits are repaired once more.
+    repair_design
+
+    set status {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} { continue }
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} { continue }
+        dict set status $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {name placement} $status {
+        [[ord::get_db_block] findInst $name] setPlacementStatus $placement
+    }
+    check_placement
+
+    foreach net $clock_nets { $net setDoNotTouch 0 }
+    foreach inst $clock_cells { $inst setDoNotTouch 0 }
 }
-set clock_cells [lsort -unique $clock_cells]
-foreach net $clock_nets { $net setDoNotTouch 1 }
-foreach inst $clock_cells { $inst setDoNotTouch 1 }
-puts "clock network held: [llength $clock_nets] nets, [llength $clock_cells] cells"
-
-global_route -start_incremental
-repair_design_with_test_inputs
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
-
-# Hold repair can leave a delay cell on a heavy load, such as a group of memory pins, so the
-# slew and capacitance limits are repaired once more.
-repair_design
-
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Every cell that the repair left as it was is locked, so that the legalizer moves only the
-# new and resized ones.
-set status {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} { continue }
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} { continue }
-    dict set status $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {name placement} $status {
-    [[ord::get_db_block] findInst $name] setPlacementStatus $placement
-}
-check_placement
-
-foreach net $clock_nets { $net setDoNotTouch 0 }
-foreach inst $clock_cells { $inst setDoNotTouch 0 }
 
 # CHANGES
 set cells_after [snapshot]
@@ -295,45 +302,37 @@ foreach {kind names} [list added $added removed $removed resized $resized moved 
 close $changes
 
 # INCREMENTAL ROUTE
-global_route -end_incremental
+# With no cell changed, the frozen routing stands as it is.
+set drc_violations 0
+if {$repair || $replaced > 0} {
+    global_route -end_incremental
 
-# FILL
-set fillers {}
-foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$flavour
+    set fillers {}
+    foreach flavour {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$flavour
+        }
     }
-}
-filler_placement $fillers
-global_connect
+    filler_placement $fillers
+    global_connect
 
-# DETAILED ROUTE
-file delete $eco/reports/eco_drc.rpt
-detailed_route -output_drc $eco/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-if {![file exists $eco/reports/eco_drc.rpt]} {
-    error "the router wrote no violation report"
+    file delete $eco/reports/eco_drc.rpt
+    detailed_route -output_drc $eco/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    if {![file exists $eco/reports/eco_drc.rpt]} {
+        error "the router wrote no violation report"
+    }
+    set drc_file [open $eco/reports/eco_drc.rpt]
+    set drc_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
+    close $drc_file
 }
-set drc_file [open $eco/reports/eco_drc.rpt]
-set drc_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]
-close $drc_file
 puts "router violations: $drc_violations"
-
-# EXTRACTION
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $eco/final.spef
-read_spef $eco/final.spef
-report_scenes after
-set clock_slew_after [worst_clock_slew]
-puts "worst clock pin slew after: [lindex $clock_slew_after 0] ps at [lindex $clock_slew_after 1]"
-
-# REPORTS
-report_clock_skew > $eco/reports/eco_skew.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $eco/reports/eco_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $eco/reports/eco_paths.txt
 report_design_area > $eco/reports/eco_area.txt
 set banned_left [llength [banned_instances]]
 
 set summary [open $eco/reports/eco_summary.txt w]
+puts $summary "endpoints under the setup margin of $setup_margin ps before: $under_setup"
+puts $summary "endpoints under the hold margin of $hold_margin ps before: $under_hold"
+puts $summary "slew, capacitance and fanout violators before: $electrical_before"
 puts $summary "banned instances replaced: $replaced"
 puts $summary "banned instances left: $banned_left"
 foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
@@ -341,18 +340,6 @@ foreach {kind names} [list added $added removed $removed resized $resized moved 
 }
 puts $summary "nets rerouted: $rerouted"
 puts $summary "router violations: $drc_violations"
-puts $summary "slew, capacitance and fanout violations: [dict get $electrical before] before, [dict get $electrical after] after"
-puts $summary ""
-puts $summary [format "%-14s %12s %12s %12s %12s" scene setup_before setup_after hold_before hold_after]
-foreach {mode corner scene} $scenes {
-    lassign [dict get $slack before $mode/$corner] setup_before hold_before
-    lassign [dict get $slack after $mode/$corner] setup_after hold_after
-    puts $summary [format "%-14s %12.2f %12.2f %12.2f %12.2f" $mode/$corner \
-                       $setup_before $setup_after $hold_before $hold_after]
-}
-puts $summary ""
-puts $summary "worst clock pin slew, all corners, before: [format %.1f [lindex $clock_slew_before 0]] ps"
-puts $summary "worst clock pin slew, all corners, after: [format %.1f [lindex $clock_slew_after 0]] ps"
 close $summary
 
 # NETLIST
@@ -361,25 +348,14 @@ foreach master {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp
     foreach flavour {R L SL} { lappend physical ${master}_ASAP7_75t_$flavour }
 }
 write_verilog -remove_cells $physical $eco/final.v
-write_sdc $eco/final.sdc
 write_db $eco/final.odb
 write_def $eco/final.def
 
 # ECO CHECKS
+# Timing after the ECO is checked on its own extraction, one mode and corner a session.
 set failures {}
 if {$banned_left > 0} { lappend failures "$banned_left banned instances left" }
 if {$drc_violations > 0} { lappend failures "$drc_violations router violations" }
-if {[dict get $electrical after] > 0} {
-    lappend failures "[dict get $electrical after] slew, capacitance or fanout violations"
-}
-if {[lindex $clock_slew_after 0] > $clock_slew_limit} {
-    lappend failures "clock pin slew of [format %.1f [lindex $clock_slew_after 0]] ps at [lindex $clock_slew_after 1]"
-}
-foreach {mode corner scene} $scenes {
-    lassign [dict get $slack after $mode/$corner] setup hold
-    if {$setup < 0} { lappend failures "setup misses by [format %.2f $setup] ps in $mode/$corner" }
-    if {$hold < 0} { lappend failures "hold misses by [format %.2f $hold] ps in $mode/$corner" }
-}
 if {[llength $failures] > 0} {
     error "ECO FAIL: [join $failures {; }]"
 }

@@ -1,4 +1,4 @@
-# Run from the project's root with SKEW_DEF, SKEW_SPEF, SKEW_SDC and SKEW_LIMIT_PS set.
+# Run from the project's root with SKEW_DEF, SKEW_SPEF, SKEW_SDC, SKEW_CORNER and SKEW_LIMIT_PS set.
 set platform $::env(PLATFORM_DIR)
 set clock clk_core
 set limit $::env(SKEW_LIMIT_PS)
@@ -11,12 +11,17 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeram7_2048x39.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# SLOW CORNER
-# The memories have a typical view only, which stands in at the slow corner as in sign-off.
+# CORNER
+# The memories have a typical view only, which stands in at every corner as in sign-off.
+set corner $::env(SKEW_CORNER)
+if {[lsearch -exact {SS TT FF} $corner] < 0} {
+    puts "SKEW FAIL: unknown corner $corner"
+    exit 1
+}
 foreach vt {RVT LVT SLVT} {
-    foreach family {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                    AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt]
+    foreach family {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                    AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $corner]
     }
 }
 read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
@@ -67,15 +72,17 @@ foreach edge {late early} kind {max min} {
         if {$high eq "" || $arrival > [lindex $high 0]} { set high [list $arrival [get_full_name $pin]] }
     }
     set macro_arrivals [lmap pin $macro_pins { get_property $pin arrival_${kind}_rise }]
+    set all_arrivals [lmap pin [concat $register_pins $macro_pins] { get_property $pin arrival_${kind}_rise }]
+    set mean [expr {[::tcl::mathop::+ {*}$all_arrivals] / double([llength $all_arrivals])}]
     set skew [expr {[lindex $high 0] - [lindex $low 0]}]
-    puts [format "%s: skew %.1f ps, from %.1f ps at %s to %.1f ps at %s, macros %.1f to %.1f ps" \
-        $edge $skew [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1] \
+    puts [format "%s %s: skew %.1f ps, insertion %.1f to %.1f ps (mean %.1f), from %s to %s, macros %.1f to %.1f ps" \
+        $corner $edge $skew [lindex $low 0] [lindex $high 0] $mean [lindex $low 1] [lindex $high 1] \
         [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     set worst [expr {max($worst, $skew)}]
 }
 
-set summary [format "%s skew %.1f ps over %d registers and %d macro clock pins, slow corner, limit %s ps" \
-    $clock $worst [llength $register_pins] [llength $macro_pins] $limit]
+set summary [format "%s skew %.1f ps over %d registers and %d macro clock pins, %s, limit %s ps" \
+    $clock $worst [llength $register_pins] [llength $macro_pins] $corner $limit]
 if {$worst > $limit} {
     fail $summary
 }

@@ -130,9 +130,13 @@ foreach clock {clk_core clk_tel} {
         }
         set low [tcl::mathfunc::min {*}$arrivals]
         set high [tcl::mathfunc::max {*}$arrivals]
-        puts $summary [format "sinks_%s_%s %d latency %.2f to %.2f spread %.2f" \
-            $edge $clock [llength $sinks] $low $high [expr {$high - $low}]]
+        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+        puts $summary [format "sinks_%s_%s %d latency %.2f to %.2f mean %.2f spread %.2f" \
+            $edge $clock [llength $sinks] $low $high $mean [expr {$high - $low}]]
     }
+
+    # The port budgets count from this arrival (the registers' mean, midway between early and late).
+    puts $summary [format "mean_arrival_%s %.2f" $clock [mean_clock_arrival $clock]]
 }
 foreach clock {clk_core clk_tel} {
     foreach side {setup hold} {

@@ -68,6 +68,13 @@ def scan_enable_cut(layout):
     edit(f"{layout}/final.v", change)
 
 
+def timing_miss(layout):
+    # The fast corner's functional hold slack read as a miss of 1 ps.
+    def change(text):
+        return re.sub(r"^hold_wns \S+$", "hold_wns -1.00", text, count=1, flags=re.M)
+    edit(f"{layout}/timing/func_FF/summary.txt", change)
+
+
 def kit_figure(kit):
     # One M4 coupling figure of the updated extraction rules scaled by 1.05 instead of 1.10.
     def change(text):
@@ -87,6 +94,7 @@ FAULTS = {
     "gates_open": gates_open,
     "scan_enable_cut": scan_enable_cut,
     "kit_figure": kit_figure,
+    "timing_miss": timing_miss,
 }
 
 parser = argparse.ArgumentParser()
