@@ -166,9 +166,11 @@ set cells_before [snapshot]
 set pins_before [net_pins]
 set repair [expr {$under_setup + $under_hold + $electrical_before > 0}]
 set replace_list [banned_instances]
-if {$repair || [llength $replace_list] > 0} {
+set edits [expr {$repair || [llength $replace_list] > 0}]
+if {$edits} {
     # Fillers are taken out before the first edit and put back after the repair.
     remove_fillers
+    global_route -start_incremental
 }
 sta::make_equiv_cells [get_libs *]
 set replaced 0
@@ -215,7 +217,6 @@ if {$repair} {
     # setup margin, so that the memory control broadcast from the configuration unit keeps it.
     if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
     set hold_options [expr {[info exists hold_repair_tool_options] ? $hold_repair_tool_options : {}}]
-    global_route -start_incremental
     if {$electrical_before > 0} {
         repair_design_with_test_inputs
     }
@@ -230,6 +231,11 @@ if {$repair} {
     # slew and capacitance limits are repaired once more.
     repair_design
 
+    foreach net $clock_nets { $net setDoNotTouch 0 }
+    foreach inst $clock_cells { $inst setDoNotTouch 0 }
+}
+
+if {$edits} {
     set status {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
@@ -243,9 +249,6 @@ if {$repair} {
         [[ord::get_db_block] findInst $name] setPlacementStatus $placement
     }
     check_placement
-
-    foreach net $clock_nets { $net setDoNotTouch 0 }
-    foreach inst $clock_cells { $inst setDoNotTouch 0 }
 }
 
 # CHANGES
@@ -304,7 +307,7 @@ close $changes
 # INCREMENTAL ROUTE
 # With no cell changed, the frozen routing stands as it is.
 set drc_violations 0
-if {$repair || $replaced > 0} {
+if {$edits} {
     global_route -end_incremental
 
     set fillers {}
