@@ -71,11 +71,15 @@ set_input_delay {*}$tel_outside -min 0 $telemetry
 # arrival of its chain's clock.
 set scan_budget 1000
 
-# scan_en reaches the flops and clock gates of both domains, so it is timed against each clock.
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$tel_outside -max $scan_budget -add_delay [get_ports scan_en]
-set_input_delay {*}$tel_outside -min 0 -add_delay [get_ports scan_en]
+# scan_en reaches the flops and clock gates of both domains, so shift mode times it against each
+# clock. Functional mode holds it at 0 and gives it no delay, so that the layout's repairs, which
+# free it for buffering, do not take it for a late path.
+if {$dcu_mode eq "shift"} {
+    set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$tel_outside -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$tel_outside -min 0 -add_delay [get_ports scan_en]
+}
 for {set chain 0} {$chain < 32} {incr chain} {
     set outside [expr {$chain == 31 ? $tel_outside : $core_outside}]
     set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
@@ -96,12 +100,20 @@ set_false_path -hold -from $reset_ports
 # TELEMETRY CROSSING
 # The Gray pointers, the FIFO words behind them and the cross-domain resets pass through
 # two-flop synchronizers. One functional clk_core period bounds their skew and the age of a
-# FIFO word when its pointer arrives. The bound starts at registers, so that scan_en, which is
-# timed against both clocks, is not held to it.
-set_max_delay -ignore_clock_latency -from [all_registers -clock clk_tel] -to [get_clocks clk_core] 740.7
+# FIFO word when its pointer arrives. In shift mode the bound starts at registers, so that
+# scan_en, which is timed against both clocks there, is not held to it. Functional mode keeps
+# the bound from the whole clock, since synthesis reads that mode before there are registers.
+if {$dcu_mode eq "shift"} {
+    set from_tel [all_registers -clock clk_tel]
+    set from_core [all_registers -clock clk_core]
+} else {
+    set from_tel [get_clocks clk_tel]
+    set from_core [get_clocks clk_core]
+}
+set_max_delay -ignore_clock_latency -from $from_tel -to [get_clocks clk_core] 740.7
 
 # The same bound holds toward clk_tel for the read pointer and the clk_core reset.
-set_max_delay -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_tel] 740.7
+set_max_delay -ignore_clock_latency -from $from_core -to [get_clocks clk_tel] 740.7
 
 # Hold between asynchronous clocks is meaningless at a synchronizer, whose first stage may
 # go metastable by design.
