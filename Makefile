@@ -45,7 +45,7 @@ endef
 
 FORCE:
 .PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement early check-floorplan \
-        check-skew check-cells check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
+        check-skew check-cells track-use check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -347,6 +347,12 @@ check-skew: $(CHECK_LAYOUT) $(if $(CHECK_LAYOUT),$(CHECK_DIR)/final.spef)
 
 check-cells: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DIR)/final.def
+
+# Track use by routing layer in the band and at the column tables, from the routed DEF.
+track-use: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/reports
+	openroad -python -no_splash -exit scripts/track_use.py --def $(CHECK_DIR)/route.def \
+	    --out $(CHECK_DIR)/reports/track_use.txt
 
 # The chains keep the order stitched in the frozen placement.
 check-scan: $(CHECK_LAYOUT)

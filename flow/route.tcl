@@ -4,9 +4,11 @@ read_stage cts
 file mkdir $build/reports
 
 # GLOBAL ROUTE
-# Pin access needs most of the reserve on M2 and M3. Above them a smaller reserve serves, and the
-# horizontal tracks beside the column tables and over the configuration unit need all that it
-# leaves. The router may go on past the point where its rounds gain little.
+# Pin access needs most of the reserve on M2 and M3. Above them the reserve is a tenth, since over
+# each column table M6 is the only horizontal layer that the table's blockage leaves, and the lane
+# nets that cross the table and the configuration unit's buses in the strip need nearly all of it.
+# A quarter on M5 and M7, or on M5, M7 and M4, left one track over. The router may go on past the
+# point where its rounds gain little.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/route_congestion.rpt -verbose
@@ -16,8 +18,11 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/r
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_with_test_inputs
-repair_timing -setup
-repair_timing -hold -hold_margin 20
+# The repair keeps 20 ps of setup on global routes, the reserve that the frozen layout leaves for
+# the kit update's ECO. Aimed at 0 ps, the same flow came out of extraction anywhere from +0.4 to
+# +54 ps with the draw of the placement.
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 20 -setup_margin 20
 repair_shift_hold 20
 detailed_placement
 check_placement
