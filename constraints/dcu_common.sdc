@@ -13,13 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST INPUTS
-# Functional mode holds test_mode low and shift mode holds it high. The scan enable is held low
-# in functional mode only, and shift mode times it as data (SCAN below).
-set test_level [expr {$dcu_mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports test_mode]
-if {$dcu_mode eq "func"} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode holds test_mode low and shift mode holds it high.
+set_case_analysis [expr {$dcu_mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+
+# Functional mode holds the scan enable low as well. Shift mode times it as data (SCAN below).
+if {$dcu_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 
 # DRIVERS AND LOADS
 # The timing views of the block leave the driver out, since a model would count it into every arc.
@@ -98,11 +96,9 @@ set_max_delay -ignore_clock_latency -from $reset_ports $core_period
 set_false_path -hold -from $reset_ports
 
 # TELEMETRY CROSSING
-# The Gray pointers, the FIFO words behind them and the cross-domain resets pass through
-# two-flop synchronizers. One functional clk_core period bounds their skew and the age of a
-# FIFO word when its pointer arrives. In shift mode the bound starts at registers, so that
-# scan_en, which is timed against both clocks there, is not held to it. Functional mode keeps
-# the bound from the whole clock, since synthesis reads that mode before there are registers.
+# In shift mode the crossing bounds start at registers, so that scan_en, which is timed against
+# both clocks there, is not held to them. Functional mode bounds the whole clock, since synthesis
+# reads that mode before there are registers.
 if {$dcu_mode eq "shift"} {
     set from_tel [all_registers -clock clk_tel]
     set from_core [all_registers -clock clk_core]
@@ -110,6 +106,10 @@ if {$dcu_mode eq "shift"} {
     set from_tel [get_clocks clk_tel]
     set from_core [get_clocks clk_core]
 }
+
+# The Gray pointers, the FIFO words behind them and the cross-domain resets pass through
+# two-flop synchronizers. One functional clk_core period bounds their skew and the age of a
+# FIFO word when its pointer arrives.
 set_max_delay -ignore_clock_latency -from $from_tel -to [get_clocks clk_core] 740.7
 
 # The same bound holds toward clk_tel for the read pointer and the clk_core reset.
