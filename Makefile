@@ -441,7 +441,7 @@ agreement:
 	    --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/agreement.txt
 
 signoff:
-	$(call run_steps,layout eco eco-timing views kit signoff-both agreement $(FROZEN_CHECKS) xcheck $(ECO_CHECKS),build/steps)
+	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement $(FROZEN_CHECKS) xcheck $(ECO_CHECKS),build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).

@@ -71,6 +71,12 @@ modes = ["func"]
 reason = "the reset ports enter each domain through a two-flop synchronizer, and each domain's internal reset enters the other domain the same way to clear that side of the telemetry FIFO"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tel_n", "u_reset_core.tree2", "u_reset_tel.tree2"]
+modes = ["shift"]
+reason = "shift mode times scan_en as data, so the reset synchronizers' functional inputs are searched as in functional mode; there is no test-mode bypass, and the crossings are those of functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_telemetry.write_gray", "u_telemetry.read_gray"]
 reason = "Gray-coded pointers of the telemetry FIFO, one bit changing per word"
@@ -116,7 +122,7 @@ name = "timing_miss"
 build = "python3 tests/faults/plant.py timing_miss build/dcu"
 command = "python3 scripts/flow_timing.py --dir build/dcu/timing --title planted --out build/dcu/timing/planted.txt"
 says = "TIMING FAIL"
-needs = ["build/dcu/timing/func_SS/summary.txt", "build/dcu/timing/func_FF/summary.txt", "build/dcu/timing/shift_FF/summary.txt"]
+needs = ["build/dcu/timing/func_SS/summary.txt", "build/dcu/timing/func_TT/summary.txt", "build/dcu/timing/func_FF/summary.txt", "build/dcu/timing/shift_SS/summary.txt", "build/dcu/timing/shift_TT/summary.txt", "build/dcu/timing/shift_FF/summary.txt"]
 
 [[fault]]
 name = "kit_figure"
