@@ -60,8 +60,8 @@ state of each run is in the README.
    * - 9
      - A planned 40 ps early clock at the macros leaves 20 ps for the rest of the 60 ps skew budget.
      - serious
-     - No planned offset. Macro clock pins are balanced with the lane registers, every trunk tap has the same gate cell, and the aim after the tree is 35 ps.
-     - clock skew script after the tree
+     - No planned offset. Macro clock pins are balanced with the lane registers below the same gates, every gate is the same cell, and the aim is 35 ps at every corner. The trunk with the gates at its taps was replaced by the tree through the gates (rows 29 to 35).
+     - check-skew at SS, TT and FF over every register and memory clock pin, on both layouts
    * - 10
      - 10 ps of margin does not cover the kit update's ban of SLVT flops and gates and its 10% higher wire capacitance.
      - serious
@@ -103,8 +103,10 @@ state of each run is in the README.
      - Port budgets count from the mean clock arrival at the registers (the constraints use the sign-off's reference pin). The integration notes give the measured insertion delay per corner.
      - sign-off timing and clocks checks
 
-Later work changed the plan in one place, and the change was read in the
-same way:
+Later work changed the plan in two places: the reset bypass (row 18) and
+the clock structure (rows 29 to 35). Each change was read in the same way,
+the clock structure by a reviewer who was given only the requirements and
+the revised plan.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +150,90 @@ found these faults:
      - serious until explained
      - Not a design fault: Verilator builds the kit's scan flop model (an edge table) as a blocking update, so a flop can take its driver's new value in the same edge. With plain flop models the twelve runs pass in Verilator. No RTL change.
      - runs/verilator_gatesim.rst
+   * - 22
+     - The flow extracted the routed layout with the layout tool's own extractor and without the cut layers' resistance, while sign-off extracts with OpenRCX and the vias' resistance. Its SPEF fed the skew check, the committed Liberty, the SPEF of the views and the ECO's repair, and read 4.5 ps less setup slack at func SS, 13.0 ps less at func FF (m_axis_tdata[90]) and about 2 ps more hold at FF than sign-off on the same layout. Skew was quoted three ways (33.3, 35.3 and 35.4 ps).
+     - moderate
+     - make extracts every layout with OpenRCX and the vias' resistance from the kit's layer RC file, and times each mode and corner in a session of its own. The skew check, the views and the ECO read that extraction. Skew and insertion delay are given once, per corner, over every register and memory clock pin.
+     - make agreement (the flow's worst setup and hold within 2 ps of sign-off's at every mode and corner), runs/extraction.rst
+   * - 23
+     - The ECO's hold repair padded 114 endpoints that met its margin, since the layout tool pads narrow hold endpoints unless told not to. One cell on the coefficient memories' chip enable took the memory broadcast from +52.4 to +31.2 ps of setup, the block's worst path. Its six scenes were timed on the layout tool's extraction.
+     - moderate
+     - The ECO first times the frozen layout at the updated RC one mode and corner a session, with OpenRCX, and repairs only endpoints under 10 ps of setup or 6 ps of hold, without padding. Hold cells keep setup above the setup margin.
+     - make eco (eco_summary.txt), the ECO trial at a 20 ps hold margin, runs/eco.rst
+   * - 24
+     - scan_en was held by case analysis in both modes, so the step from shift to capture was never timed. Timed in shift mode, the release 1.0 layout missed hold by 10.2 ps at FF at u_reset_tel.sync1/SE, on a short path from the port.
+     - serious
+     - Shift mode times scan_en as data against both clocks, with 1.0 ns outside the block. The crossing bounds start at registers, so scan_en is not held to them. The flow repairs hold in shift mode after each functional hold repair.
+     - sign-off setup and hold in shift mode at SS, TT and FF, build/dcu/timing, runs/scan_enable.rst
+   * - 25
+     - The scan ports' budgets were stated four ways: 0 to 1.0 ns in functional mode in the integration notes, 1.0 ns in shift mode in the interface notes, the stream ports' budgets by the sign-off configuration's comment, and 1.0 ns by its entries.
+     - minor
+     - Every scan port has 1.0 ns outside the block in both modes, in the constraints, both sign-off configurations and the notes. Functional mode checks only the hold of scan_in and scan_out.
+     - sign-off sdc check against the scan_* entry in both modes
+   * - 26
+     - The README said the global-route overflow was cut from 248 tracks to 1 at its causes, but much of the drop came from a lower global-route reserve on M4 to M7, and the router still read 108 to 121% of fillable capacity beside the column tables.
+     - minor
+     - The record and the README split the drop into its placement and reserve parts and give the track use that the detailed route leaves, by layer, in the band and beside the column tables.
+     - make track-use, runs/congestion.rst
+   * - 27
+     - CI linked build/ to one cache folder that persisted between runs, so a stage whose stamp matched was taken from an earlier run and CI never started empty.
+     - moderate
+     - Each CI run makes a new, empty build folder and removes it at the end.
+     - .ci/run
+   * - 28
+     - The integration notes said that the 3% IR-drop limit is shared between the block and its parent, with no share, where the specification's limit is the block's.
+     - minor
+     - The notes give the block's own drop from its M9 pins, the grid that carries it and what the parent must supply, and nothing more.
+     - sign-off ir check, doc/integration.rst
+
+A reading of release 1.0 as chip integration would take it found rows 22
+to 28. The review of the clock structure change gave rows 29 to 35, and
+its scan-enable finding is row 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - The specification gave the lane gates no enable for store and table accesses, which happen only outside a frame, while the lane clocks are off. Read as written, no bank or table could be loaded.
+     - serious as written
+     - The specification gives each gate's enable. A lane gate is also enabled while a store or table packet is in progress (the configuration unit's memory window, as the RTL already does). No RTL change.
+     - every bench run, which loads the coefficient store by packets before its first frame, and test=config, which reads banks and tables back
+   * - 30
+     - The registers that the units table calls ungated (telemetry reader, clk_core reset synchronizer, configuration unit) were on no named gate. Read literally they hang from the entry buffer, some 350 ps ahead of the gated branches.
+     - moderate
+     - The specification names the gate of every unit. These registers are on the always-enabled centre gate, the input stage and west bus pipe on the west gate, the output stage and east bus pipe on the east gate.
+     - check-skew over every clk_core register and memory clock pin at SS, TT and FF
+   * - 31
+     - The ECO keeps the tree, but no clock budget was given for it: the update's capacitance moves the insertion delay and the skew, and with them the mean arrival that the port budgets count from, while the integration notes gave one set of figures.
+     - moderate
+     - The ECO holds the clock network's nets and cells. Skew and insertion are measured on both layouts at every corner, and the integration notes give both.
+     - check-skew and check-skew-eco, the sign-off frozen check (clock_tree), doc/integration.rst
+   * - 32
+     - The plan quoted +18.5 ps of setup after extraction at SS, below its own 20 ps reserve for the ECO, from a layout of an older commit.
+     - moderate
+     - The figures in the plan and the notes are those of the release layouts, and the reserve is checked on the frozen layout with the updated rules before the ECO.
+     - build/eco/before (the frozen layout at the updated RC), runs/eco.rst
+   * - 33
+     - Hold was shown at SS only, where the fast corner and shift mode decide it, so the cost of hold across gate branches and scan hops was not known.
+     - moderate
+     - The flow and sign-off give setup and hold for both modes at SS, TT and FF, side by side.
+     - make agreement, runs/extraction.rst
+   * - 34
+     - Chain 31 cannot be a clock domain's own chain and balanced with the others: the clk_tel domain has 164 flops against about 570 a chain.
+     - minor
+     - The specification says that chain 31 holds exactly the clk_tel flops and chains 0 to 30 are balanced over the clk_core flops.
+     - check-scan (chain lengths and clocks)
+   * - 35
+     - The comparison of the trunk with the tree through the gates explained the idle-power difference by the always-enabled branches, which cannot carry it: the two layouts also differ in their timing repair.
+     - minor
+     - The specification says that each column is a whole layout, and that skew, setup and hold decided the choice.
+     - runs/clock_structure.rst
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. No

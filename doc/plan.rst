@@ -85,9 +85,9 @@ entry, so a lane owns 40/LANES coefficient banks and 8/LANES column tables.
 
 Synthesis of the frozen RTL gives 52,700 cells at 8 lanes (8,413
 um\ :sup:`2`, 17,842 registers, 1,607 clock gates), and the routed block has
-66,747 with scan, the clock trees and the repair buffers. That is the
-block's size. The requirements' estimate of about 80,000 cells at 8 lanes
-was an estimate, and nothing is added to reach it.
+66,380 with scan, the clock trees and the repair buffers (run final-4).
+That is the block's size. The requirements' estimate of about 80,000
+cells at 8 lanes was an estimate, and nothing is added to reach it.
 
 Pixel order and lane mapping
 ----------------------------
@@ -443,12 +443,13 @@ Clocks, resets and modes
      - test_mode = 0, scan_en = 0
    * - shift
      - mode
-     - test_mode = 1, scan_en = 1, both clocks at 250 MHz
+     - test_mode = 1, both clocks at 250 MHz; scan_en high while shifting and low for the capture edge, timed as data
 
 The only crossing is telemetry. Words are captured on tel_valid in clk_tel
 and written into a four-entry asynchronous FIFO with Gray pointers and
 two-flop synchronizers. The clk_core reader drains it every cycle on an
-ungated clock and keeps the newest temperatures and a sticky shutter flag.
+ungated clock (the always-enabled centre gate) and keeps the newest
+temperatures and a sticky shutter flag.
 
 Each domain's internal reset is also synchronized into the other domain and
 clears that side of the FIFO there, so a reset of one domain alone leaves the
@@ -544,18 +545,45 @@ clk_core enters at the south edge in the notch, where a BUFx12f next to
 the pin drives the wire up to the band. The tree is built from that buffer
 through the eight lane gates and the west, centre, east, basis and drift
 gates, each placed by placement at the centre of its own registers, and on
-below them through the fine-grain gates that synthesis adds. The tree
+below them through the fine-grain gates that synthesis adds. Every clk_core
+register is below one of these thirteen gates. The input stage and the
+west bus pipe are on the west gate, the output stage and the east bus pipe
+on the east gate, and the registers that the units table calls ungated (the
+telemetry reader, the clk_core reset synchronizer, the configuration unit
+and the centre bus pipe) on the centre gate. These three are always enabled
+and use the same cell as the lane gates. The tree
 builder balances each gate's branch against the others, so a lane's whole
-subtree stops with its gate when the unit is idle. The west, centre and
-east gates are always enabled and use the same cell as the lane gates.
-The tree must hold clk_core skew to the specification's 60 ps over every
-register and memory clock pin, gated or not, and we aim at 35 ps. clk_tel
-has a small tree of its own.
+subtree stops with its gate when the unit is idle. clk_tel has a small tree
+of its own.
+
+The gates' enables are registered in the configuration unit and ORed with
+the domain's internal reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enabled
+   * - lane 0 to 7
+     - from arming to the end of the drift update, and while a store or table packet is in progress, since the banks and tables are written and read only outside a frame
+   * - basis
+     - during arming
+   * - drift
+     - during the drain and the drift update
+   * - west, centre, east
+     - always
+
+The tree must hold clk_core skew to the specification's 60 ps at every
+corner over every register and memory clock pin, gated or not, and we aim
+at 35 ps. The ECO keeps the tree as built (its nets and cells are held),
+so the update's wire capacitance moves the insertion delay and the skew,
+and both are measured again on the ECO layout at every corner. Figures
+of the release layouts are in the integration notes.
 
 The plan first put a root buffer in the middle of the band, with a
 balanced trunk to taps near it and the thirteen gates at the taps. We
-built that structure from the same placement (runs/clock_structure.rst)
-and kept the tree from the entry buffer instead:
+built that structure from the same placement (runs/clock_structure.rst,
+layout of commit f329bdf) and kept the tree from the entry buffer:
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +597,6 @@ and kept the tree from the entry buffer instead:
    * - insertion delay per branch, SS
      - 391 to 413 ps
      - 414 to 440 ps
-   * - ungated part, idle power
-     - 0.352 mW (12.5% of idle)
-     - 0.066 mW (1.5% of idle)
    * - idle against full load, standard cells
      - 5.2%
      - 7.1%
@@ -579,11 +604,11 @@ and kept the tree from the entry buffer instead:
      - +18.5 / +10.5 ps
      - -1.3 / -6.2 ps
 
-The trunk saves power above the gates, but the always-enabled west, centre
-and east branches then fan out from the middle of the band as trees of
-their own, and they cost more than the trunk saves. The figures are from
-the layout of commit f329bdf. The tree of the current layout is measured
-again at sign-off (README).
+Each column is a whole layout, with its own timing repair after the tree,
+so the power and slack columns differ by more than the clock structure. The
+trunk skewed no better and met neither setup nor hold, and that decided
+the choice. Its lower power above the gates did not show as lower idle
+power, and we did not split the clock power further.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the insertion delay of the tree is not part of them. Integration balances
@@ -595,10 +620,13 @@ Test
 
 Full scan. Every flop is a DFFHQN with a synchronous reset and is swapped to
 SDFH after the floorplan. Chains are stitched by location after global
-placement, per clock domain, 32 chains balanced from the flop count, and no
-chain ends on a synchronizer's first stage. Chain 31 carries the clk_tel
-flops. Clock gates take scan_en on their test enable. In test_mode the macros'
-chip enables are held low. The reset synchronizers are not bypassed in
+placement, per clock domain, and no chain ends on a synchronizer's first
+stage. Chain 31 holds exactly the clk_tel flops (164), and chains 0 to 30
+are balanced over the clk_core flops. Clock gates take scan_en on their
+test enable. In shift mode scan_en is timed as data against both clocks,
+with 1.0 ns outside the block like the other scan ports, so that the step
+from shift to capture is checked at 250 MHz at every corner. In test_mode
+the macros' chip enables are held low. The reset synchronizers are not bypassed in
 test_mode. Their flops are on the chains, so a test sets the internal
 resets by shifting, and a bypass would put the raw asynchronous port on the
 reset path of every flop in functional mode too.
@@ -621,10 +649,20 @@ flop, latch and clock gate, and every xp33 AOI and OAI in all Vts), by a
 don't-use list from the first synthesis. The update itself is a script that
 builds a changed copy of the kit at build time: capacitance per unit length
 x1.10 on M2 to M7, and the banned masters marked don't-use. The ECO runs on
-the frozen routed database, repairs timing at the new RC by sizing and
-buffering, and keeps outline, pins and macro placement.
+the frozen routed database and keeps outline, pins, macro placement and the
+clock tree. The frozen layout is first extracted with the updated rules and
+timed one mode and corner a session, as sign-off times it. The ECO then
+replaces any banned master, and repairs only what that timing shows: setup
+at endpoints under 10 ps, hold at endpoints under 6 ps (flat timing at the
+parent can read hold inside a block a few ps worse than the block alone),
+and any slew or capacitance violation. Hold cells take no setup slack below
+the setup margin. Only new and resized cells are legalized, and only their
+nets are routed again. Where nothing is under a margin, the ECO changes no
+cell.
 
 To leave the ECO room, the frozen layout keeps at least 20 ps of setup
 slack at the slow corner after extraction on wire-dominated paths, and an
 SLVT share of at most 24%, so that Vt swaps in the ECO stay under the
-specification's 28%.
+specification's 28%. The route stage's repair on global routes aims at
+those 20 ps. At release 1.1 the frozen layout has +51.7 ps at SS (+42.9 ps
+with the updated rules, on the memory address broadcast) and 18.5% SLVT.
