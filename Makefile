@@ -45,7 +45,7 @@ endef
 
 FORCE:
 .PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement early check-floorplan \
-        check-skew check-cells track-use check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
+        check-skew check-cells check-frozen track-use check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -338,7 +338,7 @@ SKEW_LIMIT ?= 60
 check-skew: $(CHECK_LAYOUT) $(if $(CHECK_LAYOUT),$(CHECK_DIR)/final.spef)
 	@mkdir -p $(CHECK_DIR)/reports
 	@rm -f $(CHECK_DIR)/reports/skew_check.txt
-	for corner in SS TT FF; do \
+	@for corner in SS TT FF; do \
 	    SKEW_DEF=$(CHECK_DIR)/final.def SKEW_SPEF=$(CHECK_DIR)/final.spef SKEW_SDC=$(FLOW_SDC) SKEW_CORNER=$$corner \
 	        SKEW_LIMIT_PS=$(SKEW_LIMIT) $(SKEW_CHECK) > $(CHECK_DIR)/reports/skew_check_$$corner.log 2>&1 || true; \
 	    grep '^\(SS\|TT\|FF\|SKEW\)' $(CHECK_DIR)/reports/skew_check_$$corner.log | tee -a $(CHECK_DIR)/reports/skew_check.txt; \
@@ -429,6 +429,11 @@ ECO_CHECKS    := $(addsuffix -eco,$(FROZEN_CHECKS))
 $(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory $* CHECK_DIR=$(ECO_DIR)
 
+# The ECO layout against the frozen one, cell by cell, net by net and pin by pin. It stands in
+# for the sign-off's frozen check, which stops when the ECO has changed no cell (signoff/pending).
+check-frozen: $(if $(CHECK_LAYOUT),$(ECO_DIR)/final.odb)
+	$(PYTHON) scripts/check_frozen.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def
+
 signoff-both:
 	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco
 
@@ -441,7 +446,7 @@ agreement:
 	    --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/agreement.txt
 
 signoff:
-	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement $(FROZEN_CHECKS) xcheck $(ECO_CHECKS),build/steps)
+	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement $(FROZEN_CHECKS) xcheck $(ECO_CHECKS) check-frozen,build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).
