@@ -154,12 +154,12 @@ found these faults:
      - The flow extracted the routed layout with the layout tool's own extractor and without the cut layers' resistance, while sign-off extracts with OpenRCX and the vias' resistance. Its SPEF fed the skew check, the committed Liberty, the SPEF of the views and the ECO's repair, and read 4.5 ps less setup slack at func SS, 13.0 ps less at func FF (m_axis_tdata[90]) and about 2 ps more hold at FF than sign-off on the same layout. Skew was quoted three ways (33.3, 35.3 and 35.4 ps).
      - moderate
      - make extracts every layout with OpenRCX and the vias' resistance from the kit's layer RC file, and times each mode and corner in a session of its own. The skew check, the views and the ECO read that extraction. Skew and insertion delay are given once, per corner, over every register and memory clock pin.
-     - make agreement (the flow's worst setup and hold within 2 ps of sign-off's at every mode and corner), runs/extraction.rst
+     - make agreement: within 0.75 ps of sign-off at every mode and corner on the frozen layout; on the ECO layout 5.44 ps apart at func SS, a listed miss (runs/extraction.rst)
    * - 23
      - The ECO's hold repair padded 114 endpoints that met its margin, since the layout tool pads narrow hold endpoints unless told not to. One cell on the coefficient memories' chip enable took the memory broadcast from +52.4 to +31.2 ps of setup, the block's worst path. Its six scenes were timed on the layout tool's extraction.
      - moderate
      - The ECO first times the frozen layout at the updated RC one mode and corner a session, with OpenRCX, and repairs only endpoints under 10 ps of setup or 6 ps of hold, without padding. Hold cells keep setup above the setup margin.
-     - make eco (eco_summary.txt), the ECO trial at a 20 ps hold margin, runs/eco.rst
+     - make eco (eco_summary.txt), make check-frozen, the ECO trial at a 20 ps hold margin, runs/eco.rst
    * - 24
      - scan_en was held by case analysis in both modes, so the step from shift to capture was never timed. Timed in shift mode, the release 1.0 layout missed hold by 10.2 ps at FF at u_reset_tel.sync1/SE, on a short path from the port.
      - serious
@@ -236,5 +236,8 @@ its scan-enable finding is row 24.
      - runs/clock_structure.rst
 
 The bench runs only the 8-lane build, because a bench may not override
-parameters, so the 4-lane build is synthesized but not simulated. No
-finding was left without a fix.
+parameters, so the 4-lane build is synthesized but not simulated. Every
+finding has a fix. Two covering runs leave a miss that is listed in
+signoff/pending: make agreement on the ECO layout (row 22), and the
+sign-off's frozen check, which stops on an ECO that changed no cell
+(row 23, with make check-frozen in its place).

@@ -69,29 +69,66 @@ Port timing
 Every port but the telemetry inputs is launched or captured on the rising
 edge of clk_core, and the telemetry inputs on the rising edge of clk_tel.
 The port budgets count from the mean clock arrival at the block's
-registers, as in the specification. The parent balances its registers at
-the block's ports against the insertion delay from the clock pin to that
-mean arrival. The table gives the range of the ECO layout's insertion delay
-over its registers and memory clock pins, with the late derate of 5%, from
-the timing sessions of ``make eco-timing`` (OpenRCX extraction with the
-updated rules). The sign-off's clock latency figure is
-396 ps for clk_core (run signoff-eco-1).
+registers, midway between the early and the late arrival, as in the
+specification. The parent balances its registers at the block's ports
+against that mean arrival.
+
+The figures below are from the OpenRCX extraction of each layout, one
+session per corner (``make check-skew`` and build/*/timing), over the
+17,678 clk_core register clock pins and the 56 memory clock pins, and over
+the 164 clk_tel registers. Insertion is the late arrival from the clock
+pin with the 5% derate, skew the worse of the late and early spreads. The
+ECO layout, which is the hand-off, is the frozen layout with the updated
+extraction rules, so its clock arrives later.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - figure
+     - layout
      - slow (SS)
      - typical (TT)
      - fast (FF)
-   * - clk_core
-     - 417 to 455 ps
-     - 311 to 338 ps
-     - 250 to 271 ps
-   * - clk_tel
-     - 183 to 186 ps
-     - 139 to 142 ps
-     - 113 to 116 ps
+   * - clk_core mean arrival (port reference)
+     - ECO
+     - 395.3 ps
+     - 297.5 ps
+     - 242.3 ps
+   * - clk_core mean arrival (port reference)
+     - frozen
+     - 385.3 ps
+     - 290.2 ps
+     - 236.5 ps
+   * - clk_core insertion, late
+     - ECO
+     - 416.2 to 451.1 ps
+     - 310.7 to 335.3 ps
+     - 249.9 to 272.2 ps
+   * - clk_core insertion, late
+     - frozen
+     - 405.5 to 437.6 ps
+     - 302.8 to 325.3 ps
+     - 243.7 to 265.5 ps
+   * - clk_core skew
+     - ECO
+     - 35.4 ps
+     - 24.6 ps
+     - 22.3 ps
+   * - clk_core skew
+     - frozen
+     - 32.5 ps
+     - 22.5 ps
+     - 21.8 ps
+   * - clk_tel mean arrival, insertion
+     - ECO
+     - 170.8 ps, 182.7 to 186.0 ps
+     - 130.3 ps, 138.6 to 141.7 ps
+     - 107.0 ps, 113.3 to 116.6 ps
+
+The sign-off's clock latency figure is this mean arrival at SS: 385.3 ps
+for the frozen layout and 395.3 ps for the ECO layout (runs signoff-4 and
+signoff-eco-2). The sign-off's skew figure, over the registers alone, is
+32.1 and 34.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +145,12 @@ updated rules). The sign-off's clock latency figure is
    * - tel_data, tel_valid
      - input delay 0 to 2.5 ns
      - clk_tel
-   * - scan_in, scan_out (functional mode)
-     - 0 to 1.0 ns
-     - the chain's clock
+   * - scan_in, scan_out
+     - 0 to 1.0 ns in both modes; functional mode checks hold only
+     - the chain's clock (chain 31 clk_tel)
+   * - scan_en
+     - input delay 0 to 1.0 ns in shift mode, held at 0 in functional mode
+     - clk_core and clk_tel
 
 Each input is driven by a BUFx2_ASAP7_75t_R and each output is loaded by
 3 fF in the block's constraints. The reset ports are timed by a maximum
@@ -119,14 +159,27 @@ delay alone, since each enters a two-flop synchronizer.
 Power
 -----
 
-At TT, with the activity of the bench's sustained workload, the standard
-cells of the ECO layout draw 52.36 mW while frames stream and 2.80 mW with
-no frame in flight, 5.3% of full load (``make check-power-eco``). The
-sign-off's power for the whole block, with 1.5 mW for each 2048x39 memory
-and 0.5 mW for each 64x64 memory, is 328.6 mW, and its static IR drop
-with the supplies fed at the block's M9 pins is 2.31% (16.2 mV) on each rail. The specification's
-limit of 3% per rail is shared between the block and its parent, since
-their drops add.
+The supplies are VDD and VSS at 0.7 V. Their pins are the M9 straps of the
+block's grid, 1.6 um wide at a pitch of 21.6 um, 26 for each net, running
+the full height of the core (y = 2.15 to 417.97 um). The VDD straps start
+at x = 8.16 um and the VSS straps at x = 5.36 um. Below them the grid has
+M8 straps of the same width and pitch, M7 straps of 0.544 um at 10.8 um,
+M6 straps of 0.288 um and M5 straps of 0.12 um at 5.4 um, and M1 and M2
+rails on every row. Each memory's M4 supply pins are joined to the grid by
+M5 straps at a 2.7 um pitch over the memory.
+
+Sign-off holds every M9 strap at the supply along its length and reads a
+worst static drop in the block of 2.31% (16.2 mV) on VDD and 2.29%
+(16.0 mV) on VSS for the ECO layout (2.31% and 2.28% for the frozen one),
+with the workload's average power of 328.8 mW, the memories counted at 1.5 mW
+for each 2048x39 and 0.5 mW for each 64x64 (run signoff-eco-2). That is
+0.47 A on each rail. At TT, with the activity of the bench's sustained
+workload, the standard cells draw 52.53 mW while frames stream and 2.81 mW
+with no frame in flight, 5.4% of full load (``make check-power-eco``).
+
+The parent must hold every M9 strap of each net at the supply along its
+length. The drop in the parent's own grid up to those straps comes on top
+of the block's.
 
 Resets
 ------
@@ -145,6 +198,9 @@ Test mode
 ---------
 
 * scan_en and test_mode are static in functional operation and held at 0.
+  In shift mode scan_en is timed as data, with 1.0 ns outside the block
+  against each clock, so it may change between a shift and a capture
+  cycle at 250 MHz.
 * In shift mode both clocks run at 250 MHz, and the 32 chains are shifted
   from scan_in to scan_out. Chain 31 is clocked by clk_tel and the others by
   clk_core. A chain may invert its data, since the scan flops have only an
@@ -169,5 +225,7 @@ What the views leave out
   touches them is an estimate at the slow and fast corners, and their power
   is the stated figure, not a simulation.
 * The kit has one set of extraction rules, so the three SPEF files are the
-  same extraction. The LEF is an abstract: every routing layer used inside
-  the block is marked as blocked over the block.
+  same OpenRCX extraction, with the vias' resistance, as sign-off's. Each
+  Liberty model was written in a session of its own corner.
+* The LEF is an abstract: every routing layer used inside the block is
+  marked as blocked over the block.

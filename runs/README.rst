@@ -134,6 +134,27 @@ flow.
      - 0
      - 
      - congestion.rst
+   * - cong-12 to cong-20
+     - placement changes at the tables and the configuration unit, reserve
+       by layer, seeds of global placement
+     - detailed routing
+     - +0.4 to +53.6
+     - 0
+     - +2.2 to +12.6
+     - 0 to 130
+     - 0
+     - 
+     - congestion.rst
+   * - cong-16
+     - placement of final-3, reserve 0.25 on every layer but M6 (0.10)
+     - extraction
+     - +53.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 
+     - congestion.rst
    * - clock-1
      - trunk with the gates at its taps, placement of final-2
      - extraction
@@ -204,3 +225,73 @@ flow.
      - 0
      - 10,911, 10,918
      - signoff_3.rst
+   * - scan-en-1
+     - layout of final-3, scan_en timed in shift mode
+     - timing by mode and corner, OpenRCX
+     - -1,654 (crossing bound), then +500 (shift)
+     - 
+     - -10.2 (shift FF)
+     - 
+     - 
+     - 
+     - scan_enable.rst
+   * - rel-1 to rel-5
+     - release flow, reserve by layer, setup margin on global routes
+     - extraction
+     - +40.8 to +54.6
+     - 0
+     - +5.6 to +8.8
+     - 0 to 1 on 1 edge
+     - 0
+     - 
+     - congestion.rst
+   * - final-4
+     - commit a480221, clean checkout, empty build folder
+     - extraction (OpenRCX), timing, GDS
+     - +51.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,905
+     - extraction.rst
+   * - eco-2
+     - ECO of commit a480221 on final-4
+     - timing at the updated RC; no cell changed
+     - +42.9
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 10,905
+     - eco.rst
+   * - eco-trial-2
+     - eco-2 with a 20 ps hold margin
+     - ECO to extraction
+     - +32.6
+     - 0
+     - +20.0
+     - 
+     - 0
+     - 
+     - eco.rst
+   * - signoff-4-record, signoff-eco-2-record
+     - layouts of final-4 and eco-2, --record
+     - full sign-off: frozen FAIL (skew fault), ECO FAIL (frozen check, goals, skew fault)
+     - +51.7, +48.3
+     - 0
+     - +7.6, +8.6
+     - 
+     - 0
+     - 10,905
+     - signoff_4.rst
+   * - signoff-4, signoff-eco-2
+     - layouts of final-4 and eco-2, commit 33dd545, --release
+     - release sign-off: frozen SIGNOFF PASS (31 checks); ECO 30 checks passed, frozen check and two goals open as tool rows
+     - +51.7, +48.3
+     - 0
+     - +7.6, +8.6
+     - 
+     - 0
+     - 10,905
+     - signoff_4.rst

@@ -1,47 +1,61 @@
-eco-1: the late kit update on the frozen database
+eco-2: the late kit update on the frozen database
 =================================================
 
 The update raises the wire capacitance per unit length of M2 to M7 by 10%
 and bans every SLVT flop, latch and clock gate and every xp33 AOI and OAI
 cell. ``make kit`` writes the changed copy of the kit (build/kit) and checks
-it against the installed one figure by figure, and ``make eco``
-(flow/eco.tcl) applies it to the frozen routed database of run final-3
-(commit 253ae06). The ECO bars the 108 banned masters, replaces any
-instance of them, repairs both modes at the three corners with the updated
-RC, routes incrementally and extracts with the updated rules. It never
-reruns synthesis, placement or the clock trees.
+it against the installed one figure by figure. ``make eco`` then works on
+the frozen routed database of run final-4 (commit a480221):
+
+1. It extracts the frozen layout with OpenRCX, the updated rules and the
+   vias' resistance, and times each mode and corner in a session of its own
+   (build/eco/before), as sign-off times it.
+2. flow/eco.tcl bars the 108 banned masters and replaces any instance of
+   them. It repairs setup only at endpoints under 10 ps, hold only at
+   endpoints under 6 ps, and slew or capacitance only where violated, with
+   the clock network's nets and cells held. The layout tool is told not to
+   pad hold endpoints that meet the margin, and hold cells keep setup above
+   10 ps. Only new and resized cells are legalized, and only their nets are
+   routed again.
+3. It extracts and times the ECO layout the same way (build/eco/timing).
+
+The setup margin allows for the coupling of rerouted nets, which nothing
+here analyses. The hold margin allows for flat timing at the parent, which
+can read hold inside a block a few picoseconds worse than the block alone.
 
 What the ECO changed
 --------------------
 
-The frozen design uses none of the banned masters, so the ECO replaced no
-instance. Setup met its 10 ps aim in every mode and corner before any edit,
-so setup repair changed nothing. The hold repair padded the endpoints that
-meet hold by less than its margin of 8 ps, with coupling and variation in
-view, and one cell was resized for slew::
+Nothing. The frozen design uses none of the banned masters, and at the
+updated RC no endpoint is under either margin and no net breaks a slew or
+capacitance limit (build/eco/reports/eco_summary.txt)::
 
-    replaced 0 banned instances
-    cells added: 114
+    endpoints under the setup margin of 10.0 ps before: 0
+    endpoints under the hold margin of 6.0 ps before: 0
+    slew, capacitance and fanout violators before: 0
+    banned instances replaced: 0
+    cells added: 0
     cells removed: 0
-    cells resized: 1
+    cells resized: 0
     cells moved: 0
-    nets rerouted: 220
+    nets rerouted: 0
     router violations: 0
 
-The sign-off's frozen check agrees: 114 cells added, 1 resized, 0 moved and 0 removed, and 223 nets rerouted by its count. The outline, the pins,
-their order, the memories' places, the logic and the clock tree are those of
-the frozen layout. The floorplan check holds the ECO layout to the frozen
-outline, 48 memory places and 374 pin shapes.
+The ECO layout is therefore the frozen layout, timed and extracted with
+the updated rules. Release 1.0's ECO added 114 hold cells on the same
+evidence, because the layout tool padded endpoints that met its margin of
+8 ps. One of them, on the coefficient memories' chip enable, took that
+class from +52.4 to +31.2 ps of setup.
 
 Slack by path class
 -------------------
 
-Each column is the same timing: OpenRCX extraction of the layout's DEF and
-one session per mode and corner with the specification's derates
-(``make kit-trial eco-timing``). Before is the frozen layout with the
-installed rules, unrepaired is the same layout with the updated rules, and
-after is the ECO layout with the updated rules. Slacks in ps; a class shown
-as over 100 has no endpoint within 100 ps.
+Each column is timed the same way: OpenRCX, one session per mode and
+corner, the specification's derates (``make eco-timing``). Before is the
+frozen layout with the installed rules, unrepaired the same layout with the
+updated rules, and after the ECO layout. The ECO's own decision reads the
+unrepaired sessions, so its before and after are these columns. Slacks in
+ps; a class shown as over 100 has no endpoint within 100 ps.
 
 .. list-table::
    :header-rows: 1
@@ -53,77 +67,111 @@ as over 100 has no endpoint within 100 ps.
      - after ECO
    * - func SS
      - all setup endpoints
-     - +40.0
-     - +35.4
-     - +31.2
+     - +51.7
+     - +42.9
+     - +42.9
    * - func SS
      - memory address and write (configuration to the coefficient memories)
-     - +76.7
-     - +52.4
-     - +31.2
+     - +67.2
+     - +42.9
+     - +42.9
    * - func SS
      - 128-bit buses across the band, ports, input and output stages
-     - +40.0
-     - +35.4
-     - +36.0
+     - +63.2
+     - +59.2
+     - +59.2
    * - func SS
      - lane arithmetic
-     - +45.7
-     - +40.7
-     - +40.7
+     - +51.7
+     - +48.3
+     - +48.3
    * - func SS
      - control and telemetry
-     - +55.6
-     - +51.5
-     - +51.5
-   * - func SS
-     - coefficient read, scan shift
-     - over 100
-     - over 100
-     - over 100
+     - +64.9
+     - +60.7
+     - +60.7
    * - func TT, FF
      - all setup endpoints
-     - +148.0, +204.0
-     - +145.8, +202.6
-     - +145.3, +201.7
+     - +165.3, +217.6
+     - +163.8, +203.3
+     - +163.8, +203.3
    * - shift SS, TT, FF
      - all setup endpoints
-     - +502.3, +585.0, +629.9
-     - +498.2, +582.3, +628.3
-     - +498.2, +582.3, +628.3
+     - +502.0, +584.8, +629.8
+     - +497.8, +582.1, +628.2
+     - +497.8, +582.1, +628.2
    * - both modes, SS, TT, FF
      - hold
-     - +26.0, +13.8, +5.9
-     - +30.2, +17.9, +8.9
-     - +40.6, +26.9, +15.2
-   * - func SS, FF
-     - clk_core sink spread
-     - 35.4, 20.2
-     - 38.6, 21.0
-     - 38.6, 21.0
-   * - every run
-     - slew and capacitance violators
-     - 0
-     - 0
-     - 0
+     - +31.8, +17.6, +7.4
+     - +34.8, +21.3, +9.0
+     - +34.8, +21.3, +9.0
+   * - func SS, TT, FF
+     - clk_core sink spread, late
+     - 32.0, 22.5, 21.8
+     - 34.9, 24.6, 22.3
+     - 34.9, 24.6, 22.3
 
-Nothing failed at the new RC before the repair. The update costs the most
-on the memory address and enable broadcast from the configuration unit
-(-24.3 ps), and the ECO's hold buffers take another 21 ps there, which is
-now the worst path of the block::
+The update costs the most on the memory address and enable broadcast from
+the configuration unit (-24.3 ps), whose long wires carry the 10% directly.
+It is now the worst path of the block, with 42.9 ps to spare::
 
-    Startpoint: u_config.access[241]$_DFFE_PP_
-    Endpoint: g_lane[4].u_lane.g_bank[0].u_bank.u_ram
-         1   13.4   54.3   39.4  926.1 ^ rebuffer10350/Y (BUFx3_ASAP7_75t_SL)
-         1    5.7  133.7  106.1 1032.3 ^ hold22319/Y (HB1xp67_ASAP7_75t_R)
-                   100.3    1.2 1033.4 ^ g_lane[4].u_lane.g_bank[0].u_bank.u_ram/ce_in (fakeram7_2048x39)
-                          370.8 1111.5   clock network delay (propagated)
-                                1064.6   data required time
-                                  31.2   slack (MET)
+    Startpoint: u_config.access[208]$_DFFE_PP_
+    Endpoint: g_lane[2].u_lane.g_bank[2].u_bank.u_ram
+         2   18.5  108.5   53.0  577.1 ^ _3189_/Y (INVx2_ASAP7_75t_SL)
+         1   16.7   96.2   61.8  638.9 v rebuffer13523/Y (INVx2_ASAP7_75t_SL)
+         6   22.5  107.6   66.0  705.0 ^ rebuffer13522/Y (INVx3_ASAP7_75t_SL)
+         1    6.8  159.7  120.7 1011.8 ^ hold22279/Y (HB1xp67_ASAP7_75t_R)
+                   120.0    4.2 1016.0 ^ g_lane[2].u_lane.g_bank[2].u_bank.u_ram/addr_in[6] (fakeram7_2048x39)
+                                  42.9   slack (MET)
 
-Hold gains everywhere, because the mean clock arrival that the port
-budgets count from moves later with the clock wires' capacitance, and the
-ECO adds hold buffers besides.
+The hold cell on that path is the frozen flow's, which meets the memories'
+hold time. Hold gains at every corner, because the clock arrives later at
+the registers with the clock wires' capacitance, and the port budgets count
+from that later mean arrival.
+
+The repair, tried
+-----------------
+
+Since the release ECO repairs nothing, the repair was tried once on the
+same database with a hold margin of 20 ps in place of 6
+(``make eco ECO_DIR=build/ecotrial ECO_HOLD_MARGIN_PS=20``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release ECO (6 ps)
+     - trial (20 ps)
+   * - hold endpoints under the margin, per-corner sessions
+     - 0
+     - 208
+   * - the same, the repair session's own timing
+     - not timed
+     - 216
+   * - cells added, resized, moved, removed
+     - 0, 0, 0, 0
+     - 257, 0, 0, 0
+   * - nets routed again, router violations
+     - 0, 0
+     - 512, 0
+   * - hold after, SS / TT / FF
+     - +34.8 / +21.3 / +9.0
+     - +40.9 / +29.2 / +20.0
+   * - setup after, func SS
+     - +42.9
+     - +32.6
+   * - memory address and write, func SS
+     - +42.9
+     - +32.6
+
+The repair session, which loads both modes at three corners with the one
+SPEF, found 216 endpoints where the per-corner sessions had listed 208, and
+brought the worst hold to the margin exactly. Of the 208 endpoints, 22 are
+memory input pins (hold time 50 ps) and most others are the input stage's
+registers behind the stream ports (FF sessions). At the memory pins the
+cells delay the memory address and enable broadcast too, which lost 10.3 ps
+but kept more than the 10 ps that hold repair must leave. No other class
+lost setup. The trial's layout is not the hand-off.
 
 Block figures before and after
 ------------------------------
@@ -132,55 +180,54 @@ Block figures before and after
    :header-rows: 1
 
    * - figure
-     - frozen (signoff-3)
-     - ECO (signoff-eco-1)
+     - frozen (signoff-4)
+     - ECO (signoff-eco-2)
      - from
-   * - setup slack, worst of both modes and three corners (sign-off)
-     - +40.3 ps
-     - +31.0 ps
+   * - setup slack, worst of both modes and three corners
+     - +51.7 ps
+     - +48.3 ps
      - sign-off
-   * - hold slack (sign-off)
-     - +5.7 ps
-     - +15.2 ps
+   * - hold slack
+     - +7.6 ps
+     - +8.6 ps
      - sign-off
    * - SLVT share
-     - 17.1% of 66,422 cells
-     - 17.1% of 66,536 cells
+     - 18.5% of 66,380 cells
+     - as frozen
      - check-cells
    * - banned instances
      - 0
      - 0 (0 replaced)
      - check-cells, eco log
-   * - clk_core skew, registers and memory clock pins, SS
-     - 33.3 ps
-     - 36.3 ps
+   * - clk_core skew, registers and memory clock pins, SS / TT / FF
+     - 32.5 / 22.5 / 21.8 ps
+     - 35.4 / 24.6 / 22.3 ps
      - check-skew
-   * - clock latency (sign-off figure)
-     - 386 ps
-     - 396 ps
-     - sign-off
-   * - static IR drop
-     - 2.31% (16.18 mV)
-     - 2.31% (16.19 mV)
+   * - clk_core mean arrival at SS (port reference)
+     - 385.3 ps
+     - 395.3 ps
+     - timing sessions
+   * - static IR drop, VDD / VSS
+     - 2.31% / 2.28% (16.2 / 16.0 mV)
+     - 2.31% / 2.29% (16.2 / 16.0 mV)
      - sign-off
    * - power, workload, with the memories' stated power
-     - 327.5 mW
-     - 328.6 mW
+     - 327.7 mW
+     - 328.8 mW
      - sign-off
    * - standard cells at full load and idle, TT
-     - 52.34 and 2.80 mW (5.3%)
-     - 52.36 and 2.80 mW (5.3%)
+     - 52.53 and 2.81 mW (5.4%)
+     - as frozen
      - check-power
    * - cell area
-     - 10,911 um2
-     - 10,918 um2
+     - 10,905 um2
+     - 10,905 um2
      - sign-off
 
 .. image:: layout.png
    :width: 480
 
-The picture is the ECO layout, which differs from the frozen one
-(layout_frozen.png) only by the 114 hold buffers and one resized cell.
+The picture is the ECO layout, which is the frozen one (layout_frozen.png).
 
 Not checked
 -----------
