@@ -664,5 +664,6 @@ To leave the ECO room, the frozen layout keeps at least 20 ps of setup
 slack at the slow corner after extraction on wire-dominated paths, and an
 SLVT share of at most 24%, so that Vt swaps in the ECO stay under the
 specification's 28%. The route stage's repair on global routes aims at
-those 20 ps. At release 1.1 the frozen layout has +51.7 ps at SS (+42.9 ps
-with the updated rules, on the memory address broadcast) and 18.5% SLVT.
+those 20 ps. At release 1.1 the frozen layout has +51.7 ps at SS in
+sign-off and 18.5% SLVT. With the updated rules sign-off gives +48.3 ps, and
+the flow's own timing +42.9 ps on the memory address broadcast.
