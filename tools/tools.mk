@@ -6,6 +6,8 @@ CLOCK_GATE_CELL = ICGx2_ASAP7_75t_R
 LAYOUT          = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_HOOKS    = tools/hooks.tcl
 export LAYOUT_HOOKS
+TIMER_HOOKS     = tools/timer.tcl
+export TIMER_HOOKS
 
 # EQUIVALENCE
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so it runs in
