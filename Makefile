@@ -44,7 +44,7 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement early check-floorplan \
+.PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement path-compare crosstalk early check-floorplan \
         check-skew check-cells check-frozen track-use check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
@@ -147,7 +147,7 @@ $(BUILD_DIR)/final.spef: $(BUILD_DIR)/extract.stamp
 	$(call extract_layout,$(BUILD_DIR)/final.def,$(PLATFORM_DIR),$@)
 
 $(BUILD_DIR)/timing.stamp: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
-                           flow/setup.tcl $(SDC_FILES) FORCE
+                           flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD_DIR)/timing/summary.txt: $(BUILD_DIR)/timing.stamp
@@ -206,8 +206,9 @@ kit-trial: kit
 # ECO
 # The late kit update's ECO runs on the frozen routed database with the kit under build/kit. It
 # never reruns synthesis, placement or the clock trees. The frozen layout is first extracted with
-# the updated rules and timed, and the ECO repairs what that timing shows. Its own layout is then
-# extracted and timed the same way.
+# the updated rules and timed, and the ECO repairs what that timing shows, and pads the hold
+# endpoints that go negative under the crosstalk bound. Its own layout is then extracted and
+# timed the same way.
 ECO_DIR := build/eco
 export ECO_DIR KIT_DIR
 
@@ -219,18 +220,39 @@ $(ECO_DIR)/before.spef: $(ECO_DIR)/before.stamp
 	$(call extract_layout,$(BUILD_DIR)/final.def,$(KIT_DIR),$@)
 
 $(ECO_DIR)/before_timing.stamp: $(ECO_DIR)/before.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
-                                flow/setup.tcl $(SDC_FILES) FORCE
+                                flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(ECO_DIR)/before/summary.txt: $(ECO_DIR)/before_timing.stamp
 	$(call time_layout,$(BUILD_DIR)/final.odb,$(ECO_DIR)/before.spef,$(ECO_DIR)/before,"Frozen layout with the updated rules",--report-only)
 
-$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before/summary.txt $(KIT_FILES) flow/setup.tcl flow/eco.tcl \
-                      $(SDC_FILES) $(LAYOUT_HOOKS) FORCE
+# The crosstalk bound's hold reading of the frozen layout at the updated rules: the fast corner
+# with the coupling capacitances left out (make crosstalk), one mode a session. The ECO pads the
+# endpoints that go negative under it.
+ECO_BOUND_FILES := $(ECO_DIR)/before_bound/func_FF/endpoints.tsv $(ECO_DIR)/before_bound/shift_FF/endpoints.tsv
+
+$(ECO_DIR)/before_bound.stamp: $(ECO_DIR)/before.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl flow/setup.tcl \
+                               $(SDC_FILES) $(TIMER_HOOKS) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(ECO_BOUND_FILES) &: $(ECO_DIR)/before_bound.stamp
+	for mode in func shift; do \
+	    out=$(ECO_DIR)/before_bound/$${mode}_FF; rm -rf $$out; mkdir -p $$out; \
+	    TIME_DB=$(BUILD_DIR)/final.odb TIME_SPEF=$(ECO_DIR)/before.spef TIME_SDC=constraints/dcu_$$mode.sdc \
+	        TIME_CORNER=FF TIME_OUT=$$out TIME_COUPLING=0 $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 & \
+	done; \
+	wait; \
+	for mode in func shift; do \
+	    grep -q '^TIME DONE' $(ECO_DIR)/before_bound/$${mode}_FF/session.log \
+	        || { tail -n 5 $(ECO_DIR)/before_bound/$${mode}_FF/session.log; exit 1; }; \
+	done
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before/summary.txt $(ECO_BOUND_FILES) $(KIT_FILES) flow/setup.tcl \
+                      flow/eco.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(TIMER_HOOKS) FORCE
 	$(call stamp,$(DONT_USE_CELLS) $(LAYOUT))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
-	ECO_TIMING=$(ECO_DIR)/before $(LAYOUT) -log $(ECO_DIR)/eco.log flow/eco.tcl
+	ECO_TIMING=$(ECO_DIR)/before ECO_BOUND=$(ECO_DIR)/before_bound $(LAYOUT) -log $(ECO_DIR)/eco.log flow/eco.tcl
 
 $(ECO_DIR)/extract.stamp: $(ECO_DIR)/final.odb $(KIT_FILES) scripts/time_corner.tcl flow/setup.tcl FORCE
 	$(call stamp,openroad)
@@ -239,7 +261,7 @@ $(ECO_DIR)/final.spef: $(ECO_DIR)/extract.stamp
 	$(call extract_layout,$(ECO_DIR)/final.def,$(KIT_DIR),$@)
 
 $(ECO_DIR)/timing.stamp: $(ECO_DIR)/final.spef $(ECO_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
-                         flow/setup.tcl $(SDC_FILES) FORCE
+                         flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(ECO_DIR)/timing/summary.txt: $(ECO_DIR)/timing.stamp
@@ -269,7 +291,7 @@ eco-gds: $(ECO_DIR)/dcu.gds
 # copies. The kit's one set of extraction rules gives the same parasitics at every corner.
 VIEW_CORNERS := slow typical fast
 define view_rules
-$(1)/views.stamp: $(1)/final.odb $(1)/final.spef $(1)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) FORCE
+$(1)/views.stamp: $(1)/final.odb $(1)/final.spef $(1)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
 	$$(call stamp,$(VIEW_CORNERS) $$(LAYOUT))
 
 $(1)/views/dcu.lef: $(1)/views.stamp
@@ -429,24 +451,99 @@ ECO_CHECKS    := $(addsuffix -eco,$(FROZEN_CHECKS))
 $(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory $* CHECK_DIR=$(ECO_DIR)
 
-# The ECO layout against the frozen one, cell by cell, net by net and pin by pin. It stands in
-# for the sign-off's frozen check, which stops when the ECO has changed no cell (signoff/pending).
+# The ECO layout against the frozen one, cell by cell, net by net and pin by pin. It stood in for
+# the sign-off's frozen check at release 1.1, when the ECO changed no cell and that check stopped
+# on two equal files; it is kept as a quick look between runs, outside make signoff.
 check-frozen: $(if $(CHECK_LAYOUT),$(ECO_DIR)/final.odb)
 	$(PYTHON) scripts/check_frozen.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def
 
 signoff-both:
 	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco
 
-# The flow's own timing of each layout is held to the sign-off's, mode by mode and corner by corner.
+# The flow's own timing of each layout is held to the sign-off's, mode by mode and corner by corner,
+# and endpoint by endpoint between registers and memories. Paths from and to ports are listed
+# apart (runs/extraction.rst).
 AGREEMENT_PS ?= 2.0
+SIGNOFF_OUT  ?= build/signoff
 agreement:
-	$(PYTHON) scripts/timing_agreement.py --report build/signoff/dcu/report.json --flow $(BUILD_DIR)/timing \
+	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu/report.json --flow $(BUILD_DIR)/timing \
 	    --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/agreement.txt
-	$(PYTHON) scripts/timing_agreement.py --report build/signoff/dcu_eco/report.json --flow $(ECO_DIR)/timing \
+	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu_eco/report.json --flow $(ECO_DIR)/timing \
 	    --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/agreement.txt
+	$(PYTHON) scripts/endpoint_gaps.py --flow $(BUILD_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu/timing \
+	    --worst $(BUILD_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/endpoint_gaps.txt
+	$(PYTHON) scripts/endpoint_gaps.py --flow $(ECO_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu_eco/timing \
+	    --worst $(ECO_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/endpoint_gaps.txt
+
+# PATH COMPARISON
+# For each layout at func SS: the flow's worst setup endpoint, and the endpoints with the largest
+# gap to the sign-off among hold paths between registers and among paths to or from ports, each
+# reported in the flow's session with the tool's own reading of gates whose inputs carry one
+# signal (joint), with the reading that the flow uses (apart), and in a session that reads the
+# sign-off's inputs in its order (signoff), then compared point by point. Needs make agreement's
+# lists and the sign-off's timing folders.
+COMPARE_DIR := build/compare
+path-compare:
+	@for pair in frozen:$(BUILD_DIR):dcu eco:$(ECO_DIR):dcu_eco; do \
+	    IFS=: read name layout config <<< "$$pair"; out=$(COMPARE_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
+	    script=$(SIGNOFF_OUT)/$$config/timing/func/SS/sta.tcl; \
+	    for file in $$layout/timing/func_SS/endpoints.tsv $$layout/timing/endpoint_gaps.tsv $$script; do \
+	        test -s $$file || { echo "PATH COMPARE FAIL: $$file is missing"; exit 1; }; done; \
+	    { awk -F'\t' '$$1 == "setup" { print "setup", $$3; exit }' $$layout/timing/func_SS/endpoints.tsv; \
+	      awk -F'\t' '$$1 == "func" && $$2 == "SS" && $$3 == "hold" && $$4 == "inside" { print "hold", $$6; exit }' \
+	          $$layout/timing/endpoint_gaps.tsv; \
+	      awk -F'\t' '$$1 == "func" && $$2 == "SS" && $$4 == "ports" { print $$3, $$6; exit }' \
+	          $$layout/timing/endpoint_gaps.tsv; } > $$out/endpoints.txt; \
+	    test $$(wc -l < $$out/endpoints.txt) -eq 3 || { echo "PATH COMPARE FAIL: no three endpoints for $$name"; exit 1; }; \
+	    for joint in 1 0; do \
+	        reading=$$([ $$joint = 1 ] && echo joint || echo apart); \
+	        PATH_SESSION=flow PATH_OUT=$$out/$$reading PATH_ENDPOINTS=$$out/endpoints.txt TIME_JOINT_INPUTS=$$joint \
+	            TIME_DB=$$layout/final.odb TIME_SPEF=$$layout/final.spef TIME_SDC=constraints/dcu_func.sdc TIME_CORNER=SS \
+	            $(LAYOUT) scripts/path_report.tcl > $$out/$$reading.log 2>&1 & \
+	    done; \
+	    PATH_SESSION=signoff PATH_OUT=$$out/signoff PATH_ENDPOINTS=$$out/endpoints.txt PATH_SIGNOFF_SCRIPT=$$script \
+	        openroad -threads $(THREADS) -no_splash -exit scripts/path_report.tcl > $$out/signoff.log 2>&1 & \
+	    wait; \
+	    for reading in joint apart signoff; do \
+	        grep -q '^PATH REPORT DONE' $$out/$$reading.log || { tail -n 5 $$out/$$reading.log; exit 1; }; done; \
+	    for report in $$(cd $$out/signoff && ls *.rpt); do \
+	        for reading in joint apart; do \
+	            $(PYTHON) scripts/path_compare.py $$out/$$reading/$$report $$out/signoff/$$report \
+	                > $$out/$${report%.rpt}_$$reading.txt || { cat $$out/$${report%.rpt}_$$reading.txt; exit 1; }; \
+	        done; \
+	    done; \
+	    echo "PATH COMPARE: $$name into $$out"; \
+	done
+
+# CROSSTALK BOUND
+# An estimate, since neither the flow nor the sign-off analyses crosstalk: each layout is timed
+# with every coupling capacitance of its SPEF counted twice at the slow corner (setup) and left
+# out at the fast corner (hold), one mode and corner a session. The nets with the largest
+# coupling share come from the SPEF.
+XTALK_DIR := build/crosstalk
+crosstalk: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/timing/summary.txt
+	@for pair in frozen:$(BUILD_DIR) eco:$(ECO_DIR); do \
+	    IFS=: read name layout <<< "$$pair"; \
+	    for run in SS:2 FF:0; do \
+	        IFS=: read corner factor <<< "$$run"; \
+	        for mode in func shift; do \
+	            out=$(XTALK_DIR)/$$name/$${mode}_$$corner; rm -rf $$out; mkdir -p $$out; \
+	            TIME_DB=$$layout/final.odb TIME_SPEF=$$layout/final.spef TIME_SDC=constraints/dcu_$$mode.sdc \
+	                TIME_CORNER=$$corner TIME_OUT=$$out TIME_COUPLING=$$factor \
+	                $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 & \
+	        done; \
+	        wait; \
+	        for mode in func shift; do \
+	            grep -q '^TIME DONE' $(XTALK_DIR)/$$name/$${mode}_$$corner/session.log \
+	                || { tail -n 5 $(XTALK_DIR)/$$name/$${mode}_$$corner/session.log; exit 1; }; \
+	        done; \
+	    done; \
+	done
+	$(PYTHON) scripts/crosstalk_bound.py --bound $(XTALK_DIR) --frozen $(BUILD_DIR) --eco $(ECO_DIR) --report-only \
+	    | tee $(XTALK_DIR)/summary.txt
 
 signoff:
-	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement $(FROZEN_CHECKS) xcheck $(ECO_CHECKS) check-frozen,build/steps)
+	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement path-compare crosstalk $(FROZEN_CHECKS) xcheck $(ECO_CHECKS),build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).

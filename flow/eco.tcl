@@ -10,6 +10,12 @@ read_db $start
 read_libraries {slow SS typical TT fast FF}
 apply_settings
 
+# TIMER
+# The repair reads the timer as sign-off does, with the settings of the tools' hook file.
+if {[info exists ::env(TIMER_HOOKS)]} { source $::env(TIMER_HOOKS) }
+if {[llength [info procs timer_tool_settings]] == 0} { error "ECO FAIL: no timer settings in the hook file" }
+timer_tool_settings
+
 # KIT UPDATE
 # The updated wire RC takes the place of the platform's for M1 to M7. M8 and M9 keep the
 # values that apply_settings gave them, since the update leaves them out.
@@ -68,6 +74,28 @@ foreach mode {func shift} {
         close $handle
     }
 }
+# CROSSTALK BOUND ON HOLD
+# The frozen layout at the updated rules was also timed at the fast corner with every coupling
+# capacitance left out, as if each neighbour switched with the victim (ECO_BOUND, one mode a
+# session). Wider spacing or another layer takes coupling off and so cannot mend hold there: an
+# endpoint that goes under ECO_BOUND_MARGIN_PS (0) gets a delay cell in front of it.
+set bound_margin [expr {[info exists ::env(ECO_BOUND_MARGIN_PS)] ? $::env(ECO_BOUND_MARGIN_PS) : 0.0}]
+set bound_ends {}
+if {[info exists ::env(ECO_BOUND)]} {
+    foreach mode {func shift} {
+        set file $::env(ECO_BOUND)/${mode}_FF/endpoints.tsv
+        if {![file exists $file]} { error "ECO FAIL: $file is missing" }
+        set handle [open $file]
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            lassign [split $line "\t"] side slack endpoint
+            if {$side eq "hold" && $slack < $bound_margin} { dict set bound_ends $endpoint $slack }
+        }
+        close $handle
+    }
+}
+puts "crosstalk bound on hold: [dict size $bound_ends] endpoints under $bound_margin ps"
+
 set under_setup [dict size $setup_ends]
 set under_hold [dict size $hold_ends]
 puts "before the repair: $under_setup setup and $under_hold hold endpoints under the margins,\
@@ -166,7 +194,7 @@ set cells_before [snapshot]
 set pins_before [net_pins]
 set repair [expr {$under_setup + $under_hold + $electrical_before > 0}]
 set replace_list [banned_instances]
-set edits [expr {$repair || [llength $replace_list] > 0}]
+set edits [expr {$repair || [llength $replace_list] > 0 || [dict size $bound_ends] > 0}]
 if {$edits} {
     # Fillers are taken out before the first edit and put back after the repair.
     remove_fillers
@@ -234,6 +262,20 @@ if {$repair} {
     foreach net $clock_nets { $net setDoNotTouch 0 }
     foreach inst $clock_cells { $inst setDoNotTouch 0 }
 }
+
+# Each endpoint under the crosstalk bound gets one delay cell, the hold cell that the flow's own
+# hold repair uses, in front of its pin.
+set bound_cell HB1xp67_ASAP7_75t_R
+set padded [open $eco/reports/eco_crosstalk_hold.txt w]
+dict for {endpoint slack} $bound_ends {
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin] != 1} { error "ECO FAIL: the crosstalk bound names $endpoint, which is not one cell pin" }
+    set cell [insert_buffer -buffer_cell $bound_cell -load_pins $pin -buffer_name xtalk_hold -net_name xtalk_hold]
+    set name [expr {[catch {get_full_name $cell} full] ? [$cell getName] : $full}]
+    puts $padded "$endpoint $slack $name $bound_cell"
+}
+close $padded
+puts "crosstalk bound on hold: [dict size $bound_ends] delay cells inserted"
 
 if {$edits} {
     set status {}

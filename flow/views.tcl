@@ -13,6 +13,12 @@ read_libraries [list $corner [dict get $tags $corner]]
 apply_settings
 file mkdir $layout/views
 
+# The model's arcs are timed as sign-off times the layout, with the settings of the tools' hook
+# file.
+if {[info exists ::env(TIMER_HOOKS)]} { source $::env(TIMER_HOOKS) }
+if {[llength [info procs timer_tool_settings]] == 0} { error "VIEWS FAIL: no timer settings in the hook file" }
+timer_tool_settings
+
 # TIMING MODEL
 # The timing model is the functional mode's. The shift mode gives only its constraints, in a
 # session of their own, since a second SDC read in one session adds to the first.

@@ -39,6 +39,14 @@ if {[info exists ::env(TIME_RULES)]} {
 }
 set corner $::env(TIME_CORNER)
 set out $::env(TIME_OUT)
+# The timer's settings that differ by tool are set in the tools' timer file (the inputs of a gate
+# that carry one signal are read one by one, as sign-off reads them).
+if {[info exists ::env(TIMER_HOOKS)]} { source $::env(TIMER_HOOKS) }
+if {[llength [info procs timer_tool_settings]] == 0} { fail "no timer settings in the hook file" }
+timer_tool_settings
+# TIME_COUPLING is the factor on every coupling capacitance of the SPEF, which is counted as
+# grounded: 1 as sign-off reads it, 2 or 0 for the crosstalk bound (make crosstalk).
+set coupling [expr {[info exists ::env(TIME_COUPLING)] ? $::env(TIME_COUPLING) : 1}]
 set margin [expr {[info exists ::env(TIME_MARGIN_PS)] ? $::env(TIME_MARGIN_PS) : 100.0}]
 file mkdir $out
 
@@ -53,7 +61,7 @@ read_libraries [list $name $corner]
 
 # PARASITICS AND CONSTRAINTS
 # The port budgets are set from the mean clock arrival, so the parasitics come first.
-read_spef $spef
+read_spef -coupling_reduction_factor $coupling $spef
 set ::clock_tree_built 1
 read_sdc $::env(TIME_SDC)
 foreach clock [all_clocks] {
@@ -76,6 +84,7 @@ proc reported {pattern args} {
 set number {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)}
 set summary [open $out/summary.txt w]
 puts $summary "corner $corner"
+puts $summary "coupling_factor $coupling"
 puts $summary "setup_wns [reported "worst slack(?: max)? $number" report_worst_slack -max -digits 2]"
 puts $summary "setup_tns [reported "tns(?: max)? $number" report_tns -max -digits 2]"
 puts $summary "hold_wns [reported "worst slack(?: min)? $number" report_worst_slack -min -digits 2]"
