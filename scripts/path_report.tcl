@@ -1,7 +1,8 @@
 # Reports chosen endpoints in full, clock paths expanded, with slew, capacitance and fanout, in one
 # of two sessions, so that the two can be compared arc by arc (scripts/path_compare.py):
 #   PATH_SESSION=flow     the flow's timing session, as scripts/time_corner.tcl sets it up (run in
-#                         the layout tool, with TIME_DB, TIME_SPEF, TIME_SDC and TIME_CORNER).
+#                         the layout tool, with TIME_DB, TIME_SPEF, TIME_SDC, TIME_CORNER and
+#                         optionally TIME_COUPLING).
 #   PATH_SESSION=signoff  the inputs that a sign-off timing script names (PATH_SIGNOFF_SCRIPT, its
 #                         libraries, database, SPEF, constraints and settings), read in that
 #                         script's order: libraries, database, SPEF, constraints, propagated
@@ -27,7 +28,9 @@ if {$session eq "flow"} {
     timer_tool_settings
     set corner $::env(TIME_CORNER)
     read_libraries [list [dict get {SS slow TT typical FF fast} $corner] $corner]
-    read_spef $::env(TIME_SPEF)
+    # TIME_COUPLING scales every coupling capacitance, as in scripts/time_corner.tcl (1 unless given).
+    set coupling [expr {[info exists ::env(TIME_COUPLING)] ? $::env(TIME_COUPLING) : 1}]
+    read_spef -coupling_reduction_factor $coupling $::env(TIME_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(TIME_SDC)
 } elseif {$session eq "signoff"} {
