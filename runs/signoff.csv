@@ -24,7 +24,7 @@ dcu_eco,bench_frame_start_ns,59291.4
 dcu_eco,bench_idle_end_ns,69826.2
 dcu_eco,bench_idle_start_ns,67974
 dcu_eco,bench_latency_cycles,8
-dcu_eco,cell_area_um2,10904.6
+dcu_eco,cell_area_um2,10905.2
 dcu_eco,core_area_um2,136928
 dcu_eco,die_area_um2,232899
 dcu_eco,excepted_endpoints,19669
@@ -32,8 +32,8 @@ dcu_eco,exceptions,10
 dcu_eco,hold_slack_ns,0.008641
 dcu_eco,max_delays_ns,4.7407
 dcu_eco,period_ns,0.7407
-dcu_eco,power_mw,328.778
+dcu_eco,power_mw,328.78
 dcu_eco,setup_slack_ns,0.048297
 dcu_eco,synth_cells,52700
 dcu_eco,timed_endpoints,100593
-dcu_eco,wire_length_um,1.12324e+06
+dcu_eco,wire_length_um,1.12325e+06
