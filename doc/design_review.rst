@@ -154,7 +154,7 @@ found these faults:
      - The flow extracted the routed layout with the layout tool's own extractor and without the cut layers' resistance, while sign-off extracts with OpenRCX and the vias' resistance. Its SPEF fed the skew check, the committed Liberty, the SPEF of the views and the ECO's repair, and read 4.5 ps less setup slack at func SS, 13.0 ps less at func FF (m_axis_tdata[90]) and about 2 ps more hold at FF than sign-off on the same layout. Skew was quoted three ways (33.3, 35.3 and 35.4 ps).
      - moderate
      - make extracts every layout with OpenRCX and the vias' resistance from the kit's layer RC file, and times each mode and corner in a session of its own. The skew check, the views and the ECO read that extraction. Skew and insertion delay are given once, per corner, over every register and memory clock pin.
-     - make agreement: within 0.75 ps of sign-off at every mode and corner on the frozen layout; on the ECO layout 5.44 ps apart at func SS, a listed miss (runs/extraction.rst)
+     - make agreement: within 0.75 ps of sign-off at every mode and corner on the frozen layout; on the ECO layout 5.44 ps apart at func SS at release 1.1, mended by row 37 (runs/extraction.rst)
    * - 23
      - The ECO's hold repair padded 114 endpoints that met its margin, since the layout tool pads narrow hold endpoints unless told not to. One cell on the coefficient memories' chip enable took the memory broadcast from +52.4 to +31.2 ps of setup, the block's worst path. Its six scenes were timed on the layout tool's extraction.
      - moderate
@@ -234,10 +234,23 @@ its scan-enable finding is row 24.
      - minor
      - The specification says that each column is a whole layout, and that skew, setup and hold decided the choice.
      - runs/clock_structure.rst
+   * - 36
+     - The ECO's sign-off compared the ECO layout with the frozen one as two DEF files. When the ECO changed no cell the files were equal byte for byte, the frozen check stopped ("frozen.start is the final layout itself"), and the goals cells_moved and cells_removed were never measured; three tool rows and an own stand-in covered the gap.
+     - moderate
+     - The sign-off cannot read the layout tool's databases ("incompatible database schema revision 0.139 > 0.129"), so both configurations name the DEF that each stage writes beside its database, and runs/eco.rst says which files each one reads. The ECO now changes the layout for the crosstalk bound (row 38), so the check compares two different files; the tool rows are gone, and make check-frozen has left make signoff.
+     - the sign-off's frozen check and goals on the ECO layout (signoff-eco-3), runs/eco.rst
+   * - 37
+     - The flow and the sign-off read the same SPEF, constraints and libraries, yet the flow read the ECO layout's worst setup endpoint (g_lane[2] bank 2, addr_in[6]) 11.9 ps below the sign-off and hold endpoints up to 29 ps below. The ECO decides by the flow's timing.
+     - moderate
+     - The layout tool's timer reads two inputs of one gate that carry the same signal as switching together, which made an AOI322 whose A2 and A3 share a net 11.8 ps slower on that path and others faster on hold; the sign-off reads each input on its own. The flow's timing sessions, the ECO and the views now read them as the sign-off does (the tools' timer file). Paths from and to ports stay apart by up to 44 ps, since the two timers take a reference pin's arrival from opposite sides; they are listed with that figure.
+     - make agreement (worst slacks, and every register and memory endpoint within 2 ps), make path-compare, runs/extraction.rst
+   * - 38
+     - Neither the sign-off nor the project analysed crosstalk, although half of the wire capacitance is coupling and M6 over the column tables uses 68 to 88% of its tracks.
+     - moderate
+     - make crosstalk times both layouts with each coupling capacitance counted twice at SS and left out at FF, one mode and corner a session, and lists the nets with the largest coupling share. Hold under the bound went negative at 11 input-stage registers behind s_axis_tdata; the ECO puts a delay cell in front of each, since less coupling cannot add hold delay. Setup under the bound stays negative and is listed in the README as an estimate.
+     - make crosstalk (xtalk-1), runs/crosstalk.rst
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every
-finding has a fix. Two covering runs leave a miss that is listed in
-signoff/pending: make agreement on the ECO layout (row 22), and the
-sign-off's frozen check, which stops on an ECO that changed no cell
-(row 23, with make check-frozen in its place).
+finding has a fix. One covering run leaves a miss, listed in the README as
+an estimate: setup under the crosstalk bound (row 38).

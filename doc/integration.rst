@@ -126,8 +126,8 @@ extraction rules, so its clock arrives later.
      - 107.0 ps, 113.3 to 116.6 ps
 
 The sign-off's clock latency figure is this mean arrival at SS: 385.3 ps
-for the frozen layout and 395.3 ps for the ECO layout (runs signoff-4 and
-signoff-eco-2). The sign-off's skew figure, over the registers alone, is
+for the frozen layout and 395.3 ps for the ECO layout (runs signoff-5 and
+signoff-eco-3). The sign-off's skew figure, over the registers alone, is
 32.1 and 34.8 ps.
 
 .. list-table::
@@ -172,7 +172,7 @@ Sign-off holds every M9 strap at the supply along its length and reads a
 worst static drop in the block of 2.31% (16.2 mV) on VDD and 2.29%
 (16.0 mV) on VSS for the ECO layout (2.31% and 2.28% for the frozen one),
 with the workload's average power of 328.8 mW, the memories counted at 1.5 mW
-for each 2048x39 and 0.5 mW for each 64x64 (run signoff-eco-2). That is
+for each 2048x39 and 0.5 mW for each 64x64 (run signoff-eco-3). That is
 0.47 A on each rail. At TT, with the activity of the bench's sustained
 workload, the standard cells draw 52.53 mW while frames stream and 2.81 mW
 with no frame in flight, 5.4% of full load (``make check-power-eco``).
@@ -229,3 +229,11 @@ What the views leave out
   Liberty model was written in a session of its own corner.
 * The LEF is an abstract: every routing layer used inside the block is
   marked as blocked over the block.
+* The Liberty models read a gate whose two inputs carry one signal as the
+  sign-off reads it, one input at a time (since release 1.2).
+* Crosstalk is in no view. Under the project's bound (coupling counted
+  twice at SS, left out at FF) the input stage keeps +0.45 ps of hold after
+  the ECO's 11 delay cells behind s_axis_tdata, and setup inside the block
+  goes negative by up to 137.8 ps (runs/crosstalk.rst). The parent's own
+  nets along the block's pin edges couple to the pins' wires, which the
+  block's extraction does not see.

@@ -85,7 +85,8 @@ entry, so a lane owns 40/LANES coefficient banks and 8/LANES column tables.
 
 Synthesis of the frozen RTL gives 52,700 cells at 8 lanes (8,413
 um\ :sup:`2`, 17,842 registers, 1,607 clock gates), and the routed block has
-66,380 with scan, the clock trees and the repair buffers (run final-4).
+66,380 with scan, the clock trees and the repair buffers (runs final-4 and
+final-5), and 66,391 after the ECO (run eco-3).
 That is the block's size. The requirements' estimate of about 80,000
 cells at 8 lanes was an estimate, and nothing is added to reach it.
 
@@ -657,13 +658,19 @@ at endpoints under 10 ps, hold at endpoints under 6 ps (flat timing at the
 parent can read hold inside a block a few ps worse than the block alone),
 and any slew or capacitance violation. Hold cells take no setup slack below
 the setup margin. Only new and resized cells are legalized, and only their
-nets are routed again. Where nothing is under a margin, the ECO changes no
-cell.
+nets are routed again. The same layout is also timed at the fast corner
+with every coupling capacitance left out, the hold side of the crosstalk
+bound, and each endpoint that goes negative there gets one delay cell in
+front of it, since less coupling cannot add delay. Where nothing is under a
+margin or under the bound, the ECO changes no cell. At release 1.2 it adds
+11 delay cells at the input stage behind s_axis_tdata (run eco-3).
 
 To leave the ECO room, the frozen layout keeps at least 20 ps of setup
 slack at the slow corner after extraction on wire-dominated paths, and an
 SLVT share of at most 24%, so that Vt swaps in the ECO stay under the
 specification's 28%. The route stage's repair on global routes aims at
-those 20 ps. At release 1.1 the frozen layout has +51.7 ps at SS in
-sign-off and 18.5% SLVT. With the updated rules sign-off gives +48.3 ps, and
-the flow's own timing +42.9 ps on the memory address broadcast.
+those 20 ps. At release 1.2 the frozen layout has +51.7 ps at SS in
+sign-off and 18.5% SLVT. With the updated rules the sign-off and the flow's
+own timing both give +48.3 ps; the memory address broadcast keeps +54.7 ps.
+Release 1.1 quoted +42.9 ps on that broadcast, the flow's timer then
+reading a gate whose two inputs share a net as switching both at once.

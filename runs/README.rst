@@ -295,3 +295,103 @@ flow.
      - 0
      - 10,905
      - signoff_4.rst
+   * - compare-0
+     - layout and sign-off script of eco-2; scripts of commit 80ca44b
+     - path reports in the flow's session (both readings of gates whose inputs carry one signal) and in the sign-off's reading
+     - +42.86 flow, +54.73 sign-off (addr_in[6])
+     - 
+     - +98.33 flow, +127.36 sign-off (s5_stats[34])
+     - 
+     - 
+     - 
+     - extraction.rst
+   * - so-odb-1
+     - ECO configuration naming the databases (.odb), signoff 1.6d
+     - ``--only frozen``: stopped, "incompatible database schema revision 0.139 > 0.129"
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco.rst
+   * - so-frozen-1
+     - layout of eco-3 built from commit 80ca44b's flow, DEF as before
+     - ``--only frozen``: PASS, 6 of 6 items, cells_added 11, cells_moved 0, cells_removed 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - eco.rst
+   * - xtalk-0
+     - frozen layout at the updated RC, in_data[7] at FF, coupling once and left out
+     - path reports
+     - 
+     - 
+     - +32.9, -5.8
+     - 
+     - 
+     - 
+     - crosstalk.rst
+   * - final-5
+     - commit f6d94a6, clean checkout, empty build folder; the layout of final-4 byte for byte
+     - extraction (OpenRCX), timing, GDS
+     - +51.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,905
+     - extraction.rst
+   * - eco-3
+     - ECO of commit f6d94a6 on final-5
+     - timing at the updated RC, crosstalk bound's hold reading; 11 delay cells added, 22 nets routed again
+     - +48.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 10,905
+     - eco.rst
+   * - xtalk-1, xtalk-1-path
+     - final-5 and eco-3, ``make crosstalk``; the worst path with coupling once and twice
+     - crosstalk bound
+     - -85.5 (frozen), -137.8 (ECO) under the bound
+     - 
+     - -6.6 (frozen), +0.45 (ECO) under the bound
+     - 
+     - 
+     - 
+     - crosstalk.rst
+   * - compare-1
+     - final-5 and eco-3 against signoff-5-record and signoff-eco-3-record, ``make path-compare``
+     - path reports, both readings and the sign-off's
+     - register endpoints within 0.52
+     - 
+     - 
+     - 
+     - 
+     - 
+     - extraction.rst
+   * - signoff-5-record, signoff-eco-3-record
+     - layouts of final-5 and eco-3, --record
+     - full sign-off: SIGNOFF PASS, 30 and 31 checks
+     - +51.7, +48.3
+     - 0
+     - +7.6, +8.6
+     - 
+     - 0
+     - 10,905
+     - signoff_5.rst
+   * - signoff-5, signoff-eco-3
+     - layouts of final-5 and eco-3, commit e360a77, --release
+     - release sign-off of both: SIGNOFF PASS, 31 and 32 checks, 7 of 7 faults and 21 of 21 recorded figures each
+     - +51.7, +48.3
+     - 0
+     - +7.6, +8.6
+     - 
+     - 0
+     - 10,905
+     - signoff_5.rst

@@ -1,61 +1,161 @@
-eco-2: the late kit update on the frozen database
+eco-3: the late kit update on the frozen database
 =================================================
 
 The update raises the wire capacitance per unit length of M2 to M7 by 10%
 and bans every SLVT flop, latch and clock gate and every xp33 AOI and OAI
 cell. ``make kit`` writes the changed copy of the kit (build/kit) and checks
 it against the installed one figure by figure. ``make eco`` then works on
-the frozen routed database of run final-4 (commit a480221):
+the frozen routed database of run final-5 (commit f6d94a6, the layout of
+final-4 byte for byte):
 
 1. It extracts the frozen layout with OpenRCX, the updated rules and the
    vias' resistance, and times each mode and corner in a session of its own
-   (build/eco/before), as sign-off times it.
-2. flow/eco.tcl bars the 108 banned masters and replaces any instance of
+   (build/eco/before), as sign-off times it. Since release 1.2 the timing
+   sessions read gates whose inputs carry one signal as the sign-off does
+   (runs/extraction.rst).
+2. It times the same layout under the crosstalk bound's hold reading: the
+   fast corner with every coupling capacitance left out, one mode a session
+   (build/eco/before_bound, runs/crosstalk.rst).
+3. flow/eco.tcl bars the 108 banned masters and replaces any instance of
    them. It repairs setup only at endpoints under 10 ps, hold only at
    endpoints under 6 ps, and slew or capacitance only where violated, with
    the clock network's nets and cells held. The layout tool is told not to
    pad hold endpoints that meet the margin, and hold cells keep setup above
-   10 ps. Only new and resized cells are legalized, and only their nets are
-   routed again.
-3. It extracts and times the ECO layout the same way (build/eco/timing).
+   10 ps. It puts one delay cell in front of each endpoint that goes
+   negative under the crosstalk bound. Only new and resized cells are
+   legalized, and only their nets are routed again.
+4. It extracts and times the ECO layout the same way (build/eco/timing).
 
-The setup margin allows for the coupling of rerouted nets, which nothing
-here analyses. The hold margin allows for flat timing at the parent, which
-can read hold inside a block a few picoseconds worse than the block alone.
+The setup margin allows for the coupling of rerouted nets. The hold margin
+allows for flat timing at the parent, which can read hold inside a block a
+few picoseconds worse than the block alone.
 
 What the ECO changed
 --------------------
 
-Nothing. The frozen design uses none of the banned masters, and at the
-updated RC no endpoint is under either margin and no net breaks a slew or
-capacitance limit (build/eco/reports/eco_summary.txt)::
+The frozen design uses none of the banned masters, and at the updated RC no
+endpoint is under either margin and no net breaks a slew or capacitance
+limit. Under the crosstalk bound, 11 hold endpoints of the input stage go
+negative, and each gets a delay cell (build/eco/reports/eco_summary.txt and
+eco_crosstalk_hold.txt; hold at FF in ps)::
 
     endpoints under the setup margin of 10.0 ps before: 0
     endpoints under the hold margin of 6.0 ps before: 0
     slew, capacitance and fanout violators before: 0
     banned instances replaced: 0
-    cells added: 0
+    cells added: 11
     cells removed: 0
     cells resized: 0
     cells moved: 0
-    nets rerouted: 0
+    nets rerouted: 22
     router violations: 0
 
-The ECO layout is therefore the frozen layout, timed and extracted with
-the updated rules. Release 1.0's ECO added 114 hold cells on the same
-evidence, because the layout tool padded endpoints that met its margin of
-8 ps. One of them, on the coefficient memories' chip enable, took that
-class from +52.4 to +31.2 ps of setup.
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint (D pin)
+     - under the bound, before
+     - own timing, before
+     - own timing, after
+   * - u_ingress.in_data[7]
+     - -5.81
+     - +32.92
+     - +48.83
+   * - u_ingress.in_data[39]
+     - -4.52
+     - +12.29
+     - +28.89
+   * - u_ingress.in_data[95]
+     - -3.33
+     - +21.34
+     - +39.24
+   * - u_ingress.in_data[91]
+     - -3.03
+     - +14.04
+     - +31.19
+   * - u_ingress.in_data[57]
+     - -3.00
+     - +13.61
+     - +31.03
+   * - u_ingress.in_data[41]
+     - -1.83
+     - +14.92
+     - +31.64
+   * - u_ingress.in_data[79]
+     - -1.66
+     - +15.61
+     - +33.76
+   * - u_ingress.in_data[58]
+     - -1.18
+     - +15.26
+     - +32.74
+   * - u_ingress.in_data[3]
+     - -0.93
+     - +21.80
+     - +38.01
+   * - u_ingress.in_data[21]
+     - -0.64
+     - +34.59
+     - +46.97
+   * - u_ingress.in_data[33]
+     - -0.23
+     - +19.73
+     - +31.62
+
+The cells are HB1xp67_ASAP7_75t_R, named xtalk_hold*. At SS, in_data[7]
+keeps +77.1 ps of setup (+110.0 ps in the release 1.1 sign-off),
+in_data[21] +84.9 ps, and the other nine more than 100 ps. The ECO layout's
+worst hold under the bound is then +0.45 ps.
+Release 1.1's ECO changed no cell on the same evidence without the bound,
+and release 1.0's added 114 hold cells because the layout tool padded
+endpoints that met its margin.
+
+Which files each sign-off reads
+-------------------------------
+
+Each layout stage writes its database (.odb) and a DEF of it in the same
+step. The sign-off's OpenROAD cannot read the layout tool's databases: named
+in [files] or as frozen.start, the ECO's database stops the run with
+``Error: incompatible database schema revision 0.139 > 0.129`` (run
+so-odb-1, signoff 1.6d, ``--only frozen``). Both configurations therefore
+name the DEF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - netlist (files.synth)
+     - layout (files.def)
+     - GDS (files.gds)
+     - frozen.start
+   * - signoff/dcu.toml (frozen layout)
+     - build/dcu/dcu.v
+     - build/dcu/final.def
+     - build/dcu/dcu.gds
+     - none
+   * - signoff/dcu_eco.toml (ECO layout, the hand-off)
+     - build/dcu/dcu.v
+     - build/eco/final.def
+     - build/eco/dcu.gds
+     - build/dcu/final.def, keeping ports, pins, pin order, outline, logic and the clock tree
+
+At release 1.1 the ECO changed no cell, its DEF equalled the frozen DEF byte
+for byte, and the frozen check stopped ("frozen.start is the final layout
+itself"). With the 11 cells the two files differ, and the frozen check runs
+and passes (run so-frozen-1, then signoff-eco-3): every kept item has 0
+changes, with cells_added 11, cells_removed 0, cells_resized 0, cells_moved
+0 and nets_rerouted 22, within the goals cells_moved and cells_removed of
+at most 0. ``make check-frozen``, which stood in at release 1.1, has left
+``make signoff``.
 
 Slack by path class
 -------------------
 
 Each column is timed the same way: OpenRCX, one session per mode and
-corner, the specification's derates (``make eco-timing``). Before is the
-frozen layout with the installed rules, unrepaired the same layout with the
-updated rules, and after the ECO layout. The ECO's own decision reads the
-unrepaired sessions, so its before and after are these columns. Slacks in
-ps; a class shown as over 100 has no endpoint within 100 ps.
+corner, the specification's derates (``make eco-timing``, release build).
+Before is the frozen layout with the installed rules, unrepaired the same
+layout with the updated rules, and after the ECO layout. Slacks in ps; a
+class shown as over 100 has no endpoint within 100 ps.
 
 .. list-table::
    :header-rows: 1
@@ -68,13 +168,13 @@ ps; a class shown as over 100 has no endpoint within 100 ps.
    * - func SS
      - all setup endpoints
      - +51.7
-     - +42.9
-     - +42.9
+     - +48.3
+     - +48.3
    * - func SS
      - memory address and write (configuration to the coefficient memories)
-     - +67.2
-     - +42.9
-     - +42.9
+     - +77.4
+     - +54.7
+     - +54.7
    * - func SS
      - 128-bit buses across the band, ports, input and output stages
      - +63.2
@@ -112,66 +212,27 @@ ps; a class shown as over 100 has no endpoint within 100 ps.
      - 34.9, 24.6, 22.3
 
 The update costs the most on the memory address and enable broadcast from
-the configuration unit (-24.3 ps), whose long wires carry the 10% directly.
-It is now the worst path of the block, with 42.9 ps to spare::
-
-    Startpoint: u_config.access[208]$_DFFE_PP_
-    Endpoint: g_lane[2].u_lane.g_bank[2].u_bank.u_ram
-         2   18.5  108.5   53.0  577.1 ^ _3189_/Y (INVx2_ASAP7_75t_SL)
-         1   16.7   96.2   61.8  638.9 v rebuffer13523/Y (INVx2_ASAP7_75t_SL)
-         6   22.5  107.6   66.0  705.0 ^ rebuffer13522/Y (INVx3_ASAP7_75t_SL)
-         1    6.8  159.7  120.7 1011.8 ^ hold22279/Y (HB1xp67_ASAP7_75t_R)
-                   120.0    4.2 1016.0 ^ g_lane[2].u_lane.g_bank[2].u_bank.u_ram/addr_in[6] (fakeram7_2048x39)
-                                  42.9   slack (MET)
-
-The hold cell on that path is the frozen flow's, which meets the memories'
-hold time. Hold gains at every corner, because the clock arrives later at
-the registers with the clock wires' capacitance, and the port budgets count
-from that later mean arrival.
+the configuration unit (-22.7 ps), whose long wires carry the 10% directly.
+Read as the sign-off reads it, that class keeps 54.7 ps; the worst path of
+the block at the updated rules is lane arithmetic at +48.3 ps. Release 1.1
+quoted the broadcast at +42.9 ps, 11.9 ps lower, because the flow's timer
+then read an AOI322 whose A2 and A3 share a net as switching both at once
+(runs/extraction.rst). Hold gains at every corner, because the clock
+arrives later at the registers with the clock wires' capacitance, and the
+port budgets count from that later mean arrival.
 
 The repair, tried
 -----------------
 
-Since the release ECO repairs nothing, the repair was tried once on the
-same database with a hold margin of 20 ps in place of 6
-(``make eco ECO_DIR=build/ecotrial ECO_HOLD_MARGIN_PS=20``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release ECO (6 ps)
-     - trial (20 ps)
-   * - hold endpoints under the margin, per-corner sessions
-     - 0
-     - 208
-   * - the same, the repair session's own timing
-     - not timed
-     - 216
-   * - cells added, resized, moved, removed
-     - 0, 0, 0, 0
-     - 257, 0, 0, 0
-   * - nets routed again, router violations
-     - 0, 0
-     - 512, 0
-   * - hold after, SS / TT / FF
-     - +34.8 / +21.3 / +9.0
-     - +40.9 / +29.2 / +20.0
-   * - setup after, func SS
-     - +42.9
-     - +32.6
-   * - memory address and write, func SS
-     - +42.9
-     - +32.6
-
-The repair session, which loads both modes at three corners with the one
-SPEF, found 216 endpoints where the per-corner sessions had listed 208, and
-brought the worst hold to the margin exactly. Of the 208 endpoints, 22 are
-memory input pins (hold time 50 ps) and most others are the input stage's
-registers behind the stream ports (FF sessions). At the memory pins the
-cells delay the memory address and enable broadcast too, which lost 10.3 ps
-but kept more than the 10 ps that hold repair must leave. No other class
-lost setup. The trial's layout is not the hand-off.
+At release 1.1 the repair was tried once on the same database with a hold
+margin of 20 ps in place of 6 (run eco-trial-2, ``make eco
+ECO_DIR=build/ecotrial ECO_HOLD_MARGIN_PS=20``). It added 257 cells and
+routed 512 nets again with no router violation, brought hold to +40.9 /
++29.2 / +20.0 ps at SS / TT / FF, and cost the memory address broadcast
+10.3 ps of setup (+42.9 to +32.6 ps as the flow then read it). Of the 208
+endpoints under that margin, 22 were memory input pins (hold time 50 ps)
+and most others the input stage's registers behind the stream ports. The
+trial's layout is not the hand-off, and it was not repeated at release 1.2.
 
 Block figures before and after
 ------------------------------
@@ -180,8 +241,8 @@ Block figures before and after
    :header-rows: 1
 
    * - figure
-     - frozen (signoff-4)
-     - ECO (signoff-eco-2)
+     - frozen (signoff-5)
+     - ECO (signoff-eco-3)
      - from
    * - setup slack, worst of both modes and three corners
      - +51.7 ps
@@ -193,7 +254,7 @@ Block figures before and after
      - sign-off
    * - SLVT share
      - 18.5% of 66,380 cells
-     - as frozen
+     - 18.5% of 66,391 cells
      - check-cells
    * - banned instances
      - 0
@@ -217,17 +278,18 @@ Block figures before and after
      - sign-off
    * - standard cells at full load and idle, TT
      - 52.53 and 2.81 mW (5.4%)
-     - as frozen
+     - 52.53 and 2.81 mW (5.4%)
      - check-power
    * - cell area
-     - 10,905 um2
-     - 10,905 um2
+     - 10,904.6 um2
+     - 10,905.2 um2
      - sign-off
 
 .. image:: layout.png
    :width: 480
 
-The picture is the ECO layout, which is the frozen one (layout_frozen.png).
+The picture is the ECO layout (layout_frozen.png is the frozen one); the 11
+cells are too small to see at this scale.
 
 Not checked
 -----------
@@ -236,5 +298,5 @@ Not checked
   timed both layouts in full and gives the worst slacks in the table above.
 * The memories have typical timing views only, so the memory classes are
   estimates.
-* The kit update changes only the capacitance. Crosstalk is not analysed
-  by the sign-off or by us.
+* The kit update changes only the capacitance. Crosstalk is bounded, not
+  analysed (runs/crosstalk.rst).
