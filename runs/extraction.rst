@@ -194,9 +194,10 @@ and eco-3, signoff-5-record and signoff-eco-3-record). Slacks in ps.
 
 The frozen layout read the same before and after (final-4 against
 signoff-4, final-5 against signoff-5-record: the same layout), with its
-largest gap 0.75 ps at TT. The 1.86 ps at TT on the ECO layout is an input
-path (s_axis_tdata[69] to u_ingress.in_data[69], hold), whose budget counts
-from the reference pin as described above.
+largest gap 0.75 ps at TT. The 1.86 ps at TT on the ECO layout are input
+paths (setup from m_axis_tready to u_egress.count[3], hold from
+s_axis_tdata[69] to u_ingress.in_data[69]), whose budgets count from the
+reference pin as described above.
 
 Largest gap per endpoint, flow less sign-off, over all modes and corners
 (the flow below the sign-off is negative):
