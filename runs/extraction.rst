@@ -141,10 +141,10 @@ the three endpoints read +54.67, +127.40 and +93.64 ps in the flow.
 The port endpoint keeps its gap, because it comes from how the two timers
 read an output budget that counts from a reference pin. The output delay is
 set against the clock arrival at a register near the mean arrival
-(``-reference_pin``, from the sign-off's constraint helper). For a setup
+(``-reference_pin``, from the sign-off's SDC procedures). For a setup
 check the layout tool takes that pin's early arrival and gives the
 reconvergence credit; OpenSTA takes its late arrival and gives none, and
-the helper picks a different pin in each session::
+the procedure picks a different pin in each session::
 
     endpoint   sb_busy (output port clocked by clk_core)            (setup, func SS)
     slack      flow +93.64 ps, sign-off +133.56 ps, gap -39.91 ps
