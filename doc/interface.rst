@@ -147,6 +147,14 @@ and hold at 250 MHz. Functional mode holds scan_en at 0 and checks only the
 hold of scan_in and scan_out, since nothing captures them there. All
 budgets count from the mean clock arrival at the block's registers.
 
+While the block has no work, it stops the clock of all but a few registers
+that watch the ports and the telemetry crossing. Nothing of this shows at the
+ports: every port behaves cycle for cycle as with the clocks running. Outside
+a frame s_axis_tready rises in the cycle after a beat is first presented,
+after any length of idle time, telemetry words are taken as at full rate,
+a reset acts in the same cycles, and registers, tables and the coefficient
+store keep their contents across idle time.
+
 Beat kinds
 ----------
 
@@ -450,6 +458,8 @@ Outcomes where requests meet
      - a beat presented in the first cycle after the reset ends waits until the block leaves reset and is then handled normally
    * - both resets together
      - as each alone; the block starts as after power-up, with SRAM contents kept
+   * - beat, telemetry word or reset after idle time
+     - handled in the same cycles as at any other time; a read after idle time returns what was written before it
    * - leaving test mode
      - memory contents are kept only if both resets were held low for 8 cycles of each clock before test_mode fell (integration notes); otherwise they are undefined
 

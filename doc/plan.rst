@@ -71,7 +71,7 @@ Units
    * - telemetry receiver
      - ``dcu_telemetry``
      - clk_tel, clk_core
-     - captures tel_data, four-entry asynchronous FIFO, newest temperatures and sticky shutter flag on an ungated clock
+     - captures tel_data, four-entry asynchronous FIFO, newest temperatures and sticky shutter flag; the write-pointer and reset synchronizers run on the always-on branch
    * - wrappers
      - ``dcu_icg``, ``dcu_sync``, ``dcu_reset_sync``
      - both
@@ -448,9 +448,10 @@ Clocks, resets and modes
 
 The only crossing is telemetry. Words are captured on tel_valid in clk_tel
 and written into a four-entry asynchronous FIFO with Gray pointers and
-two-flop synchronizers. The clk_core reader drains it every cycle on an
-ungated clock (the always-enabled centre gate) and keeps the newest
-temperatures and a sticky shutter flag.
+two-flop synchronizers. The clk_core reader pops a word in the cycle after
+the synchronized write pointer shows it, and keeps the newest temperatures
+and a sticky shutter flag. The synchronizers run on the always-on branch,
+and the reader behind the centre gate (section "Clock gating in idle").
 
 Each domain's internal reset is also synchronized into the other domain and
 clears that side of the FIFO there, so a reset of one domain alone leaves the
@@ -544,21 +545,21 @@ Clock structure
 
 clk_core enters at the south edge in the notch, where a BUFx12f next to
 the pin drives the wire up to the band. The tree is built from that buffer
-through the eight lane gates and the west, centre, east, basis and drift
-gates, each placed by placement at the centre of its own registers, and on
-below them through the fine-grain gates that synthesis adds. Every clk_core
-register is below one of these thirteen gates. The input stage and the
-west bus pipe are on the west gate, the output stage and the east bus pipe
-on the east gate, and the registers that the units table calls ungated (the
-telemetry reader, the clk_core reset synchronizer, the configuration unit
-and the centre bus pipe) on the centre gate. These three are always enabled
-and use the same cell as the lane gates. The tree
-builder balances each gate's branch against the others, so a lane's whole
-subtree stops with its gate when the unit is idle. clk_tel has a small tree
+through fourteen gates, the eight lane gates and the west, centre, east,
+basis, drift and always-on gates, each placed by placement at the centre of
+its own registers, and on below them through the fine-grain gates that
+synthesis adds. Every clk_core register is below one of these fourteen
+gates. The input stage and the west bus pipe are on the west gate, the
+output stage and the east bus pipe on the east gate, and the configuration
+unit, the telemetry reader and the centre bus pipe on the centre gate. The
+always-on gate is always enabled and carries the few registers that must
+see the ports and the telemetry crossing in every cycle. Every gate uses the
+same cell, so the tree builder balances each gate's branch against the
+others, and a whole subtree stops with its gate. clk_tel has a small tree
 of its own.
 
-The gates' enables are registered in the configuration unit and ORed with
-the domain's internal reset:
+The gates' enables come from registers and are ORed with the domain's
+internal reset:
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +573,106 @@ the domain's internal reset:
    * - drift
      - during the drain and the drift update
    * - west, centre, east
+     - while the unit has work (section "Clock gating in idle")
+   * - always-on
      - always
+
+Clock gating in idle
+~~~~~~~~~~~~~~~~~~~~
+
+Between frames the unit only waits for the next beat. Up to release 1.2 the
+west, centre and east gates were always enabled, and their 4,470 registers
+drew 2.01 mW of the 2.81 mW of idle power at TT. From release 2.0 the three
+gates share one enable, ``unit_clock_on``, which is low whenever no register
+behind them would change at the next edge. Every port then behaves cycle for
+cycle as in release 1.2.
+
+The always-on gate carries the registers that must run in idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - unit
+     - reason
+   * - reset synchronizer and reset tree of clk_core (4)
+     - ``dcu_reset_sync``
+     - a reset must reach the gated flops while their gates are off
+   * - write-pointer synchronizer (6)
+     - ``dcu_telemetry``
+     - compared with the read pointer, it says that a word is waiting
+   * - clk_tel reset synchronizer in clk_core (2)
+     - ``dcu_telemetry``
+     - a reset of clk_tel alone must clear the reader
+   * - s_axis_tready
+     - ``dcu_ingress``
+     - sees s_axis_tvalid in the cycle in which a beat is first presented
+   * - start waiting
+     - ``dcu_ingress``
+     - sees a start of frame presented outside a frame
+   * - stop and its relay (2)
+     - ``dcu_egress``, ``dcu_ingress``
+     - follow m_axis_tready in every cycle, and s_axis_tready obeys them
+
+``unit_clock_on`` is an OR of register outputs only, with no port in its
+cone. Each unit gives the OR of its own terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - terms
+   * - clk_core reset
+     - internal reset
+   * - input stage
+     - s_axis_tready, start waiting, frame open, start held, input register valid, decode valid, and the frame begin, last and short pulses
+   * - bus pipes (west, centre, east)
+     - the valid flag of each stage
+   * - telemetry reader
+     - a word waiting (read pointer unequal to the synchronized write pointer), word valid, and the clk_tel reset seen in clk_core
+   * - configuration unit
+     - sequencer not at IDLE, sb_busy, sb_frame_done, the lane, basis and drift enables, the memory window, the access register's valid bits, the table read tracking, every response stage and the response valid, and the copy of the error flag and code that differs from the input stage's
+   * - output stage
+     - response relay valid, queue not empty, m_axis_tvalid
+
+The sequencer's phase counter holds at IDLE, where release 1.2 let it count
+without using it. No other register below the three gates changes at an
+edge where every term is low, so the enable is exact, and it opens from the
+state that the previous edge left. The cases that cross the idle boundary:
+
+* A beat first presented before edge n. The ready register sees it at n, as
+  in release 1.2, and ready high enables the gates, so the gated registers
+  see edge n+1, where the beat is accepted. A start of frame sets the start
+  flag at n instead, and the configuration unit sees it at n+1. The first
+  beat after idle therefore meets the same cycles as in release 1.2, be it a
+  start, a pixel (stray) or a configuration header.
+* Configuration read-back across idle. Registers keep their values while
+  their clock is stopped, so a read after any idle time returns what was
+  written before it.
+* A telemetry word. The synchronized write pointer changes at edge n on the
+  always-on branch. The compare opens the gates for edge n+1, at which the
+  reader pops the word, as in release 1.2, and word valid keeps them open
+  for the update of the temperatures and the shutter flag at n+2. Words
+  arrive at most once a clk_tel cycle (6.75 clk_core cycles), and each opens
+  the gates on its own, in any cycle of a wake-up for a beat, so no word is
+  lost.
+* A reset of clk_core alone. The port reaches the always-on synchronizer,
+  and the internal reset enables every gate, so every flop is reset. In the first cycle after the reset ends the ready register is 0 and
+  sees the port as in any idle cycle.
+* A reset of clk_tel alone. It reaches clk_core through the always-on
+  synchronizer, and while it is high the gates are open and the reader is
+  cleared, as in release 1.2.
+* Both resets. Each acts as alone, and the reset lengths of section "Reset
+  lengths" are unchanged.
+* scan_en opens every gate on its test enable, the always-on gate included,
+  so every flop shifts. test_mode opens no gate, so at a capture edge the
+  gates follow their enables, which come from scan flops.
+
+The enable path starts at registers clocked about 200 ps after the gates at
+SS and ends at the gates' latches, and its OR gathers terms from the whole
+band. With idle power left to the tree above the gates, leakage and the
+always-on branch, we expect about 0.7 mW at TT, against the release's limit
+of 1.0 mW.
 
 The tree must hold clk_core skew to the specification's 60 ps at every
 corner over every register and memory clock pin, gated or not, and we aim
@@ -637,8 +737,10 @@ Power
 
 Full-load power is the workload's average while frames stream. Idle power
 is standard-cell power with no frame in flight, after the drift update and
-before the next start of frame, and must be at most 15% of full load. The
-lane, estimator and basis gates are off then. SLVT cells are at most 28% of
+before the next start of frame. It must be at most 15% of full load and,
+from release 2.0, at most 1.0 mW at TT on both layouts. Every gate but the
+always-on one is off then. Full-load power may rise by at most 1% over
+release 1.2's 52.53 mW. SLVT cells are at most 28% of
 all cells. Static IR drop is at most 3% per rail with 1.5 mW per 2048x39
 macro and 0.5 mW per 64x64 macro.
 
