@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the
 plan was then fixed. A second reading of the plan and the requirements added
-cases 15 to 17. Each row gives the failing case, its severity, the fix that
+cases 15 to 17. The clock gating of release 2.0 was reviewed the same way,
+from the requirements and the revised plan alone, before its RTL (rows 39
+to 47). Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=...``), and the
 state of each run is in the README.
@@ -249,6 +251,51 @@ its scan-enable finding is row 24.
      - moderate
      - make crosstalk times both layouts with each coupling capacitance counted twice at SS and left out at FF, one mode and corner a session, and lists the nets with the largest coupling share. Hold under the bound went negative at 11 input-stage registers behind s_axis_tdata; the ECO puts a delay cell in front of each, since less coupling cannot add hold delay. Setup under the bound stays negative and is listed in the README as an estimate.
      - make crosstalk (xtalk-1), runs/crosstalk.rst
+   * - 39
+     - At full telemetry rate in idle every word opened all three unit gates for two cycles, so the 4,470 registers behind them ran 30% of the time, about 1.4 mW of idle power against the limit of 1.0 mW.
+     - moderate
+     - The telemetry reader has a gate of its own, opened by its own terms and by the unit enable (arming clears its shutter flag). A word in idle wakes only the reader.
+     - make lockstep (every port against release 1.2, telemetry sets included), make gate-idle, check-power
+   * - 40
+     - The plan expected 0.7 mW of idle power, below its own floor: 0.80 mW of release 1.2's idle power lay outside the three gated branches, and the always-on branch adds to it.
+     - minor
+     - The specification expects 0.85 to 0.9 mW at TT and gives the parts.
+     - check-power, make power-branches on both layouts
+   * - 41
+     - The unit enable gathers terms from the whole band, from the east edge to the west gate, in about 430 ps at SS, and no budget or report covered the clock-gating check.
+     - moderate
+     - The specification gives the budget, and the gates' enable checks are read in the layout's timing at every mode and corner, frozen and ECO.
+     - make layout and make eco timing (clock-gating checks among the endpoints), sign-off slack
+   * - 42
+     - The new always-on branch has 16 registers spread from the west to the east edge, a wire-dominated branch balanced against branches of thousands of cells, and no skew figure covered it.
+     - moderate
+     - Skew is measured over every register and memory clock pin, the always-on branch included, at every corner on both layouts. Three local always-on gates remain the fix if the branch sets the skew.
+     - check-skew on both layouts
+   * - 43
+     - The reset-length derivation counted a round trip of the cross reset (about 2 x (3 + 3) cycles of the slower clock) that the stated minimum of 8 clk_tel cycles does not cover.
+     - minor
+     - Text corrected: the cross reset only has to be high for one edge of the other clock, and nothing has to come back within the reset. The minimum is unchanged.
+     - test=reset_both (minimum length, random starts), the new reset sets
+   * - 44
+     - A start marker inside a frame leaves about 50 cycles after its acceptance, against the fixed latency of 8, with m_axis_tready high (release 1.0 behaviour).
+     - moderate
+     - Not changed, since release 2.0 keeps every port as in release 1.2. The marker of a short frame is an error case, specified in section "Frame sequencing"; every beat of a well-formed frame keeps L = 8. Listed in the README.
+     - test=malformed
+   * - 45
+     - A beat can complete its handshake at the first edge of the internal reset, with ready registered from the state before the reset, and is then cleared (release 1.0 behaviour).
+     - minor
+     - Not changed, for the same reason. The bench counts a beat taken at that edge as lost to the reset.
+     - test=reset_core, test=reset_both
+   * - 46
+     - The enable was described as an OR of register outputs, while some terms are compares of registers; the error term was ambiguous; the always-on gate's constant enable and the sideband registers behind gates were not explained.
+     - minor
+     - The specification says that the enable's cone holds registers only, with no port and no latch, defines the error term as the one-cycle copy, and says that synthesis keeps every gate and why the sideband outputs may sit behind gates.
+     - make lockstep
+   * - 47
+     - That no register behind the gates changes while its enable is low was stated, not shown.
+     - moderate
+     - Release 1.2 and release 2.0 are simulated side by side on every vector set, and every port is compared at every edge.
+     - make lockstep
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every

@@ -464,8 +464,11 @@ Reset lengths
 Each reset port must be held low for at least 64 clk_core cycles and at
 least 8 clk_tel cycles, with both clocks running. That covers the two-flop
 synchronizer, the registered reset tree (two stages), the cross reset into
-the other domain and its way back (about 2 x (3 + 3) cycles of the slower
-clock), and the clearing of gated flops. The port reaches only the
+the other domain, which two flops of that clock carry and which must stay
+high there for at least one of its edges, and the clearing of gated flops.
+Nothing has to come back within the reset: after it ends, the other side
+may go on clearing for up to three of its cycles, while both pointers are
+still at zero. The port reaches only the
 synchronizer's first flop, so the internal reset follows the port by four
 edges in both directions. Control outputs are 0 from at most 6 cycles after
 the port falls. After the port rises, clk_core logic leaves reset within 8
@@ -545,17 +548,18 @@ Clock structure
 
 clk_core enters at the south edge in the notch, where a BUFx12f next to
 the pin drives the wire up to the band. The tree is built from that buffer
-through fourteen gates, the eight lane gates and the west, centre, east,
-basis, drift and always-on gates, each placed by placement at the centre of
-its own registers, and on below them through the fine-grain gates that
-synthesis adds. Every clk_core register is below one of these fourteen
+through fifteen gates, the eight lane gates and the west, centre, east,
+reader, basis, drift and always-on gates, each placed by placement at the
+centre of its own registers, and on below them through the fine-grain gates
+that synthesis adds. Every clk_core register is below one of these fifteen
 gates. The input stage and the west bus pipe are on the west gate, the
-output stage and the east bus pipe on the east gate, and the configuration
-unit, the telemetry reader and the centre bus pipe on the centre gate. The
-always-on gate is always enabled and carries the few registers that must
-see the ports and the telemetry crossing in every cycle. Every gate uses the
-same cell, so the tree builder balances each gate's branch against the
-others, and a whole subtree stops with its gate. clk_tel has a small tree
+output stage and the east bus pipe on the east gate, the configuration unit
+and the centre bus pipe on the centre gate, and the telemetry reader on a
+gate of its own. The always-on gate is always enabled and carries the few
+registers that must see the ports and the telemetry crossing in every
+cycle. Every gate uses the same cell, and synthesis keeps every instance of
+it, the always-on gate included, so the tree builder balances each gate's
+branch against the others, and a whole subtree stops with its gate. clk_tel has a small tree
 of its own.
 
 The gates' enables come from registers and are ORed with the domain's
@@ -574,6 +578,8 @@ internal reset:
      - during the drain and the drift update
    * - west, centre, east
      - while the unit has work (section "Clock gating in idle")
+   * - reader
+     - while the unit has work, and while a telemetry word or the clk_tel reset is on its way
    * - always-on
      - always
 
@@ -584,8 +590,11 @@ Between frames the unit only waits for the next beat. Up to release 1.2 the
 west, centre and east gates were always enabled, and their 4,470 registers
 drew 2.01 mW of the 2.81 mW of idle power at TT. From release 2.0 the three
 gates share one enable, ``unit_clock_on``, which is low whenever no register
-behind them would change at the next edge. Every port then behaves cycle for
-cycle as in release 1.2.
+behind them would change at the next edge. The telemetry reader has its own
+gate, so that a word arriving in idle wakes only its 70 registers. Every
+port then behaves cycle for cycle as in release 1.2. The sideband outputs
+come from registers behind the centre and west gates, which hold them while
+the clock is stopped, since none of them changes in idle.
 
 The always-on gate carries the registers that must run in idle:
 
@@ -614,8 +623,9 @@ The always-on gate carries the registers that must run in idle:
      - ``dcu_egress``, ``dcu_ingress``
      - follow m_axis_tready in every cycle, and s_axis_tready obeys them
 
-``unit_clock_on`` is an OR of register outputs only, with no port in its
-cone. Each unit gives the OR of its own terms:
+``unit_clock_on`` depends on register outputs only, with no port and no
+latch in its cone. Each unit gives the OR of its own terms, some of which
+are compares of registers:
 
 .. list-table::
    :header-rows: 1
@@ -628,17 +638,21 @@ cone. Each unit gives the OR of its own terms:
      - s_axis_tready, start waiting, frame open, start held, input register valid, decode valid, and the frame begin, last and short pulses
    * - bus pipes (west, centre, east)
      - the valid flag of each stage
-   * - telemetry reader
+   * - telemetry reader (its own gate only)
      - a word waiting (read pointer unequal to the synchronized write pointer), word valid, and the clk_tel reset seen in clk_core
    * - configuration unit
-     - sequencer not at IDLE, sb_busy, sb_frame_done, the lane, basis and drift enables, the memory window, the access register's valid bits, the table read tracking, every response stage and the response valid, and the copy of the error flag and code that differs from the input stage's
+     - sequencer not at IDLE, sb_busy, sb_frame_done, the lane, basis and drift enables, the memory window, the access register's valid bits, the table read tracking, every response stage and the response valid, and the one-cycle copy of the input stage's error flag and code while it differs from them
    * - output stage
      - response relay valid, queue not empty, m_axis_tvalid
 
-The sequencer's phase counter holds at IDLE, where release 1.2 let it count
-without using it. No other register below the three gates changes at an
-edge where every term is low, so the enable is exact, and it opens from the
-state that the previous edge left. The cases that cross the idle boundary:
+The reader's gate opens on ``unit_clock_on`` or its own terms, since an
+arming clears its shutter flag. The sequencer's phase counter holds at IDLE,
+where release 1.2 let it count without using it. No other register below
+the gates changes at an edge where their terms are low, so the enables are
+exact, and they open from the state that the previous edge left. We check
+that by simulating release 1.2 and this design side by side on every vector
+set and comparing every port at every edge. The cases that cross the idle
+boundary:
 
 * A beat first presented before edge n. The ready register sees it at n, as
   in release 1.2, and ready high enables the gates, so the gated registers
@@ -650,18 +664,19 @@ state that the previous edge left. The cases that cross the idle boundary:
   their clock is stopped, so a read after any idle time returns what was
   written before it.
 * A telemetry word. The synchronized write pointer changes at edge n on the
-  always-on branch. The compare opens the gates for edge n+1, at which the
-  reader pops the word, as in release 1.2, and word valid keeps them open
-  for the update of the temperatures and the shutter flag at n+2. Words
+  always-on branch. The compare opens the reader's gate for edge n+1, at
+  which the reader pops the word, as in release 1.2, and word valid keeps it
+  open for the update of the temperatures and the shutter flag at n+2. Words
   arrive at most once a clk_tel cycle (6.75 clk_core cycles), and each opens
-  the gates on its own, in any cycle of a wake-up for a beat, so no word is
-  lost.
+  the reader's gate on its own, in any cycle of a wake-up for a beat, so no
+  word is lost. At full telemetry rate the reader runs two cycles in seven,
+  and the unit branches stay off.
 * A reset of clk_core alone. The port reaches the always-on synchronizer,
   and the internal reset enables every gate, so every flop is reset. In the first cycle after the reset ends the ready register is 0 and
   sees the port as in any idle cycle.
 * A reset of clk_tel alone. It reaches clk_core through the always-on
-  synchronizer, and while it is high the gates are open and the reader is
-  cleared, as in release 1.2.
+  synchronizer, and while it is high the reader's gate is open and the
+  reader is cleared, as in release 1.2.
 * Both resets. Each acts as alone, and the reset lengths of section "Reset
   lengths" are unchanged.
 * scan_en opens every gate on its test enable, the always-on gate included,
@@ -670,9 +685,13 @@ state that the previous edge left. The cases that cross the idle boundary:
 
 The enable path starts at registers clocked about 200 ps after the gates at
 SS and ends at the gates' latches, and its OR gathers terms from the whole
-band. With idle power left to the tree above the gates, leakage and the
-always-on branch, we expect about 0.7 mW at TT, against the release's limit
-of 1.0 mW.
+band, from the east edge to the west gate. That leaves it about 430 ps at
+SS, which the layout must show at every corner, on both layouts. Of the
+2.81 mW of idle power at release 1.2, 0.80 mW lay outside the three
+branches (the tree above the gates, leakage and the rest), and the
+always-on branch adds its 16 registers and their wire, so we expect 0.85 to
+0.9 mW at TT with the workload's telemetry, against the limit of 1.0 mW.
+Each telemetry word in idle adds two cycles of the reader's branch.
 
 The tree must hold clk_core skew to the specification's 60 ps at every
 corner over every register and memory clock pin, gated or not, and we aim
