@@ -43,6 +43,8 @@ module dcu
   end
 
   // CLOCKS AND RESETS
+  logic clk_always;
+  logic clk_reader;
   logic clk_west;
   logic clk_centre;
   logic clk_east;
@@ -53,24 +55,45 @@ module dcu
   logic lane_clock_on;
   logic basis_clock_on;
   logic drift_clock_on;
+  logic unit_clock_on;
+  logic telemetry_request;
+
+  // The always-on gate is never disabled. It carries the registers that
+  // follow the ports and the telemetry crossing in idle, and uses the same
+  // cell as the other gates so that the tree balances it like them.
+  dcu_icg u_icg_always (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_always)
+  );
+
+  // The telemetry reader has a gate of its own, so that a word that arrives
+  // in idle wakes only the reader and not the three unit branches.
+  dcu_icg u_icg_reader (
+    .clk         (clk_core),
+    .enable      (unit_clock_on | telemetry_request),
+    .test_enable (scan_en),
+    .gated_clk   (clk_reader)
+  );
 
   dcu_icg u_icg_west (
     .clk         (clk_core),
-    .enable      (1'b1),
+    .enable      (unit_clock_on),
     .test_enable (scan_en),
     .gated_clk   (clk_west)
   );
 
   dcu_icg u_icg_centre (
     .clk         (clk_core),
-    .enable      (1'b1),
+    .enable      (unit_clock_on),
     .test_enable (scan_en),
     .gated_clk   (clk_centre)
   );
 
   dcu_icg u_icg_east (
     .clk         (clk_core),
-    .enable      (1'b1),
+    .enable      (unit_clock_on),
     .test_enable (scan_en),
     .gated_clk   (clk_east)
   );
@@ -90,7 +113,7 @@ module dcu
   );
 
   dcu_reset_sync u_reset_core (
-    .clk       (clk_centre),
+    .clk       (clk_always),
     .rst_n     (rst_core_n),
     .rst       (rst_core)
   );
@@ -118,10 +141,13 @@ module dcu
   logic        error_flag;
   logic [7:0]  error_code;
 
+  logic ingress_request;
+
   dcu_ingress #(
     .LANES (LANES)
   ) u_ingress (
     .clk           (clk_west),
+    .clk_always    (clk_always),
     .rst           (rst_core),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -139,7 +165,8 @@ module dcu
     .decode_beat   (decode_beat),
     .error_flag    (error_flag),
     .error_code    (error_code),
-    .sb_error      (sb_error)
+    .sb_error      (sb_error),
+    .clock_request (ingress_request)
   );
 
   // DISTRIBUTION
@@ -165,6 +192,7 @@ module dcu
   // Beat fields that pass the lane stages outside the gated lane clocks
   logic [3:0] align_in;
   logic [3:0] align_out;
+  logic       align_tap_valid;
   logic       align_valid;
   logic       pixel_valid;
 
@@ -179,7 +207,7 @@ module dcu
     .rst       (rst_core),
     .in_valid  (lane_valid),
     .in_data   (align_in),
-    .tap_valid (),
+    .tap_valid (align_tap_valid),
     .tap_data  (),
     .out_valid (align_valid),
     .out_data  (align_out)
@@ -219,12 +247,14 @@ module dcu
     .rst_tel         (rst_tel),
     .tel_data        (tel_data),
     .tel_valid       (tel_valid),
-    .clk_core        (clk_centre),
+    .clk_core        (clk_reader),
+    .clk_always      (clk_always),
     .rst_core        (rst_core),
     .temp_die        (temp_die),
     .temp_housing    (temp_housing),
     .shutter_pending (shutter_pending),
-    .shutter_consume (shutter_consume)
+    .shutter_consume (shutter_consume),
+    .clock_request   (telemetry_request)
   );
 
   // LANES
@@ -279,6 +309,7 @@ module dcu
 
   // GATHERING
   out_beat_t gather_in;
+  logic      gather_tap_valid;
   logic      gather_valid;
   out_beat_t gather_beat;
 
@@ -294,7 +325,7 @@ module dcu
     .rst       (rst_core),
     .in_valid  (align_valid),
     .in_data   (gather_in),
-    .tap_valid (),
+    .tap_valid (gather_tap_valid),
     .tap_data  (),
     .out_valid (gather_valid),
     .out_data  (gather_beat)
@@ -346,6 +377,7 @@ module dcu
   // CONFIGURATION
   logic         response_valid;
   logic [127:0] response_data;
+  logic         config_request;
 
   dcu_config #(
     .LANES (LANES)
@@ -403,12 +435,16 @@ module dcu
     .response_valid       (response_valid),
     .response_data        (response_data),
     .sb_busy              (sb_busy),
-    .sb_frame_done        (sb_frame_done)
+    .sb_frame_done        (sb_frame_done),
+    .clock_request        (config_request)
   );
 
   // OUTPUT STAGE
+  logic egress_request;
+
   dcu_egress u_egress (
     .clk            (clk_east),
+    .clk_always     (clk_always),
     .rst            (rst_core),
     .in_valid       (gather_valid),
     .in_beat        (gather_beat),
@@ -419,8 +455,18 @@ module dcu
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
-    .stop           (stop)
+    .stop           (stop),
+    .clock_request  (egress_request)
   );
+
+  // UNIT CLOCK ENABLE
+  // The west, centre and east gates open when any register behind them
+  // changes at the next edge, so the enable depends on register outputs
+  // only. The bus pipes ask for each stage that holds a beat. The reader
+  // also runs whenever the units do, since arming clears its shutter flag.
+  assign unit_clock_on = rst_core | ingress_request | config_request | egress_request
+                       | config_valid | lane_valid | align_tap_valid | align_valid
+                       | gather_tap_valid | gather_valid;
 
   // CHECKS
   // Every beat that leaves the decode register reaches the output stage six

@@ -66,7 +66,8 @@ module dcu_config
   output logic [127:0]        response_data,
 
   output logic                sb_busy,
-  output logic                sb_frame_done
+  output logic                sb_frame_done,
+  output logic                clock_request     // work for the gated clock at the next edge
 );
 
   // SEQUENCER
@@ -119,7 +120,10 @@ module dcu_config
       short_frame <= 1'b0;
     end else begin
       state <= state_next;
-      phase <= (state_next != state) ? 6'd0 : phase + 6'd1;
+      if (state_next != state)
+        phase <= '0;
+      else if (state != S_IDLE)
+        phase <= phase + 6'd1;
       if (state == S_FRAME)
         short_frame <= frame_short;
     end
@@ -540,6 +544,20 @@ module dcu_config
     if (resp_valid[2])
       response_data <= {11'd0, resp_data[2]} | read_data;
   end
+
+  // CLOCK REQUEST
+  // Each term is a register that changes at the next edge on its own, or a
+  // flag that still has to fall. The error copy follows the input stage one
+  // cycle late, so it asks for the edge at which it catches up.
+  logic error_copy_behind;
+
+  assign error_copy_behind = (error_seen != error_flag) | (error_code_seen != error_code);
+
+  assign clock_request = (state != S_IDLE) | sb_busy | sb_frame_done
+                       | lane_clock_on | basis_clock_on | drift_clock_on | (window_count != 4'd0)
+                       | (|access.coef_valid) | access.read | access.write | read_track1 | read_track2
+                       | resp_valid[0] | resp_valid[1] | resp_valid[2] | response_valid
+                       | error_copy_behind;
 
   // CHECKS
   // The checks wait for a reset, because a random start state need not meet

@@ -3,6 +3,7 @@ module dcu_egress
   import dcu_pkg::*;
 (
   input  logic         clk,
+  input  logic         clk_always,      // always-on branch
   input  logic         rst,
 
   input  logic         in_valid,
@@ -16,7 +17,8 @@ module dcu_egress
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
 
-  output logic         stop
+  output logic         stop,
+  output logic         clock_request    // work for the gated clock at the next edge
 );
 
   localparam int unsigned DEPTH = 16;
@@ -110,12 +112,17 @@ module dcu_egress
   // STOP
   // Any edge with m_axis_tready low sets it, and only an empty output path
   // clears it, which bounds the beats in flight to what the queue holds.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_always) begin
     if (rst)
       stop <= 1'b0;
     else
       stop <= ~m_axis_tready | (stop & (from_queue | m_axis_tvalid));
   end
+
+  // CLOCK REQUEST
+  // The stop flag is on the always-on branch, so it follows m_axis_tready
+  // while the queue side is stopped.
+  assign clock_request = relay_valid | m_axis_tvalid | from_queue;
 
   // CHECKS
   // The checks wait for a reset, because a random start state need not meet

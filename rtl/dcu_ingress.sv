@@ -5,6 +5,7 @@ module dcu_ingress
   parameter int unsigned LANES = 8
 ) (
   input  logic         clk,
+  input  logic         clk_always,      // always-on branch
   input  logic         rst,
 
   input  logic [127:0] s_axis_tdata,
@@ -26,7 +27,9 @@ module dcu_ingress
 
   output logic         error_flag,
   output logic [7:0]   error_code,
-  output logic         sb_error
+  output logic         sb_error,
+
+  output logic         clock_request    // work for the gated clock at the next edge
 );
 
   // ACCEPTANCE
@@ -61,14 +64,22 @@ module dcu_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stop_relay <= 1'b0;
       frame_open <= 1'b0;
       hold       <= 1'b0;
     end else begin
-      stop_relay <= stop;
       frame_open <= frame_open_next;
       hold       <= hold_next;
     end
+  end
+
+  // The stop relay, ready and the start flag run on the always-on branch,
+  // because they follow the ports in cycles in which the unit's clock is
+  // stopped.
+  always_ff @(posedge clk_always) begin
+    if (rst)
+      stop_relay <= 1'b0;
+    else
+      stop_relay <= stop;
   end
 
   // Ready is registered, so a beat is seen at the port one cycle before it
@@ -90,7 +101,7 @@ module dcu_ingress
       tready_next = s_axis_tvalid & seq_idle;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_always) begin
     if (rst)
       tready <= 1'b0;
     else
@@ -117,17 +128,22 @@ module dcu_ingress
   // left the decode register. The configuration unit has then applied their
   // register writes and taken their read values before arming changes the
   // snapshot, the busy flag and the shutter flag.
+  always_ff @(posedge clk_always) begin
+    if (rst)
+      start_waiting <= 1'b0;
+    else
+      start_waiting <= s_axis_tvalid & port_start & ~frame_open & ~accept & ~in_valid & ~decode_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_waiting <= 1'b0;
-      frame_begin   <= 1'b0;
-      frame_last    <= 1'b0;
-      frame_short   <= 1'b0;
+      frame_begin <= 1'b0;
+      frame_last  <= 1'b0;
+      frame_short <= 1'b0;
     end else begin
-      start_waiting <= s_axis_tvalid & port_start & ~frame_open & ~accept & ~in_valid & ~decode_valid;
-      frame_begin   <= begin_now;
-      frame_last    <= last_now;
-      frame_short   <= short_now;
+      frame_begin <= begin_now;
+      frame_last  <= last_now;
+      frame_short <= short_now;
     end
   end
 
@@ -315,6 +331,12 @@ module dcu_ingress
 
   assign sb_error = error_flag;
 
+  // CLOCK REQUEST
+  // Ready high means a beat can be taken at the next edge. Every other term
+  // is a register of this unit that changes at the next edge on its own.
+  assign clock_request = tready | start_waiting | frame_open | hold | in_valid | decode_valid
+                       | frame_begin | frame_last | frame_short;
+
   // CHECKS
   // The checks wait for a reset, because a random start state need not meet
   // them. The two-edge history also masks the first edges, where the reset
@@ -328,7 +350,7 @@ module dcu_ingress
 
   a_no_accept_in_hold : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                          ($past(reset_seen, 2) && hold) |-> ~accept);
-  a_stop_reaction     : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+  a_stop_reaction     : assert property (@(posedge clk_always) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                          ($past(reset_seen, 2) && stop_relay) |=> ~tready);
   a_decode_next       : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                          ($past(reset_seen, 2) && accept) |=> in_valid);

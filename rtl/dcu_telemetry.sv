@@ -6,11 +6,13 @@ module dcu_telemetry (
   input  logic        tel_valid,
 
   input  logic        clk_core,
+  input  logic        clk_always,        // always-on branch of clk_core
   input  logic        rst_core,
   output logic [13:0] temp_die,
   output logic [13:0] temp_housing,
   output logic        shutter_pending,
-  input  logic        shutter_consume
+  input  logic        shutter_consume,
+  output logic        clock_request      // work for the gated clock at the next edge
 );
 
   // CROSS RESETS
@@ -33,7 +35,7 @@ module dcu_telemetry (
   dcu_sync #(
     .WIDTH (1)
   ) u_sync_tel_reset (
-    .clk      (clk_core),
+    .clk      (clk_always),
     .clear    (1'b0),
     .async_in (rst_tel),
     .sync_out (tel_reset_at_core)
@@ -107,12 +109,15 @@ module dcu_telemetry (
   dcu_sync #(
     .WIDTH (3)
   ) u_sync_write_pointer (
-    .clk      (clk_core),
+    .clk      (clk_always),
     .clear    (core_clear),
     .async_in (write_gray),
     .sync_out (write_gray_at_core)
   );
 
+  // The synchronizers run on the always-on branch, so a word that has
+  // arrived shows here while the reader's clock is stopped, and its request
+  // opens the clock for the edge at which it is popped.
   assign pop              = (read_gray != write_gray_at_core);
   assign read_binary_next = read_binary + 3'd1;
 
@@ -136,6 +141,8 @@ module dcu_telemetry (
     if (pop)
       word <= fifo[read_binary[1:0]];
   end
+
+  assign clock_request = pop | word_valid | tel_reset_at_core;
 
   // NEWEST VALUES
   always_ff @(posedge clk_core) begin
