@@ -19,11 +19,11 @@ foreach clock {clk_core clk_tel} {
 }
 
 # CLOCK TREES
-# clk_core reaches five always-enabled or unit gates and one gate a lane, which placement put at
-# the centres of their own registers. The tree is built from the entry buffer through them, so
-# that each gate's branch is balanced against the others. A trunk with the gates at taps near the
-# band's centre skewed no better and drew more power at idle, since the always-enabled branches
-# then fan out from the centre.
+# clk_core reaches six unit gates (always-on, west, centre, east, basis, drift) and one gate a
+# lane, which placement put at the centres of their own registers. The tree is built from the
+# entry buffer through them, so that each gate's branch is balanced against the others. A trunk
+# with the gates at taps near the band's centre skewed no better and drew more power at idle,
+# since the branches then fan out from the centre.
 set cts_options [list -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40]
