@@ -19,7 +19,7 @@ foreach clock {clk_core clk_tel} {
 }
 
 # CLOCK TREES
-# clk_core reaches six unit gates (always-on, west, centre, east, basis, drift) and one gate a
+# clk_core reaches seven unit gates (always-on, west, centre, east, reader, basis, drift) and one gate a
 # lane, which placement put at the centres of their own registers. The tree is built from the
 # entry buffer through them, so that each gate's branch is balanced against the others. A trunk
 # with the gates at taps near the band's centre skewed no better and drew more power at idle,
