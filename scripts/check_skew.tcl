@@ -81,6 +81,44 @@ foreach edge {late early} kind {max min} {
     set worst [expr {max($worst, $skew)}]
 }
 
+# BRANCHES
+# The insertion delay of each top-level gate's branch: the clock net is walked from the gate's
+# output through buffers, inverters and the fine-grain gates to the register and memory clock
+# pins. Every sink must fall under one gate.
+proc branch_sinks {gate} {
+    set sinks {}
+    set queue [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue driver]
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $load is_register_clock] || [string match fake* [get_property $cell ref_name]]} {
+                lappend sinks $load
+            } else {
+                lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+    }
+    return $sinks
+}
+
+set gates [get_cells -filter "ref_name =~ ICG*" *u_icg*]
+set counted 0
+foreach gate $gates {
+    set arrivals [lmap pin [branch_sinks $gate] { get_property $pin arrival_max_rise }]
+    if {[llength $arrivals] == 0} {
+        fail "no clock pins below [get_full_name $gate]"
+    }
+    incr counted [llength $arrivals]
+    puts [format "%s branch %s: %d pins, late insertion %.1f ps (%.1f to %.1f)" $corner \
+        [regsub {[./]u_cell$} [get_full_name $gate] ""] [llength $arrivals] \
+        [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+if {$counted != [llength $register_pins] + [llength $macro_pins]} {
+    fail "the [llength $gates] gates' branches hold $counted clock pins, not [expr {[llength $register_pins] + [llength $macro_pins]}]"
+}
+
 set summary [format "%s skew %.1f ps over %d registers and %d macro clock pins, %s, limit %s ps" \
     $clock $worst [llength $register_pins] [llength $macro_pins] $corner $limit]
 if {$worst > $limit} {
