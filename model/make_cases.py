@@ -325,6 +325,12 @@ class Scenario:
         self.command(C_TEL_RACE, 0, word | ((delay_ps & 0xFFFFFFFF) << 32))
         return word
 
+    def tel_near(self, word, delay_ps):
+        """Times one word against the beat that follows, as race() does,
+        for a beat whose answer does not depend on the word."""
+        self.pending_tel.append((word, 0))
+        return self.race(word, delay_ps)
+
     def idle_window(self, cycles):
         self.command(C_IDLE_WINDOW, cycles)
 
@@ -1093,8 +1099,262 @@ def run_telemetry(coef, raws, table):
     return s
 
 
+# IDLE RUNS
+# Each run leaves the block idle far longer than the unit's clock takes to
+# stop, and then meets the first cycles of the wake-up.
+
+IDLE_LONG = 3000
+IDLE_STEPS = 16
+TEL_STEP_PS = 300
+TEL_BEFORE_PS = 6000     # word captured up to this long before the beat
+TEL_AFTER_PS = 12000     # word sent up to this long after the beat
+RESET_IDLE = 600         # idle cycles before a reset starts
+
+
+def run_idle_beat(coef, raws, table):
+    s = Scenario("idle_beat", coef, raws)
+    s.hashed = True
+    baseline(s, table)
+    s.reg_read(m.STATUS)
+
+    # the first beat after a long idle, of each kind
+    s.gap(IDLE_LONG)
+    s.frame(0)
+    s.drain()
+    s.gap(IDLE_LONG)
+    s.reg_read(m.STATUS)
+    s.gap(IDLE_LONG)
+    s.beat(m.PIXEL, 0, raws[1][77])
+    s.gap(IDLE_LONG)
+    s.reg_read(m.STATUS)
+    s.gap(IDLE_LONG)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.gap(IDLE_LONG)
+    s.data_beat(0x0123_4567_89AB_CDEF, 1)
+    s.gap(IDLE_LONG)
+    s.header(m.REG_READ, m.STATUS, tlast=1)
+    s.gap(IDLE_LONG)
+    s.header(9, m.CTRL, tlast=1)
+    s.gap(IDLE_LONG)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.gap(IDLE_LONG)
+    s.beat(m.PIXEL, 1, raws[1][79])
+    s.reg_read(m.STATUS)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.check()
+
+    # a header presented in each of the first cycles after the last output,
+    # and after the acceptance of the beat before
+    for k in range(IDLE_STEPS):
+        s.drain(k)
+        s.reg_read((m.CTRL, m.FILTER, m.GAINS, m.STATUS)[k % 4])
+    for k in range(IDLE_STEPS):
+        s.gap(k)
+        s.reg_read((m.ID, m.EDGE_THR, m.TEMPS, m.BLIND_LEVEL)[k % 4])
+    for k in range(IDLE_STEPS):
+        s.drain(k)
+        s.table_read(64 * (k % m.LANES) + k, 2)
+
+    # a stray pixel beat in each of the first cycles after an error clear
+    for k in range(4):
+        s.drain(k)
+        s.beat(m.PIXEL, int(k == 3), raws[0][200 + k])
+        s.drain(k)
+        s.reg_write(m.ERROR_CLEAR, 0)
+    s.check()
+
+    # a start of frame in each of the first cycles after the frame before
+    for k in range(6):
+        s.drain(k)
+        s.frame(k % 2)
+    s.drain()
+    s.reg_read(m.STATUS)
+    s.check()
+    s.end()
+    return s
+
+
+def run_idle_tel(coef, raws, table):
+    s = Scenario("idle_tel", coef, raws)
+    s.hashed = True
+    set_registers(s)
+    s.gap(RESET_SETTLE)
+    s.tel(T0)
+    s.tel_sync()
+
+    # one word at each offset from a beat's presentation; the beat does not
+    # read the temperatures, so the order of the two is free. The gap lets a
+    # word sent after the beat be queued before the list waits for it.
+    for n, delay in enumerate(range(TEL_BEFORE_PS, -TEL_AFTER_PS - 1, -TEL_STEP_PS)):
+        s.drain(20)
+        s.tel_near(tel_word(4000 + 37 * n, 9000 - 29 * n), delay)
+        s.reg_read((m.CTRL, m.DIE_REF, m.GAINS)[n % 3])
+        s.gap(24)
+        s.tel_sync()
+        s.reg_read(m.TEMPS)
+
+    # a shutter word against the wake-up, then the flag cleared by a
+    # clk_tel reset
+    for n, delay in enumerate((4000, 1000, 0, -500, -1500, -3000, -6000)):
+        s.drain(20)
+        s.tel_near(tel_word(3000 + n, 3100 + n, shutter=True), delay)
+        s.reg_read(m.FILTER)
+        s.gap(24)
+        s.tel_sync()
+        s.reg_read(m.STATUS)
+        s.reg_read(m.TEMPS)
+        s.reset_after(R_TEL, 10)
+        s.wait_reset()
+        s.reg_read(m.STATUS)
+        s.tel(tel_word(3200 + n, 3300 + n), lead=TEL_EXIT)
+        s.tel_sync()
+        s.reg_read(m.TEMPS)
+
+    # back-to-back words with a beat presented during the burst; the
+    # shutter bit of one word in the middle shows that none is lost
+    for n, offset in enumerate((0, 3, 9, 20, 40)):
+        s.drain(20)
+        for k in range(8):
+            s.tel(tel_word(5000 + 10 * n + k, 5500 - 10 * n - k, shutter=(k == 3 + n % 3)))
+        s.gap(offset)
+        s.reg_read(m.EDGE_THR)
+        s.reg_read(m.BLIND_LEVEL)
+        s.tel_sync()
+        s.reg_read(m.TEMPS)
+        s.reg_read(m.STATUS)
+        s.reset_after(R_TEL, 10)
+        s.wait_reset()
+        s.tel(tel_word(5800 + n, 5900 + n), lead=TEL_EXIT)
+        s.tel_sync()
+        s.reg_read(m.STATUS)
+
+    # words during a long idle, each read back after it
+    for n in range(6):
+        s.tel(tel_word(6000 + 111 * n, 6500 - 77 * n, shutter=(n == 4)), lead=120 + 17 * n)
+        s.tel_sync(IDLE_LONG // 2)
+        s.reg_read(m.TEMPS)
+        s.reg_read(m.STATUS)
+    for n in range(5):
+        s.tel(tel_word(7000 + n, 7100 + n), lead=90)
+    s.gap(IDLE_LONG)
+    s.tel_sync(IDLE_LONG)
+    s.reg_read(m.TEMPS)
+    s.reg_read(m.STATUS)
+    s.check()
+    s.end()
+    return s
+
+
+def reset_at_idle(s, kind):
+    """A reset of the minimum length started after a long idle, with the
+    list at the resume point while it is still asserted."""
+    s.drain(IDLE_LONG)
+    s.reset_after(kind, RESET_IDLE)
+    s.gap(RESET_IDLE + 10)
+    if kind & R_CORE:
+        s.segment()
+    else:
+        s.wait_reset()
+
+
+def run_idle_reset(coef, raws, table):
+    s = Scenario("idle_reset", coef, raws)
+    s.hashed = True
+    baseline(s, table)
+    s.reg_read(m.STATUS)
+
+    # a header, a stray pixel beat and a start of frame in the first cycle
+    # after each kind of reset
+    for kind in (R_CORE, R_TEL, R_BOTH):
+        reset_at_idle(s, kind)
+        s.reg_read(m.STATUS)
+        if kind == R_TEL:
+            s.tel(tel_word(DIE_T0 + kind, HOUSING_T0 - kind), lead=TEL_EXIT)
+        else:
+            s.gap(RESET_SETTLE)
+            set_registers(s)
+            s.tel(tel_word(DIE_T0 + kind, HOUSING_T0 - kind))
+        s.tel_sync()
+        s.reg_read(m.TEMPS)
+        s.reg_read(m.STATUS)
+
+        reset_at_idle(s, kind)
+        s.beat(m.PIXEL, 0, raws[0][300 + kind])
+        s.reg_read(m.STATUS)
+        s.reg_write(m.ERROR_CLEAR, 0)
+        s.check()
+
+        reset_at_idle(s, kind)
+        s.frame(0)
+        s.drain()
+        s.reg_read(m.STATUS)
+        s.reg_read(m.TERMS_A)
+        s.check()
+    s.end()
+    return s
+
+
+def run_idle_config(coef, raws, table):
+    s = Scenario("idle_config", coef, raws)
+    s.hashed = True
+
+    # registers written, then read back after a long idle and after each
+    # of the first cycles of idle
+    values = {m.CTRL: 0x5, m.DIE_REF: 0x2A5C, m.HOUSING_REF: 0x1357, m.FILTER: 0x52,
+              m.EDGE_THR: 0xA7, m.BLIND_LEVEL: 0xBEEF, m.GAINS: 0x1A5C3}
+    for address, value in values.items():
+        s.reg_write(address, value)
+    s.gap(IDLE_LONG)
+    for address in range(0x0D):
+        s.reg_read(address)
+    for k in range(IDLE_STEPS):
+        address = list(values)[k % len(values)]
+        s.reg_write(address, values[address] ^ (0x1111 * (k + 1)))
+        s.drain(k)
+        s.reg_read(address)
+    s.gap(IDLE_LONG)
+    for address in values:
+        s.reg_read(address)
+    s.check()
+
+    # tables and store across a long idle
+    rng = random.Random(7700)
+    s.table_write(0, table)
+    s.gap(IDLE_LONG)
+    s.table_read(0, m.TABLE_ENTRIES)
+    for t in range(m.LANES):
+        s.table_write(64 * t + 36, [rng.getrandbits(64) for _ in range(8)])
+    s.gap(IDLE_LONG)
+    for t in range(m.LANES):
+        s.table_read(64 * t + 36, 8)
+    for bank in range(5):
+        s.store_write(bank * 16384 + 3 * bank, [tuple(rng.getrandbits(39) for _ in range(3)) for _ in range(2)])
+    s.gap(IDLE_LONG)
+    for bank in range(5):
+        s.store_read(bank * 16384 + 3 * bank, 2)
+
+    # a write packet held open across long idles
+    s.header(m.TABLE_WRITE, start=64 * 5 + 44, tlast=0)
+    s.gap(IDLE_LONG)
+    s.data_beat(rng.getrandbits(64), 0)
+    s.gap(IDLE_LONG)
+    s.data_beat(rng.getrandbits(64), 1)
+    s.gap(IDLE_LONG)
+    s.table_read(64 * 5 + 43, 4)
+    s.header(m.STORE_WRITE, start=40000, tlast=0)
+    s.gap(IDLE_LONG)
+    s.data_beat(rng.getrandbits(117), 1)
+    s.gap(IDLE_LONG)
+    s.store_read(40000, 1)
+    s.reg_read(m.STATUS)
+    s.check()
+    s.end()
+    return s
+
+
 RUNS = (run_workload, run_stalls, run_config, run_malformed, run_reset_core,
-        run_reset_tel, run_reset_both, run_telemetry)
+        run_reset_tel, run_reset_both, run_telemetry, run_idle_beat, run_idle_tel,
+        run_idle_reset, run_idle_config)
 
 
 # OUTPUT FILES
