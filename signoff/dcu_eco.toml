@@ -88,6 +88,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# IDLE BENCH
+# The wake-up sets run through a bench of their own around the locked one, since the locked bench
+# already has its twelve runs.
+[[extra_bench]]
+top = "dcu_wake_tb"
+files = ["tb/dcu_tb.sv", "tb/dcu_wake_tb.sv"]
+plusargs = ["+test=idle_beat +starts=6", "+test=idle_tel +seed=1", "+test=idle_tel +seed=2", "+test=idle_tel +seed=3",
+            "+test=idle_reset +seed=1 +starts=1", "+test=idle_reset +seed=2 +starts=1", "+test=idle_config"]
+
 # POWER
 [power]
 workload = "test=workload"
