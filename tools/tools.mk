@@ -59,6 +59,13 @@ export POWER_WORKLOAD_CMD POWER_ACTIVITY_CMD
 XCHECK_LIBRARY     = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_SIM         = poppy sim -f $(BUILD_DIR)/xcheck/files.f --top dcu_xcheck_tb --seed 1 --timescale 1ns/1ps
 
+# The gate bench and the lockstep bench run the RTL in the same way.
+GATE_IDLE_SIM      = poppy sim -f $(BUILD_DIR)/gate/files.f --top dcu_gate_tb --seed 1 --timescale 1ns/1ps \
+                         --threads 3 --build-threads 3 --cache $(BUILD_DIR)/gate/cache
+LOCKSTEP_SIM       = poppy sim -f $(BUILD_DIR)/lockstep/files.f -f $(BUILD_DIR)/lockstep/r12/files.f \
+                         --top dcu_lockstep_tb --seed 1 --timescale 1ns/1ps --threads 3 --build-threads 3 \
+                         --cache $(BUILD_DIR)/lockstep/cache
+
 # CLOCK SKEW
 SKEW_CHECK         = $(LAYOUT) scripts/check_skew.tcl
 
