@@ -45,7 +45,8 @@ endef
 
 FORCE:
 .PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement path-compare crosstalk early check-floorplan \
-        check-skew check-cells check-frozen track-use check-scan check-power xcheck equivalence $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
+        check-skew check-cells check-frozen track-use check-scan check-power power-branches xcheck equivalence gate-idle lockstep \
+        $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -390,6 +391,12 @@ check-power: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_power_ratio.py --netlist $(CHECK_DIR)/final.v --def $(CHECK_DIR)/final.def \
 	    --work $(CHECK_DIR)/power --threads 3
 
+# Power by clock branch, from the activity that check-power left.
+power-branches: $(CHECK_LAYOUT)
+	$(PYTHON) scripts/power_branches.py --def $(CHECK_DIR)/final.def --netlist $(CHECK_DIR)/final.v \
+	    --power-dir $(CHECK_DIR)/power --work $(CHECK_DIR)/power_branches \
+	    --csv $(CHECK_DIR)/power_branches/power_branches.csv | tee $(CHECK_DIR)/power_branches/table.txt
+
 # The four-state check runs on the RTL, with the memories' models and the kit's sequential cells.
 XCHECK_LOG := $(BUILD_DIR)/xcheck/xcheck.log
 xcheck:
@@ -421,6 +428,34 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
+# IDLE GATING
+# The gate bench counts the unit branches' clock edges in the workload's idle window. The
+# lockstep bench runs release 1.2's RTL beside the design on every vector set and compares every
+# port at every edge.
+gate-idle:
+	@mkdir -p $(BUILD_DIR)/gate
+	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    tb/dcu_tb.sv tb/dcu_gate_tb.sv > $(BUILD_DIR)/gate/files.f
+	$(GATE_IDLE_SIM) +test=workload > $(BUILD_DIR)/gate/gate.log 2>&1 || { tail -n 20 $(BUILD_DIR)/gate/gate.log; exit 1; }
+	@if grep -q FAIL $(BUILD_DIR)/gate/gate.log || ! grep -q '^GATE PASS' $(BUILD_DIR)/gate/gate.log; then \
+	    tail -n 20 $(BUILD_DIR)/gate/gate.log; exit 1; fi
+	grep -m1 '^GATE PASS' $(BUILD_DIR)/gate/gate.log
+
+LOCKSTEP_RUNS := workload:1 stalls:1 stalls:2 stalls:3 config:1 malformed:1 reset_core:1 reset_tel:1 \
+                 reset_both:1 reset_both:2 reset_both:3 telemetry:1 idle_beat:1 idle_tel:1 idle_tel:2 idle_tel:3 \
+                 idle_reset:1 idle_reset:2 idle_config:1
+lockstep:
+	@mkdir -p $(BUILD_DIR)/lockstep
+	$(PYTHON) scripts/reference_rtl.py $(BUILD_DIR)/lockstep/r12
+	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    tb/dcu_tb.sv tb/dcu_lockstep_tb.sv > $(BUILD_DIR)/lockstep/files.f
+	@for run in $(LOCKSTEP_RUNS); do \
+	    test=$${run%:*}; seed=$${run#*:}; log=$(BUILD_DIR)/lockstep/$$test.$$seed.log; \
+	    $(LOCKSTEP_SIM) +test=$$test +seed=$$seed > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    if grep -q FAIL $$log || ! grep -q '^LOCKSTEP PASS' $$log; then tail -n 20 $$log; exit 1; fi; \
+	    echo "$$test seed $$seed: $$(grep -m1 '^LOCKSTEP PASS' $$log)"; \
+	done
+
 # SIGN-OFF
 # Sign-off runs take most of the memory, so they are held to four jobs.
 ci-function:
@@ -434,7 +469,7 @@ ci-layout: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds
 	    --out build/signoff/ci-layout
 
 ci:
-	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells xcheck,build/ci)
+	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells xcheck gate-idle lockstep,build/ci)
 
 # The frozen layout and the ECO layout are each signed off with every own check. SIGNOFF_ARGS
 # can add --release or --record. The two sign-offs run side by side at four jobs each, which
@@ -446,7 +481,7 @@ signoff-frozen: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
 signoff-eco: $(ECO_DIR)/dcu.gds $(ECO_DIR)/views/dcu.lef $(KIT_FILES)
 	signoff run signoff/dcu_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu_eco
 
-FROZEN_CHECKS := check-floorplan check-skew check-cells check-scan check-power equivalence
+FROZEN_CHECKS := check-floorplan check-skew check-cells check-scan check-power power-branches equivalence
 ECO_CHECKS    := $(addsuffix -eco,$(FROZEN_CHECKS))
 $(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory $* CHECK_DIR=$(ECO_DIR)
@@ -543,7 +578,7 @@ crosstalk: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/timing/summary.txt
 	    | tee $(XTALK_DIR)/summary.txt
 
 signoff:
-	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement path-compare crosstalk $(FROZEN_CHECKS) xcheck $(ECO_CHECKS),build/steps)
+	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement path-compare crosstalk $(FROZEN_CHECKS) xcheck gate-idle lockstep $(ECO_CHECKS),build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).
