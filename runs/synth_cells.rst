@@ -9,20 +9,21 @@ swap, clock gates are the RTL's wrappers and the gates that synthesis
 infers, and the memories are left out of the counts. The two tables below
 are written by that script, at 8 lanes (the built design) and at 4.
 
-* At 8 lanes the block synthesizes to 52,700 cells and 8,413 um2. The
-  routed block of run signoff-2 has 66,747 cells, since scan, the two clock
-  trees, hold buffers and repair add about a quarter. The requirements
+* At 8 lanes the RTL of release 2.0 synthesizes to 52,807 cells and 8,419
+  um2 (release 1.2: 52,700 cells and 8,413 um2; the clock gating added the
+  unit enable and two gates). The routed block has about 66,700 cells, since
+  scan, the two clock trees, hold buffers and repair add about a quarter. The requirements
   estimate about 80,000 cells at 8 lanes, the top of the accepted range of
   4 to 8. We take the measured figure as the block's size and add nothing
   to reach the estimate.
-* At 4 lanes the RTL synthesizes to 51,761 cells, not the 52,000 or so
+* At 4 lanes the RTL synthesizes to 52,009 cells (51,761 at release 1.2), not the 52,000 or so
   that the requirements expect as a reduction. Each 4-lane lane has a full
   slot for each of its two pixels, so the arithmetic is the same as at 8
   lanes and only the input pacing differs. The 4-lane build is not
   simulated and not laid out.
-* The cell area of 8,413 um2 is above the 6,888 um2 recorded when the
-  outline was fixed, which puts the starting utilization of the outline at
-  63.7% (the specification, section Floorplan).
+* The cell area of release 1.2's RTL, 8,413 um2, is above the 6,888 um2
+  recorded when the outline was fixed, which puts the starting utilization
+  of the outline at 63.7% (the specification, section Floorplan).
 
 .. include:: synth_cells_8.rst
 

@@ -12,37 +12,37 @@ Written by scripts/unit_cells.py from the synthesized netlist at LANES = 4.
      - registers
      - clock gates
    * - lanes
-     - 37,277
-     - 5,846
+     - 37,514
+     - 5,871
      - 11,892
      - 1,033
    * - u_egress
-     - 4,146
+     - 4,143
      - 900
      - 2,371
      - 200
    * - u_config
-     - 3,779
+     - 3,783
      - 558
      - 1,128
-     - 102
+     - 103
    * - u_drift
-     - 2,127
-     - 329
+     - 2,117
+     - 328
      - 734
      - 68
    * - u_basis
-     - 1,267
-     - 155
+     - 1,295
+     - 157
      - 194
      - 18
    * - u_ingress
-     - 652
+     - 648
      - 121
      - 330
      - 29
    * - u_gather
-     - 552
+     - 551
      - 97
      - 264
      - 22
@@ -52,29 +52,29 @@ Written by scripts/unit_cells.py from the synthesized netlist at LANES = 4.
      - 290
      - 25
    * - u_telemetry
-     - 463
+     - 459
      - 88
      - 233
      - 23
+   * - unit gates, reset synchronizers
+     - 23
+     - 5
+     - 8
+     - 7
    * - u_align
      - 22
      - 4
      - 10
      - 2
-   * - unit gates, reset synchronizers
-     - 19
-     - 4
-     - 8
-     - 5
    * - top
-     - 970
-     - 50
+     - 967
+     - 51
      - 0
      - 4
    * - total
-     - 51,761
-     - 8,252
+     - 52,009
+     - 8,277
      - 17,454
-     - 1,531
+     - 1,534
 
 Memories (not counted above): 48.

@@ -12,32 +12,32 @@ Written by scripts/unit_cells.py from the synthesized netlist of make synth.
      - registers
      - clock gates
    * - lanes
-     - 38,278
-     - 6,011
+     - 38,326
+     - 6,014
      - 12,280
      - 1,105
    * - u_egress
-     - 4,139
-     - 900
+     - 4,137
+     - 899
      - 2,371
      - 200
    * - u_config
-     - 3,767
+     - 3,771
      - 557
      - 1,128
-     - 102
+     - 103
    * - u_drift
-     - 2,091
-     - 326
+     - 2,123
+     - 327
      - 734
      - 68
    * - u_basis
-     - 1,269
-     - 156
+     - 1,234
+     - 154
      - 194
      - 18
    * - u_ingress
-     - 652
+     - 650
      - 121
      - 330
      - 29
@@ -47,34 +47,34 @@ Written by scripts/unit_cells.py from the synthesized netlist of make synth.
      - 264
      - 22
    * - u_dist
-     - 487
+     - 486
      - 99
      - 290
      - 25
    * - u_telemetry
-     - 462
+     - 458
      - 88
      - 233
      - 23
-   * - u_align
+   * - unit gates, reset synchronizers
      - 23
+     - 5
+     - 8
+     - 7
+   * - u_align
+     - 22
      - 4
      - 10
      - 2
-   * - unit gates, reset synchronizers
-     - 19
-     - 4
-     - 8
-     - 5
    * - top
-     - 961
-     - 50
+     - 1,025
+     - 54
      - 0
      - 8
    * - total
-     - 52,700
-     - 8,413
+     - 52,807
+     - 8,419
      - 17,842
-     - 1,607
+     - 1,610
 
 Memories (not counted above): 48.
