@@ -16,8 +16,9 @@ are written by that script, at 8 lanes (the built design) and at 4.
   estimate about 80,000 cells at 8 lanes, the top of the accepted range of
   4 to 8. We take the measured figure as the block's size and add nothing
   to reach the estimate.
-* At 4 lanes the RTL synthesizes to 52,009 cells (51,761 at release 1.2), not the 52,000 or so
-  that the requirements expect as a reduction. Each 4-lane lane has a full
+* At 4 lanes the RTL synthesizes to 52,009 cells (51,761 at release 1.2).
+  That is the requirements' figure of about 52,000, but it is no reduction
+  from the 8-lane build, as the requirements expect. Each 4-lane lane has a full
   slot for each of its two pixels, so the arithmetic is the same as at 8
   lanes and only the input pacing differs. The 4-lane build is not
   simulated and not laid out.
