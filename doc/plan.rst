@@ -477,9 +477,11 @@ clk_core cycles and clk_tel logic within 4 clk_tel cycles.
 Floorplan
 ---------
 
-The RTL is frozen as of commit 6f2c1f3, and later changes need a reason
-from a report, a review or a failing test. The outline was fixed at that
-freeze from a starting utilization of 63%. The
+The RTL was first frozen at commit 6f2c1f3, and later changes need a
+reason from a report, a review or a failing test. The outline was fixed at
+that freeze from a starting utilization of 63%. Release 2.0 froze the RTL
+again at commit cf3f3cd, with the clock gating of section "Clock gating in
+idle", and keeps release 1.2's outline, pins and memory places. The
 macros take 137,352 um\ :sup:`2` (40 x 20.33 x 166.6 plus 8 x 8.36 x 28),
 and the cell area recorded at freeze was 6,888 um\ :sup:`2`, so the core
 needed 228,952 um\ :sup:`2`. Two rows of twenty memories with ten channels
