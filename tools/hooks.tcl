@@ -3,7 +3,9 @@
 # 35 ps.
 set cts_tool_options {-max_skew 35}
 
-# HOLD REPAIR
-# The layout tool's hold repair also pads endpoints that meet the margin narrowly. The ECO
-# repairs only the endpoints that miss it.
-set hold_repair_tool_options {-hold_missed_only}
+# ECO REPAIR
+# The layout tool's hold repair also pads endpoints that meet the margin narrowly, and its
+# repairs may move cells of the layout to shorten wires. The ECO repairs only the endpoints that
+# miss the margin, and moves no cell.
+set hold_repair_tool_options {-hold_missed_only -skip_cell_moves}
+set setup_repair_tool_options {-skip_cell_moves}
