@@ -245,11 +245,12 @@ if {$repair} {
     # setup margin, so that the memory control broadcast from the configuration unit keeps it.
     if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
     set hold_options [expr {[info exists hold_repair_tool_options] ? $hold_repair_tool_options : {}}]
+    set setup_options [expr {[info exists setup_repair_tool_options] ? $setup_repair_tool_options : {}}]
     if {$electrical_before > 0} {
         repair_design_with_test_inputs
     }
     if {$under_setup > 0} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     }
     if {$under_hold > 0} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
@@ -345,6 +346,12 @@ foreach {kind names} [list added $added removed $removed resized $resized moved 
     foreach name [lsort $names] { puts $changes "$kind $name" }
 }
 close $changes
+
+# The frozen layout's cells stay where they are: the ECO adds and resizes, and never moves or
+# removes one.
+if {[llength $moved] > 0 || [llength $removed] > 0} {
+    error "ECO FAIL: [llength $moved] cells moved and [llength $removed] removed ([lrange [concat $moved $removed] 0 4])"
+}
 
 # INCREMENTAL ROUTE
 # With no cell changed, the frozen routing stands as it is.
