@@ -195,7 +195,22 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 swap_scan_flops
 
 # PORT BUFFERS
+# Timing repair takes out buffers that it finds of no use, a port's own among them, and sign-off
+# wants a buffer between every port and its logic. The net between each port and its buffer is
+# held, so the buffer stays on its port and can still be resized.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set clock_ports [lmap clock [all_clocks] { get_name $clock }]
+set held_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    if {![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 1
+    incr held_ports
+}
+puts "port buffers held: $held_ports"
 
 # NOTCH
 # The notch holds the telemetry receiver, the clk_tel reset synchronizer and the buffers of the
