@@ -206,7 +206,8 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$bterm getName] in $clock_ports} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
-    if {![string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {![string match BUF* [$master getName]]} continue
     $net setDoNotTouch 1
     incr held_ports
 }
