@@ -393,6 +393,7 @@ check-power: $(CHECK_LAYOUT)
 
 # Power by clock branch, from the activity that check-power left.
 power-branches: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/power_branches
 	$(PYTHON) scripts/power_branches.py --def $(CHECK_DIR)/final.def --netlist $(CHECK_DIR)/final.v \
 	    --power-dir $(CHECK_DIR)/power --work $(CHECK_DIR)/power_branches \
 	    --csv $(CHECK_DIR)/power_branches/power_branches.csv | tee $(CHECK_DIR)/power_branches/table.txt
