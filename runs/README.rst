@@ -395,3 +395,103 @@ flow.
      - 0
      - 10,905
      - signoff_5.rst
+   * - power-1
+     - final-5, eco-3 and final-6, ``make power-branches``
+     - power by clock branch at TT, idle and full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle_gating.rst
+   * - final-6
+     - RTL of commit cf3f3cd (clock gating in idle), flow of commit 9eab857
+     - extraction, timing, GDS; idle power 0.722 mW
+     - +34.5
+     - 0
+     - +1.4
+     - 
+     - 0
+     - 10,946
+     - idle_gating.rst
+   * - eco-4
+     - ECO of commit 9eab857 on final-6
+     - timing at the updated RC; 51 cells added, 1 moved by the hold repair
+     - +17.4
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 10,949
+     - idle_gating.rst
+   * - signoff-6-record, signoff-eco-4-record
+     - layouts of final-6 and eco-4, --record
+     - full sign-off: SIGNOFF FAIL on port_buffers (rst_tel_n bare), and on cells_moved 1 in the ECO
+     - +34.5, +17.5
+     - 0
+     - +0.5, +8.3
+     - 
+     - 0
+     - 10,946
+     - idle_gating.rst
+   * - final-7
+     - commit 4fb9bdd: port nets held; the release 2.0 layout
+     - extraction, timing, GDS; idle power 0.733 mW
+     - +45.4
+     - 0
+     - +9.0
+     - 2 tracks, no edge short
+     - 0
+     - 11,014
+     - idle_gating.rst
+   * - eco-5
+     - ECO of commit 4fb9bdd on final-7, no cell moved
+     - timing at the updated RC, crosstalk bound's hold reading; 8 delay cells added
+     - +38.6
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 11,014
+     - idle_gating.rst
+   * - lockstep-1, gate-idle-1
+     - RTL of commit cf3f3cd beside release 1.2's, ``make lockstep`` and ``make gate-idle``
+     - 19 of 19 runs with every port equal at every edge; no branch clock edge in the idle window
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle_gating.rst
+   * - signoff-7-record, signoff-eco-5-record
+     - layouts of final-7 and eco-5, --record
+     - full sign-off: SIGNOFF PASS, 30 and 31 checks
+     - +45.0, +38.6
+     - 0
+     - +8.6, +11.1
+     - 
+     - 0
+     - 11,014
+     - idle_gating.rst
+   * - agree-2
+     - final-7 and eco-5 against signoff-7-record and signoff-eco-5-record, ``make agreement``
+     - fails: register endpoints 2.22 and 2.21 ps apart, the ECO's worst FF setup 3.89 ps (limit 2 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle_gating.rst
+   * - xtalk-2
+     - final-7 and eco-5, ``make crosstalk``
+     - crosstalk bound
+     - -105.9 (frozen), -148.0 (ECO) under the bound
+     - 
+     - -5.8 (frozen), +0.24 (ECO) under the bound
+     - 
+     - 
+     - 
+     - crosstalk.rst

@@ -190,3 +190,55 @@ scripts/crosstalk_bound.py was run once without ``--report-only`` on these
 figures and stopped (``CROSSTALK FAIL: the bound goes negative: ...``), and
 once with a session's summary removed (``CROSSTALK FAIL: .../summary.txt is
 missing``).
+
+Release 2.0 (xtalk-2)
+---------------------
+
+The same bound on the release 2.0 layouts, final-7 and eco-5 (``make
+crosstalk`` in the record build of commit 4fb9bdd). The ECO mends the
+frozen layout's hold under the bound with 8 delay cells, this time in front
+of column-table write-data pins behind the configuration unit's access
+register, and setup under the bound is worse than at release 1.2 on both
+layouts (1,086 ECO endpoints below zero against 685).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, mode
+     - setup at SS, own timing
+     - setup at SS, coupling twice
+     - hold at FF, own timing
+     - hold at FF, coupling left out
+   * - frozen (final-7), func
+     - +45.41
+     - -105.87
+     - +8.98
+     - -5.76
+   * - frozen (final-7), shift
+     - +541.27
+     - +527.74
+     - +8.98
+     - -5.76
+   * - ECO (eco-5), func
+     - +38.55
+     - -148.02
+     - +10.72
+     - +0.24
+   * - ECO (eco-5), shift
+     - +538.74
+     - +523.91
+     - +10.72
+     - +0.24
+
+::
+
+    eco: worst endpoints of func mode under the bound
+      setup  -148.02  g_lane[0].u_lane.g_bank[2].u_bank.u_ram/ce_in  from u_config.access[240]$_DFFE_PP_/QN
+      setup  -145.52  g_lane[4].u_lane.g_table[0].u_table.u_ram/wdata_in[2]  from u_config.access[3]$_DFFE_PP_/QN
+      hold     +0.24  g_lane[6].u_lane.g_table[0].u_table.u_ram/wdata_in[50]  from u_config.access[51]$_DFFE_PP_/QN
+    frozen: 70381 nets, 171733 fF of wire capacitance, 52.5% of it coupling
+
+The worst paths are again the configuration unit's memory control
+broadcast across the band. The frozen layout keeps -5.76 ps of hold under
+the bound (441 setup endpoints below zero), and no change is made from the
+setup figures, as before.
