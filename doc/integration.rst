@@ -91,44 +91,46 @@ extraction rules, so its clock arrives later.
      - fast (FF)
    * - clk_core mean arrival (port reference)
      - ECO
-     - 395.3 ps
-     - 297.5 ps
-     - 242.3 ps
+     - 402.2 ps
+     - 303.9 ps
+     - 248.6 ps
    * - clk_core mean arrival (port reference)
      - frozen
-     - 385.3 ps
-     - 290.2 ps
-     - 236.5 ps
+     - 390.4 ps
+     - 295.1 ps
+     - 241.4 ps
    * - clk_core insertion, late
      - ECO
-     - 416.2 to 451.1 ps
-     - 310.7 to 335.3 ps
-     - 249.9 to 272.2 ps
+     - 414.4 to 465.6 ps
+     - 314.0 to 350.5 ps
+     - 258.1 to 285.9 ps
    * - clk_core insertion, late
      - frozen
-     - 405.5 to 437.6 ps
-     - 302.8 to 325.3 ps
-     - 243.7 to 265.5 ps
+     - 401.9 to 449.5 ps
+     - 304.5 to 338.3 ps
+     - 250.4 to 276.1 ps
    * - clk_core skew
      - ECO
-     - 35.4 ps
-     - 24.6 ps
-     - 22.3 ps
+     - 51.2 ps
+     - 36.5 ps
+     - 27.8 ps
    * - clk_core skew
      - frozen
-     - 32.5 ps
-     - 22.5 ps
-     - 21.8 ps
+     - 47.6 ps
+     - 33.8 ps
+     - 25.7 ps
    * - clk_tel mean arrival, insertion
      - ECO
-     - 170.8 ps, 182.7 to 186.0 ps
-     - 130.3 ps, 138.6 to 141.7 ps
-     - 107.0 ps, 113.3 to 116.6 ps
+     - 180.2 ps, 191.8 to 195.6 ps
+     - 137.3 ps, 145.7 to 149.4 ps
+     - 112.8 ps, 119.3 to 122.9 ps
 
-The sign-off's clock latency figure is this mean arrival at SS: 385.3 ps
-for the frozen layout and 395.3 ps for the ECO layout (runs signoff-5 and
-signoff-eco-3). The sign-off's skew figure, over the registers alone, is
-32.1 and 34.8 ps.
+These are the release 2.0 layouts (runs final-7 and eco-5). The sign-off's
+clock latency figure is this mean arrival at SS: 390.3 ps for the frozen
+layout and 402.1 ps for the ECO layout (runs signoff-7-record and
+signoff-eco-5-record). The sign-off's skew figure, over the registers
+alone, is 45.2 and 49.0 ps. Release 2.0 gates the clock of most registers
+between frames, which the parent cannot see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +171,14 @@ rails on every row. Each memory's M4 supply pins are joined to the grid by
 M5 straps at a 2.7 um pitch over the memory.
 
 Sign-off holds every M9 strap at the supply along its length and reads a
-worst static drop in the block of 2.31% (16.2 mV) on VDD and 2.29%
-(16.0 mV) on VSS for the ECO layout (2.31% and 2.28% for the frozen one),
-with the workload's average power of 328.8 mW, the memories counted at 1.5 mW
-for each 2048x39 and 0.5 mW for each 64x64 (run signoff-eco-3). That is
-0.47 A on each rail. At TT, with the activity of the bench's sustained
-workload, the standard cells draw 52.53 mW while frames stream and 2.81 mW
-with no frame in flight, 5.4% of full load (``make check-power-eco``).
+worst static drop in the block of 2.31% (16.2 mV) for the ECO layout and
+the frozen one, with the workload's average power of 329.1 mW, the memories
+counted at 1.5 mW for each 2048x39 and 0.5 mW for each 64x64 (run
+signoff-eco-5-record). That is 0.47 A on each rail. At TT, with the activity
+of the bench's sustained workload, the standard cells draw 52.77 mW
+while frames stream and 0.733 mW with no frame in flight, 1.4% of full
+load (``make check-power-eco``). Between frames the clocks of the unit's
+branches stop, so the idle figure depends on the gating.
 
 The parent must hold every M9 strap of each net at the supply along its
 length. The drop in the parent's own grid up to those straps comes on top

@@ -83,10 +83,10 @@ at 4, and stops with an elaboration error at any other count, because only
 on LANES: every pixel has one coefficient word and every column one table
 entry, so a lane owns 40/LANES coefficient banks and 8/LANES column tables.
 
-Synthesis of the frozen RTL gives 52,700 cells at 8 lanes (8,413
-um\ :sup:`2`, 17,842 registers, 1,607 clock gates), and the routed block has
-66,380 with scan, the clock trees and the repair buffers (runs final-4 and
-final-5), and 66,391 after the ECO (run eco-3).
+Synthesis of the release 2.0 RTL gives 52,807 cells at 8 lanes (8,419
+um\ :sup:`2`, 17,842 registers, 1,610 clock gates), and the routed block has
+66,418 with scan, the clock trees and the repair buffers (run final-7), and
+66,426 after the ECO (run eco-5).
 That is the block's size. The requirements' estimate of about 80,000
 cells at 8 lanes was an estimate, and nothing is added to reach it.
 
@@ -693,7 +693,8 @@ SS, which the layout must show at every corner, on both layouts. Of the
 branches (the tree above the gates, leakage and the rest), and the
 always-on branch adds its 16 registers and their wire, so we expect 0.85 to
 0.9 mW at TT with the workload's telemetry, against the limit of 1.0 mW.
-Each telemetry word in idle adds two cycles of the reader's branch.
+Each telemetry word in idle adds two cycles of the reader's branch. The
+release 2.0 layout gave 0.733 mW (run final-7, runs/idle_gating.rst).
 
 The tree must hold clk_core skew to the specification's 60 ps at every
 corner over every register and memory clock pin, gated or not, and we aim
@@ -785,15 +786,16 @@ nets are routed again. The same layout is also timed at the fast corner
 with every coupling capacitance left out, the hold side of the crosstalk
 bound, and each endpoint that goes negative there gets one delay cell in
 front of it, since less coupling cannot add delay. Where nothing is under a
-margin or under the bound, the ECO changes no cell. At release 1.2 it adds
-11 delay cells at the input stage behind s_axis_tdata (run eco-3).
+margin or under the bound, the ECO changes no cell. Its repairs move no cell
+of the frozen layout, and it stops if one moves. At release 2.0 it adds 8
+delay cells in front of column-table write-data pins (run eco-5).
 
 To leave the ECO room, the frozen layout keeps at least 20 ps of setup
 slack at the slow corner after extraction on wire-dominated paths, and an
 SLVT share of at most 24%, so that Vt swaps in the ECO stay under the
 specification's 28%. The route stage's repair on global routes aims at
-those 20 ps. At release 1.2 the frozen layout has +51.7 ps at SS in
-sign-off and 18.5% SLVT. With the updated rules the sign-off and the flow's
-own timing both give +48.3 ps; the memory address broadcast keeps +54.7 ps.
+those 20 ps. At release 2.0 the frozen layout has +45.0 ps at SS in
+sign-off and 22.9% SLVT, and with the updated rules the sign-off gives
++38.6 ps (release 1.2: +51.7 and +48.3 ps, 18.5% SLVT).
 Release 1.1 quoted +42.9 ps on that broadcast, the flow's timer then
 reading a gate whose two inputs share a net as switching both at once.
