@@ -501,15 +501,22 @@ signoff-both:
 # apart (runs/extraction.rst).
 AGREEMENT_PS ?= 2.0
 SIGNOFF_OUT  ?= build/signoff
+# Every comparison runs, so that the endpoint lists that make path-compare reads are written even
+# where one of them fails; the target fails after the last.
 agreement:
+	@status=0; \
+	rm -f $(BUILD_DIR)/timing/endpoint_gaps.tsv $(ECO_DIR)/timing/endpoint_gaps.tsv; \
 	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu/report.json --flow $(BUILD_DIR)/timing \
-	    --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/agreement.txt
+	    --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/agreement.txt || status=1; \
 	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu_eco/report.json --flow $(ECO_DIR)/timing \
-	    --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/agreement.txt
+	    --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/agreement.txt || status=1; \
 	$(PYTHON) scripts/endpoint_gaps.py --flow $(BUILD_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu/timing \
-	    --worst $(BUILD_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/endpoint_gaps.txt
+	    --worst $(BUILD_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/endpoint_gaps.txt \
+	    || status=1; \
 	$(PYTHON) scripts/endpoint_gaps.py --flow $(ECO_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu_eco/timing \
-	    --worst $(ECO_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/endpoint_gaps.txt
+	    --worst $(ECO_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/endpoint_gaps.txt \
+	    || status=1; \
+	exit $$status
 
 # PATH COMPARISON
 # For each layout at func SS: the flow's worst setup endpoint, and the endpoints with the largest
