@@ -495,3 +495,13 @@ flow.
      - 
      - 
      - crosstalk.rst
+   * - signoff-7, signoff-eco-5
+     - layouts of final-7 and eco-5, clean checkout of commit 0db0ce4, empty build folder, --release
+     - release sign-off of both: SIGNOFF PASS, 31 and 32 checks, 7 of 7 faults and 21 of 21 recorded figures each
+     - +45.0, +38.6
+     - 0
+     - +8.6, +11.1
+     - 
+     - 0
+     - 11,014
+     - idle_gating.rst

@@ -248,6 +248,38 @@ Checks of the change
   only the gate bench catches it, which the sign-off's mutant run cannot
   use, since a bench of the sign-off may not look inside the design.
 
+Sign-off
+--------
+
+The recorded sign-offs ran on a build of commit 4fb9bdd's files, side by
+side with four jobs each (4,646 s)::
+
+    SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS dcu_eco: 31 passed; not applicable: antenna, levels, record
+
+A clean checkout of the release commit 0db0ce4 with an empty build folder
+then ran ``make signoff SIGNOFF_ARGS="--release"``; the frozen layout came
+out byte for byte as recorded::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 238 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 489 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dcu_eco: 32 passed; not applicable: antenna, levels
+
+    PASS  faults       7 of 7 items passed, 488 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dcu: 31 passed; not applicable: frozen, antenna, levels
+
+The ECO's frozen check measured cells_added 8 and cells_moved, cells_removed
+and cells_resized 0. make signoff passed 25 of its 27 steps: make agreement
+failed on the miss below, and make path-compare found none of the endpoint
+lists that agreement writes, since agreement stopped at its first failing
+comparison. With the recipe mended (commit 2b7375a), agreement on the same
+build wrote them and failed on the same figures, and path-compare passed. Mutants: 29 of 30 over all modules and 18 of 20 in
+control logic caught.
+
 Agreement of the flow's timing (agree-2)
 ----------------------------------------
 
