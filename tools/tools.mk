@@ -17,6 +17,8 @@ export TIMER_HOOKS
 EQUIVALENCE      = eqcheck
 EQCHECK_DIR     ?= $(CHECK_DIR)/eqcheck
 EQCHECK_NETLIST ?= $(CHECK_DIR)/final.v
+EQCHECK_RTL     ?= $(RTL_FILES)
+EQCHECK_STAGES  ?= $(BUILD_DIR)/synth/stages
 EQCHECK_LIBS     = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
                        INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                        AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
@@ -32,13 +34,13 @@ define EQCHECK
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQCHECK_REF_LIBS)) --remove-port scan_out \
-	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(EQCHECK_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	    || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[31:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-9]*\] = /d' \
 	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
 	if grep -q '\bscan_out\b' $(EQCHECK_DIR)/in/netlist.v; then \
 	    echo "EQCHECK FAIL: scan_out is still a port of the netlist copy"; exit 1; fi
-	cp -r $(BUILD_DIR)/synth/stages $(EQCHECK_DIR)/in/stages
+	cp -r $(EQCHECK_STAGES) $(EQCHECK_DIR)/in/stages
 	sed -e "s|@TOP@|$(DESIGN_TOP)|" -e "s|@THREADS@|$(THREADS)|" \
 	    -e "s|@CLOCKS@|$(call quoted,$(CLOCK_PORTS))|" -e "s|@LIBERTY@|$(call quoted,$(EQCHECK_LIBS))|" \
 	    tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
@@ -65,6 +67,13 @@ GATE_IDLE_SIM      = poppy sim -f $(BUILD_DIR)/gate/files.f --top dcu_gate_tb --
 LOCKSTEP_SIM       = poppy sim -f $(BUILD_DIR)/lockstep/files.f -f $(BUILD_DIR)/lockstep/r12/files.f \
                          --top dcu_lockstep_tb --seed 1 --timescale 1ns/1ps --threads 3 --build-threads 3 \
                          --cache $(BUILD_DIR)/lockstep/cache
+
+# The reset-entry bench runs on the frozen RTL and on the patched copy, each from its own list,
+# and the ECO's lockstep bench runs release 2.0's RTL beside the patched copy.
+RESET_ENTRY_SIM    = poppy sim --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3
+RESET_LOCKSTEP_SIM = poppy sim -f $(RESET_DIR)/lockstep/files.f -f $(RESET_DIR)/lockstep/r20/files.f \
+                         --top dcu_reset_lockstep_tb --seed 1 --timescale 1ns/1ps --threads 3 --build-threads 3 \
+                         --cache $(RESET_DIR)/lockstep/cache
 
 # CLOCK SKEW
 SKEW_CHECK         = $(LAYOUT) scripts/check_skew.tcl
