@@ -44,9 +44,10 @@ define stamp
 endef
 
 FORCE:
-.PHONY: FORCE synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-both agreement path-compare crosstalk early check-floorplan \
-        check-skew check-cells check-frozen track-use check-scan check-power power-branches xcheck equivalence gate-idle lockstep \
-        $(ECO_CHECKS) ci ci-function ci-early ci-layout image versions clean
+.PHONY: FORCE reset-rtl reset-eco reset-eco-gds synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-reset signoff-all agreement path-compare crosstalk early check-floorplan \
+        check-skew check-cells check-spares check-frozen track-use check-scan check-power power-branches xcheck equivalence gate-idle lockstep \
+        reset-entry lockstep-reset \
+        $(ECO_CHECKS) $(RESET_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -92,13 +93,13 @@ $(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/pdn.tcl F
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl
 
-$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES) FORCE
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/place.log flow/place.tcl
 
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_HOOKS) FORCE
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb flow/setup.tcl flow/spares.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_HOOKS) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
@@ -110,11 +111,6 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl $(S
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/route.log flow/route.tcl
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb flow/setup.tcl flow/finish.tcl $(SDC_FILES) FORCE
-	$(call stamp,$(LAYOUT))
-
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
-	$(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
 # EXTRACTION AND TIMING
 # The routed layout is extracted by OpenRCX, as in sign-off, with the vias' resistance from the
@@ -130,7 +126,7 @@ define time_layout
 for mode in func shift; do \
     for corner in SS TT FF; do \
         out=$(3)/$${mode}_$$corner; mkdir -p $$out; \
-        TIME_DB=$(1) TIME_SPEF=$(2) TIME_SDC=constraints/dcu_$$mode.sdc TIME_CORNER=$$corner TIME_OUT=$$out \
+        $(6) TIME_DB=$(1) TIME_SPEF=$(2) TIME_SDC=constraints/dcu_$$mode.sdc TIME_CORNER=$$corner TIME_OUT=$$out \
             $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 & \
     done; \
     wait; \
@@ -153,6 +149,28 @@ $(BUILD_DIR)/timing.stamp: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.odb script
 
 $(BUILD_DIR)/timing/summary.txt: $(BUILD_DIR)/timing.stamp
 	$(call time_layout,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/timing,"Frozen layout")
+
+# The routed layout is extracted and timed before the last stage, which pads the hold endpoints
+# that extraction reads under the margin.
+$(BUILD_DIR)/route_extract.stamp: $(BUILD_DIR)/route.odb scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,openroad $(PLATFORM_DIR))
+
+$(BUILD_DIR)/route.spef: $(BUILD_DIR)/route_extract.stamp
+	$(call extract_layout,$(BUILD_DIR)/route.def,$(PLATFORM_DIR),$@)
+
+$(BUILD_DIR)/route_timing.stamp: $(BUILD_DIR)/route.spef $(BUILD_DIR)/route.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                                 flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD_DIR)/route_timing/summary.txt: $(BUILD_DIR)/route_timing.stamp
+	$(call time_layout,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/route.spef,$(BUILD_DIR)/route_timing,"Routed layout before the last stage",--report-only)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_timing/summary.txt flow/setup.tcl \
+                          flow/finish.tcl $(SDC_FILES) $(LAYOUT_HOOKS) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	FINISH_TIMING=$(BUILD_DIR)/route_timing FINISH_SPEF=$(BUILD_DIR)/route.spef $(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
 # The GDS merge is KLayout's, on the final DEF.
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb flow/gds.py FORCE
@@ -285,6 +303,70 @@ eco-timing: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/before/summary.txt $(ECO_
 eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/timing/summary.txt
 eco-gds: $(ECO_DIR)/dcu.gds
 
+# RESET-ENTRY ECO
+# The reset-entry fix is a functional ECO on the kit-updated database, in metal only, on spare
+# cells. Its RTL change is a patch that is applied to a copy of the RTL under RESET_SRC, and the
+# copy is synthesized for equivalence and sign-off. The frozen RTL stays as it is.
+RESET_DIR := build/reset_eco
+RESET_SRC := $(RESET_DIR)/src
+RESET_RTL := $(addprefix $(RESET_SRC)/,$(RTL_FILES))
+RESET_PATCH := eco/reset_entry.patch
+
+$(RESET_DIR)/src.stamp: design.json $(RTL_FILES) $(RESET_PATCH) FORCE
+	$(call stamp)
+
+$(RESET_RTL) $(RESET_SRC)/design.json &: $(RESET_DIR)/src.stamp
+	rm -rf $(RESET_SRC)
+	mkdir -p $(RESET_SRC)
+	cp --parents $(RTL_FILES) $(RESET_SRC)
+	patch -s -d $(RESET_SRC) -p1 < $(RESET_PATCH)
+	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in design["files"]]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(RESET_SRC) $(RESET_SRC)/design.json
+
+reset-rtl: $(RESET_SRC)/design.json
+
+$(RESET_DIR)/synth.stamp: $(RESET_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(DONT_USE_CELLS) $(SYNTH_DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH))
+
+$(RESET_DIR)/dcu.v: $(RESET_DIR)/synth.stamp
+	@mkdir -p $(RESET_DIR)/synth
+	SYNTH_DIR=$(RESET_DIR)/synth SYNTH_SDC=$(FLOW_SDC) RTL_FILES="$(RESET_RTL)" $(SYNTH) > $(RESET_DIR)/synth/synth.log 2>&1 \
+	    || { tail -n 20 $(RESET_DIR)/synth/synth.log; exit 1; }
+	cp $(RESET_DIR)/synth/dcu.v $@
+
+# The ECO reconnects spares on the kit-updated layout and routes the changed nets again.
+$(RESET_DIR)/eco.stamp: $(ECO_DIR)/final.odb $(KIT_FILES) flow/setup.tcl flow/reset_eco.tcl FORCE
+	$(call stamp,$(LAYOUT))
+
+$(RESET_DIR)/final.odb: $(RESET_DIR)/eco.stamp
+	RESET_ECO_START=$(ECO_DIR)/final.odb RESET_ECO_DIR=$(RESET_DIR) $(LAYOUT) -log $(RESET_DIR)/eco.log flow/reset_eco.tcl
+
+$(RESET_DIR)/extract.stamp: $(RESET_DIR)/final.odb $(KIT_FILES) scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,openroad)
+
+$(RESET_DIR)/final.spef: $(RESET_DIR)/extract.stamp
+	$(call extract_layout,$(RESET_DIR)/final.def,$(KIT_DIR),$@)
+
+# The new path from the reset tree to the ready register is reported at every corner.
+RESET_PATH := TIME_FROM='u_reset_core.tree1$$_DFF_P_/CLK' TIME_TO='u_ingress.tready$$_DFF_P_/D'
+
+$(RESET_DIR)/timing.stamp: $(RESET_DIR)/final.spef $(RESET_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                           flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
+	$(call stamp,$(LAYOUT))
+
+$(RESET_DIR)/timing/summary.txt: $(RESET_DIR)/timing.stamp
+	$(call time_layout,$(RESET_DIR)/final.odb,$(RESET_DIR)/final.spef,$(RESET_DIR)/timing,"Reset-entry ECO layout with the updated rules",,$(RESET_PATH))
+
+$(RESET_DIR)/gds.stamp: $(RESET_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,klayout)
+
+$(RESET_DIR)/dcu.gds: $(RESET_DIR)/gds.stamp
+	klayout -zz -r flow/gds.py -rd in_def=$(RESET_DIR)/final.def -rd out_gds=$@
+
+reset-eco: $(RESET_DIR)/final.odb $(RESET_DIR)/final.spef $(RESET_DIR)/timing/summary.txt $(RESET_DIR)/dcu.v
+reset-eco-gds: $(RESET_DIR)/dcu.gds
+
 # HAND-OFF VIEWS
 # Views are built for the frozen layout and for the ECO layout, the hand-off. Each timing view is
 # written in a session of its own corner, and the shift mode's constraints in one of their own.
@@ -308,12 +390,15 @@ $(1)/views/dcu.lef: $(1)/views.stamp
 endef
 $(eval $(call view_rules,$(BUILD_DIR)))
 $(eval $(call view_rules,$(ECO_DIR)))
+$(eval $(call view_rules,$(RESET_DIR)))
 
-# The committed abstracts are those of the hand-off, and of the frozen layout under views/frozen.
+# The committed abstracts are those of the hand-off, the reset-entry ECO, with the kit-update ECO's
+# under views/kit_update and the frozen layout's under views/frozen.
 VIEW_FILES := dcu.lef dcu_slow.lib dcu_typical.lib dcu_fast.lib dcu_func.sdc dcu_shift.sdc
-views-commit: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef
-	@mkdir -p views/frozen
-	cp $(addprefix $(ECO_DIR)/views/,$(VIEW_FILES)) views/
+views-commit: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef $(RESET_DIR)/views/dcu.lef
+	@mkdir -p views/frozen views/kit_update
+	cp $(addprefix $(RESET_DIR)/views/,$(VIEW_FILES)) views/
+	cp $(addprefix $(ECO_DIR)/views/,$(VIEW_FILES)) views/kit_update/
 	cp $(addprefix $(BUILD_DIR)/views/,$(VIEW_FILES)) views/frozen/
 
 # TRUNK TRIAL
@@ -336,7 +421,7 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/dcu.gds
-views: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef
+views: $(BUILD_DIR)/views/dcu.lef $(ECO_DIR)/views/dcu.lef $(RESET_DIR)/views/dcu.lef
 layout: finish gds $(BUILD_DIR)/final.spef $(BUILD_DIR)/timing/summary.txt
 
 # CHECKS
@@ -370,6 +455,13 @@ check-skew: $(CHECK_LAYOUT) $(if $(CHECK_LAYOUT),$(CHECK_DIR)/final.spef)
 
 check-cells: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DIR)/final.def
+
+# The spares against the placement that made them. A functional ECO names the spares it took
+# (SPARES_TAKEN).
+SPARES_TAKEN ?=
+check-spares: $(CHECK_LAYOUT)
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_DIR)/final.def --report $(BUILD_DIR)/reports/spares.txt \
+	    $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
 
 # Track use by routing layer in the band and at the column tables, from the routed DEF.
 track-use: $(CHECK_LAYOUT)
@@ -457,6 +549,41 @@ lockstep:
 	    echo "$$test seed $$seed: $$(grep -m1 '^LOCKSTEP PASS' $$log)"; \
 	done
 
+# RESET-ENTRY TESTS
+# The reset-entry bench must fail on the frozen RTL and pass on the patched copy at every seed.
+# The ECO's lockstep bench runs release 2.0's RTL beside the patched copy on every vector set.
+RESET_SEEDS := 1 2 3
+reset-entry: $(RESET_SRC)/design.json
+	@mkdir -p $(RESET_DIR)/entry
+	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    eco/tb/dcu_reset_entry_tb.sv > $(RESET_DIR)/entry/frozen.f
+	printf '%s\n' $(RESET_RTL) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    eco/tb/dcu_reset_entry_tb.sv > $(RESET_DIR)/entry/patched.f
+	@for seed in $(RESET_SEEDS); do \
+	    for design in frozen patched; do \
+	        log=$(RESET_DIR)/entry/$$design.$$seed.log; \
+	        $(RESET_ENTRY_SIM) -f $(RESET_DIR)/entry/$$design.f --seed $$seed --cache $(RESET_DIR)/entry/cache_$$design \
+	            +test=reset_entry +seed=$$seed > $$log 2>&1 || true; \
+	        if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=fail; fi; \
+	        echo "seed $$seed, $$design RTL: $$result ($$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log))"; \
+	        if [ $$design = frozen ] && [ $$result = pass ]; then echo "RESET ENTRY FAIL: the bench passes on the frozen RTL"; exit 1; fi; \
+	        if [ $$design = patched ] && [ $$result = fail ]; then tail -n 20 $$log; echo "RESET ENTRY FAIL: the patched RTL fails"; exit 1; fi; \
+	    done; \
+	done
+	@echo "RESET ENTRY PASS: the bench fails on the frozen RTL and passes on the patched copy at seeds $(RESET_SEEDS)"
+
+lockstep-reset: $(RESET_SRC)/design.json
+	@mkdir -p $(RESET_DIR)/lockstep
+	$(PYTHON) scripts/reference_rtl.py $(RESET_DIR)/lockstep/r20 --commit 0db0ce4 --suffix r20
+	printf '%s\n' $(RESET_RTL) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    tb/dcu_tb.sv eco/tb/dcu_reset_lockstep_tb.sv > $(RESET_DIR)/lockstep/files.f
+	@for run in $(LOCKSTEP_RUNS); do \
+	    test=$${run%:*}; seed=$${run#*:}; log=$(RESET_DIR)/lockstep/$$test.$$seed.log; \
+	    $(RESET_LOCKSTEP_SIM) +test=$$test +seed=$$seed > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    if grep -q FAIL $$log || ! grep -q '^LOCKSTEP PASS' $$log; then tail -n 20 $$log; exit 1; fi; \
+	    echo "$$test seed $$seed: $$(grep -m1 '^LOCKSTEP PASS' $$log)"; \
+	done
+
 # SIGN-OFF
 # Sign-off runs take most of the memory, so they are held to four jobs.
 ci-function:
@@ -470,11 +597,12 @@ ci-layout: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds
 	    --out build/signoff/ci-layout
 
 ci:
-	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells xcheck gate-idle lockstep,build/ci)
+	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells check-spares xcheck gate-idle lockstep \
+	    reset-entry lockstep-reset,build/ci)
 
-# The frozen layout and the ECO layout are each signed off with every own check. SIGNOFF_ARGS
-# can add --release or --record. The two sign-offs run side by side at four jobs each, which
-# takes about half of the memory.
+# The frozen layout, the kit-update ECO and the reset-entry ECO are each signed off with every own
+# check. SIGNOFF_ARGS can add --release or --record. The three sign-offs run side by side at four
+# jobs each.
 SIGNOFF_ARGS ?=
 signoff-frozen: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
 	signoff run signoff/dcu.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu
@@ -482,10 +610,19 @@ signoff-frozen: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
 signoff-eco: $(ECO_DIR)/dcu.gds $(ECO_DIR)/views/dcu.lef $(KIT_FILES)
 	signoff run signoff/dcu_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu_eco
 
-FROZEN_CHECKS := check-floorplan check-skew check-cells check-scan check-power power-branches equivalence
+signoff-reset: $(RESET_DIR)/dcu.gds $(RESET_DIR)/views/dcu.lef $(RESET_DIR)/dcu.v $(RESET_SRC)/design.json $(KIT_FILES)
+	signoff run signoff/dcu_reset_eco.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu_reset_eco
+
+FROZEN_CHECKS := check-floorplan check-skew check-cells check-spares check-scan check-power power-branches equivalence
 ECO_CHECKS    := $(addsuffix -eco,$(FROZEN_CHECKS))
 $(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory $* CHECK_DIR=$(ECO_DIR)
+
+# The reset-entry ECO is proved equal to the patched copy of the RTL.
+RESET_CHECKS := $(addsuffix -reset,$(FROZEN_CHECKS))
+$(RESET_CHECKS): %-reset: $(RESET_DIR)/final.odb $(RESET_DIR)/dcu.v
+	$(MAKE) --no-print-directory $* CHECK_DIR=$(RESET_DIR) EQCHECK_RTL="$(RESET_RTL)" EQCHECK_STAGES=$(RESET_DIR)/synth/stages \
+	    SPARES_TAKEN=$(RESET_DIR)/reports/reset_eco_spares.txt
 
 # The ECO layout against the frozen one, cell by cell, net by net and pin by pin. It stood in for
 # the sign-off's frozen check at release 1.1, when the ECO changed no cell and that check stopped
@@ -493,8 +630,8 @@ $(ECO_CHECKS): %-eco: $(ECO_DIR)/final.odb
 check-frozen: $(if $(CHECK_LAYOUT),$(ECO_DIR)/final.odb)
 	$(PYTHON) scripts/check_frozen.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def
 
-signoff-both:
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco
+signoff-all:
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-frozen signoff-eco signoff-reset
 
 # The flow's own timing of each layout is held to the sign-off's, mode by mode and corner by corner,
 # and endpoint by endpoint between registers and memories. Paths from and to ports are listed
@@ -505,7 +642,7 @@ SIGNOFF_OUT  ?= build/signoff
 # where one of them fails; the target fails after the last.
 agreement:
 	@status=0; \
-	rm -f $(BUILD_DIR)/timing/endpoint_gaps.tsv $(ECO_DIR)/timing/endpoint_gaps.tsv; \
+	rm -f $(BUILD_DIR)/timing/endpoint_gaps.tsv $(ECO_DIR)/timing/endpoint_gaps.tsv $(RESET_DIR)/timing/endpoint_gaps.tsv; \
 	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu/report.json --flow $(BUILD_DIR)/timing \
 	    --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/agreement.txt || status=1; \
 	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu_eco/report.json --flow $(ECO_DIR)/timing \
@@ -515,6 +652,11 @@ agreement:
 	    || status=1; \
 	$(PYTHON) scripts/endpoint_gaps.py --flow $(ECO_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu_eco/timing \
 	    --worst $(ECO_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(ECO_DIR)/timing/endpoint_gaps.txt \
+	    || status=1; \
+	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu_reset_eco/report.json --flow $(RESET_DIR)/timing \
+	    --limit-ps $(AGREEMENT_PS) | tee $(RESET_DIR)/timing/agreement.txt || status=1; \
+	$(PYTHON) scripts/endpoint_gaps.py --flow $(RESET_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu_reset_eco/timing \
+	    --worst $(RESET_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(RESET_DIR)/timing/endpoint_gaps.txt \
 	    || status=1; \
 	exit $$status
 
@@ -527,7 +669,7 @@ agreement:
 # lists and the sign-off's timing folders.
 COMPARE_DIR := build/compare
 path-compare:
-	@for pair in frozen:$(BUILD_DIR):dcu eco:$(ECO_DIR):dcu_eco; do \
+	@for pair in frozen:$(BUILD_DIR):dcu eco:$(ECO_DIR):dcu_eco reset:$(RESET_DIR):dcu_reset_eco; do \
 	    IFS=: read name layout config <<< "$$pair"; out=$(COMPARE_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
 	    script=$(SIGNOFF_OUT)/$$config/timing/func/SS/sta.tcl; \
 	    for file in $$layout/timing/func_SS/endpoints.tsv $$layout/timing/endpoint_gaps.tsv $$script; do \
@@ -564,8 +706,8 @@ path-compare:
 # out at the fast corner (hold), one mode and corner a session. The nets with the largest
 # coupling share come from the SPEF.
 XTALK_DIR := build/crosstalk
-crosstalk: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/timing/summary.txt
-	@for pair in frozen:$(BUILD_DIR) eco:$(ECO_DIR); do \
+crosstalk: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/timing/summary.txt $(RESET_DIR)/timing/summary.txt
+	@for pair in frozen:$(BUILD_DIR) eco:$(ECO_DIR) reset:$(RESET_DIR); do \
 	    IFS=: read name layout <<< "$$pair"; \
 	    for run in SS:2 FF:0; do \
 	        IFS=: read corner factor <<< "$$run"; \
@@ -582,11 +724,12 @@ crosstalk: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/timing/summary.txt
 	        done; \
 	    done; \
 	done
-	$(PYTHON) scripts/crosstalk_bound.py --bound $(XTALK_DIR) --frozen $(BUILD_DIR) --eco $(ECO_DIR) --report-only \
+	$(PYTHON) scripts/crosstalk_bound.py --bound $(XTALK_DIR) --frozen $(BUILD_DIR) --eco $(ECO_DIR) --reset $(RESET_DIR) --report-only \
 	    | tee $(XTALK_DIR)/summary.txt
 
 signoff:
-	$(call run_steps,layout track-use eco eco-timing views kit signoff-both agreement path-compare crosstalk $(FROZEN_CHECKS) xcheck gate-idle lockstep $(ECO_CHECKS),build/steps)
+	$(call run_steps,layout track-use eco eco-timing reset-eco views kit signoff-all agreement path-compare crosstalk \
+	    $(FROZEN_CHECKS) xcheck gate-idle lockstep reset-entry lockstep-reset $(ECO_CHECKS) $(RESET_CHECKS),build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).

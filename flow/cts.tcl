@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 read_stage place
 file mkdir $build/reports
 set_wire_rc -clock -layer M5
@@ -29,7 +30,9 @@ set cts_options [list -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40]
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 if {[info exists cts_tool_options]} { lappend cts_options {*}$cts_tool_options }
+hold_spare_flops 0
 clock_tree_synthesis {*}$cts_options
+hold_spare_flops 1
 
 detailed_placement
 

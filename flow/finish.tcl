@@ -2,6 +2,141 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_stage route
 file mkdir $build/reports
+
+# REPAIR AFTER EXTRACTION
+# The route stage repairs on global-route parasitics, and extraction read some paths up to 27 ps
+# worse than that (runs/spares.rst). The routed layout is extracted and timed like the final one
+# (FINISH_TIMING, FINISH_SPEF). Where an endpoint misses the setup margin there, timing is
+# repaired on the extracted parasitics, moving no cell, and each hold endpoint under its margin
+# gets one delay cell in front of its pin where its setup slack can take the cell. Other cells
+# stay where they are, and only the changed nets are routed again.
+set setup_margin [expr {[info exists ::env(FINISH_SETUP_MARGIN_PS)] ? $::env(FINISH_SETUP_MARGIN_PS) : 20.0}]
+set hold_margin [expr {[info exists ::env(FINISH_HOLD_MARGIN_PS)] ? $::env(FINISH_HOLD_MARGIN_PS) : 4.0}]
+set setup_room 40.0
+set pads {}
+set setup_slack {}
+foreach mode {func shift} {
+    foreach corner {SS TT FF} {
+        set file $::env(FINISH_TIMING)/${mode}_$corner/endpoints.tsv
+        if {![file exists $file]} { error "FINISH FAIL: $file is missing" }
+        set handle [open $file]
+        gets $handle
+        while {[gets $handle line] >= 0} {
+            lassign [split $line "\t"] side slack endpoint
+            if {$side eq "hold" && $slack < $hold_margin} { dict set pads $endpoint 1 }
+            if {$side eq "setup" && (![dict exists $setup_slack $endpoint] || $slack < [dict get $setup_slack $endpoint])} {
+                dict set setup_slack $endpoint $slack
+            }
+        }
+        close $handle
+    }
+}
+set under_setup [llength [lmap {endpoint slack} $setup_slack { if {$slack < $setup_margin} { set endpoint } else continue }]]
+puts "after extraction: $under_setup setup endpoints under $setup_margin ps, [dict size $pads] hold endpoints under $hold_margin ps"
+
+proc cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isFiller]} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]]
+    }
+    return $pins
+}
+
+set changes [open $build/reports/final_repair.txt w]
+if {$under_setup > 0 || [dict size $pads] > 0} {
+    set cells_before [cell_snapshot]
+    set pins_before [net_pins]
+    remove_fillers
+    global_route -start_incremental
+
+    if {$under_setup > 0} {
+        # The clock network is held as built while the repair runs.
+        read_spef $::env(FINISH_SPEF)
+        read_sdc $::env(FLOW_SDC)
+        read_spef $::env(FINISH_SPEF)
+        set held {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            lappend held $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { lappend held [$iterm getInst] }
+            }
+        }
+        set held_before [lmap object $held { $object isDoNotTouch }]
+        foreach object $held { $object setDoNotTouch 1 }
+        if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+        set setup_options [expr {[info exists setup_repair_tool_options] ? $setup_repair_tool_options : {}}]
+        repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+        foreach object $held before $held_before { $object setDoNotTouch $before }
+    }
+
+    foreach endpoint [dict keys $pads] {
+        if {[dict exists $setup_slack $endpoint] && [dict get $setup_slack $endpoint] < $setup_room} {
+            puts $changes "hold $endpoint left: setup slack [dict get $setup_slack $endpoint] ps"
+            continue
+        }
+        set pin [get_pins -quiet $endpoint]
+        if {[llength $pin] != 1} { error "FINISH FAIL: $endpoint is not one cell pin" }
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name final_hold -net_name final_hold
+        puts $changes "hold $endpoint padded"
+    }
+
+    set status {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        dict set status $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {name placement} $status {
+        [[ord::get_db_block] findInst $name] setPlacementStatus $placement
+    }
+    check_placement
+
+    # A net is routed again where its pins changed or where a cell on it is new, resized or moved.
+    set cells_after [cell_snapshot]
+    set touched {}
+    dict for {name cell} $cells_after {
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $cell} continue
+        puts $changes "cell $name [lindex $cell 0]"
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
+    }
+    foreach name [dict keys $touched] {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts $changes "nets rerouted: [dict size $touched]"
+    global_route -end_incremental
+
+    set fillers {}
+    foreach flavour {R L SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    detailed_route -output_drc $build/reports/final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+close $changes
+
 report_design_area > $build/reports/final_area.txt
 
 # NETLIST

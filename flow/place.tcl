@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_stage pdn
 file mkdir $build/reports
 
@@ -16,6 +17,10 @@ set_placement_padding -instances [get_cells u_config.*] -left 2 -right 2
 
 global_placement -density $density
 
+# SPARE CELLS
+# The spares go in before the chains are stitched, so that their flops join the chains.
+insert_spares
+
 # SCAN CHAINS
 set chains [stitch_scan_chains]
 set report [open $build/reports/place_chains.txt w]
@@ -23,6 +28,7 @@ foreach chain $chains { puts $report [join $chain "\t"] }
 close $report
 
 global_placement -incremental -timing_driven -density $density
+release_spares
 
 # FENCES
 # The fences serve global placement alone. Repair and clock buffers join no group, and the
@@ -52,6 +58,7 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 report_design_area > $build/reports/place_area.txt
+report_spares $build/reports/spares.txt
 report_worst_slack -max > $build/reports/place_timing.txt
 report_tns >> $build/reports/place_timing.txt
 report_checks -path_delay max -group_path_count 20 -format end >> $build/reports/place_timing.txt

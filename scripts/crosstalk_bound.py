@@ -15,7 +15,7 @@ import os
 import sys
 
 MODES = ("func", "shift")
-LAYOUTS = ("frozen", "eco")
+LAYOUTS = ("frozen", "eco", "reset")
 
 
 def fail(message):
@@ -133,12 +133,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bound", required=True, help="make crosstalk's folder")
     parser.add_argument("--frozen", required=True, help="the frozen layout's build folder")
-    parser.add_argument("--eco", required=True, help="the ECO layout's build folder")
+    parser.add_argument("--eco", required=True, help="the kit-update ECO layout's build folder")
+    parser.add_argument("--reset", required=True, help="the reset-entry ECO layout's build folder")
     parser.add_argument("--nets", type=int, default=10, help="how many nets to list")
     parser.add_argument("--min-wire-ff", type=float, default=2.0, help="least wire capacitance of a listed net")
     parser.add_argument("--report-only", action="store_true", help="lists a negative bound without failing")
     args = parser.parse_args()
-    layouts = {"frozen": args.frozen, "eco": args.eco}
+    layouts = {"frozen": args.frozen, "eco": args.eco, "reset": args.reset}
 
     print("Crosstalk bound (an estimate): setup at SS with each coupling capacitance counted twice, "
           "hold at FF with none; slacks in ps")

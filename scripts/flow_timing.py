@@ -43,6 +43,13 @@ def read_summary(path):
             figures[f"{edge}_mean"], figures[f"{edge}_spread"] = float(words[6]), float(words[8])
         except ValueError:
             fail(f"{path}: cannot read the {edge} clk_core sinks")
+    for label in ("setup", "hold"):
+        words = values.get(f"selected_{label}")
+        if words:
+            try:
+                figures[f"selected_{label}"] = float(words[0])
+            except ValueError:
+                fail(f"{path}: selected_{label} is not a number: {words[0]}")
     return figures
 
 
@@ -78,6 +85,15 @@ def main():
     sinks = rows[0][2]["late_sinks"]
     lines += ["", f"Slacks and arrivals in ps. The arrivals are the late ones at the {sinks} clk_core register and",
               "memory clock pins; the port budgets count from the port mean (midway between early and late)."]
+    selected = [row for row in rows if "selected_setup" in row[2]]
+    if selected and len(selected) != len(rows):
+        fail("the selected path is reported in some sessions only")
+    if selected:
+        lines += ["", "Selected path (TIME_FROM to TIME_TO):", f"{'mode':<6} {'corner':<6} {'setup':>8} {'hold':>8}"]
+        for mode, corner, figures in selected:
+            if "selected_hold" not in figures:
+                fail(f"{mode} {corner}: the selected path has no hold slack")
+            lines.append(f"{mode:<6} {corner:<6} {figures['selected_setup']:>+8.2f} {figures['selected_hold']:>+8.2f}")
     text = "\n".join(lines) + "\n"
     with open(args.out, "w") as handle:
         handle.write(text)

@@ -157,5 +157,21 @@ foreach clock {clk_core clk_tel} {
 # PATHS
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $out/paths.txt
+
+# SELECTED PATH
+# A path named by its start and end pins (TIME_FROM, TIME_TO) is reported on its own, with its
+# slack in the summary, so that a path that an ECO made can be followed at every corner.
+if {[info exists ::env(TIME_FROM)] && [info exists ::env(TIME_TO)]} {
+    set from [get_pins -quiet $::env(TIME_FROM)]
+    set to [get_pins -quiet $::env(TIME_TO)]
+    if {[llength $from] != 1 || [llength $to] != 1} { fail "no pin for $::env(TIME_FROM) or $::env(TIME_TO)" }
+    foreach side {max min} label {setup hold} {
+        set ends [find_timing_paths -from $from -to $to -path_delay $side]
+        if {[llength $ends] != 1} { fail "no $label path from $::env(TIME_FROM) to $::env(TIME_TO)" }
+        puts $summary [format "selected_%s %.2f" $label [get_property [lindex $ends 0] slack]]
+    }
+    report_checks -from $from -to $to -path_delay max -fields {slew cap fanout} -digits 1 > $out/selected.txt
+    report_checks -from $from -to $to -path_delay min -fields {slew cap fanout} -digits 1 >> $out/selected.txt
+}
 close $summary
 puts "TIME DONE: $corner [file tail $::env(TIME_SDC)] into $out"

@@ -106,6 +106,13 @@ reason = "bits 31:29 of the telemetry word are reserved and ignored by the speci
 # Each fault damages one built file of the frozen layout, and one of our own checks must fail on
 # it. The checks then run on the files as they are (CHECK_LAYOUT empty), so nothing is rebuilt.
 [[fault]]
+name = "spare_output"
+build = "python3 tests/faults/plant.py spare_output build/dcu"
+command = "make check-spares CHECK_LAYOUT="
+says = "SPARES FAIL"
+needs = ["build/dcu/final.def", "build/dcu/reports/spares.txt"]
+
+[[fault]]
 name = "memory_turned"
 build = "python3 tests/faults/plant.py turn_memory build/dcu"
 command = "make check-floorplan CHECK_LAYOUT="

@@ -187,15 +187,15 @@ needs = ["build/eco/final.v"]
 release = true
 
 # VIEWS
-# The hand-off's abstracts, committed under views/ by make views-commit.
+# The kit-update ECO's abstracts, committed under views/kit_update by make views-commit.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/kit_update/*.lef"
 built = "build/eco/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/kit_update/*.lib"
 built = "build/eco/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/kit_update/*.sdc"
 built = "build/eco/views/*.sdc"

@@ -54,6 +54,13 @@ def banned_master(layout):
     edit(f"{layout}/final.def", change)
 
 
+def spare_output(layout):
+    # The output of a free spare gate joined to a tie net, as if a spare had been taken by hand.
+    def change(text):
+        return re.sub(r"(- spare_ingress_tie_0 \( spare_ingress_tie_0 L \))", r"\1 ( spare_ingress_nand2_0 Y )", text, count=1)
+    edit(f"{layout}/final.def", change)
+
+
 def gates_open(layout):
     # Every clock gate held open, as if clock gating had been lost.
     def change(text):
@@ -93,6 +100,7 @@ FAULTS = {
     "banned_master": banned_master,
     "gates_open": gates_open,
     "scan_enable_cut": scan_enable_cut,
+    "spare_output": spare_output,
     "kit_figure": kit_figure,
     "timing_miss": timing_miss,
 }
