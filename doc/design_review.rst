@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and the
 plan was then fixed. A second reading of the plan and the requirements added
 cases 15 to 17. The clock gating of release 2.0 was reviewed the same way,
 from the requirements and the revised plan alone, before its RTL (rows 39
-to 47). Each row gives the failing case, its severity, the fix that
+to 47), and so were the spare cells and the reset-entry ECO of release 2.1
+(rows 48 to 54, row 45 updated). Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=...``), and the
 state of each run is in the README.
@@ -282,10 +283,10 @@ its scan-enable finding is row 24.
      - Not changed, since release 2.0 keeps every port as in release 1.2. The marker of a short frame is an error case, specified in section "Frame sequencing"; every beat of a well-formed frame keeps L = 8. Listed in the README.
      - test=malformed
    * - 45
-     - A beat can complete its handshake at the first edge of the internal reset, with ready registered from the state before the reset, and is then cleared (release 1.0 behaviour).
-     - minor
-     - Not changed, for the same reason. The bench counts a beat taken at that edge as lost to the reset.
-     - test=reset_core, test=reset_both
+     - A beat can complete its handshake at the first edge of the internal reset, with ready registered from the state before the reset, and is then cleared (release 1.0 behaviour). It breaks the specification's rule that no port accepts a transfer while the logic behind it is in reset.
+     - moderate
+     - Kept in the frozen RTL, which release 2.0 froze. Fixed in the hand-off of release 2.1 by a functional ECO in metal only: ready is cleared on rst_next, the reset tree's first register, as well as on rst (section "Reset-entry ECO"). The locked bench still counts a beat taken at that edge as lost, which it only is on the frozen layouts.
+     - test=reset_core, test=reset_both; eco/tb/dcu_reset_entry_tb.sv (test=reset_entry, fails on the frozen RTL); fault revert_reset_entry; make lockstep-reset
    * - 46
      - The enable was described as an OR of register outputs, while some terms are compares of registers; the error term was ambiguous; the always-on gate's constant enable and the sideband registers behind gates were not explained.
      - minor
@@ -296,6 +297,41 @@ its scan-enable finding is row 24.
      - moderate
      - Release 1.2 and release 2.0 are simulated side by side on every vector set, and every port is compared at every edge.
      - make lockstep
+   * - 48
+     - The planned AND2 in front of the ready register's D pin lands on the input path from s_axis, the block's tightest port path (+45 ps at release 2.0, +25.9 ps on the first release 2.1 draw), and an AND2x2 costs 23 to 51 ps at SS with its wire. A metal-only ECO cannot repair it.
+     - serious
+     - The patch goes on the one gate pin where synthesis folds rst into the ready register's cone, so the data paths keep their cells. The script picks AND2 or OR2 from the senses it traces.
+     - the reset-entry ECO's timing and sign-off (runs/reset_eco.rst)
+   * - 49
+     - No spare flop could serve a fix to a register on the always-on branch or on clk_tel, and a gated spare flop taken into use needs its change condition in the gate's enable. The plan also said every spare output is open, while the flops' QN drives the chain.
+     - moderate
+     - One spare flop of the input and output stages is on the always-on gate, one of the notch on clk_tel (chain 31 has 165 flops). The specification says that a fix that takes a gated spare flop adds its condition to the gate's enable, and that the flops' outputs drive the chains.
+     - make check-scan; runs/spares.rst
+   * - 50
+     - The count of 0.9% included the tie cells, and the area was overstated (61.8 um2 of row, not 75).
+     - minor
+     - The specification gives 483 spares (0.73%), 588 cells with the ties and 62 um2, and says that the derivation sets the count below 1%.
+     - runs/spares.rst
+   * - 51
+     - The new path's budget left out the skew between the notch and the west end and OCV, and tree1 (an SDFH) on a 100 um first segment would give an edge of about 270 ps at SS.
+     - minor
+     - The budget names both, and the script takes the first repeater within 30 um of tree1.
+     - the reset-entry ECO's timing (runs/reset_eco.rst)
+   * - 52
+     - The interface note's reset windows disagreed with its rule that control outputs are 0 in reset: m_axis_tvalid is still high at E5 with a beat registered at E4, and the dropped beats were not stated.
+     - minor
+     - The note gives each output's window, says when a value is "at" an edge, and which accepted beats are lost.
+     - eco/tb/dcu_reset_entry_tb.sv
+   * - 53
+     - The reset-entry bench can pass on the frozen RTL for entries in ARMING, where release 2.0's ready is low except in the cycle of the start beat.
+     - minor
+     - Not changed. The bench fails on the frozen RTL in FRAME at every entry, and the requirement is that it fails on the frozen RTL, not in each state. Entries in ARMING reach the start beat's acceptance at E5 in some seeds.
+     - make reset-entry
+   * - 54
+     - A swap of Vt or a flip in place keeps the footprint and may count as none of cells added, removed, moved or resized, while it changes the implant layers.
+     - minor
+     - The ECO script compares every cell, fill included, by master, place and orientation and stops on any change. The sign-off's base_layers check compares the same.
+     - flow/reset_eco.tcl; the sign-off's frozen check
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every

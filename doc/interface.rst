@@ -135,9 +135,11 @@ Ports
      - scan chain outputs, tied low in the RTL
 
 All outputs come from registers. Every control output (the valid, ready and
-sideband outputs) is 0 while its domain is in reset, and m_axis_tdata,
-m_axis_tuser and m_axis_tlast are only meaningful while m_axis_tvalid is high, and the block accepts nothing on a port while the logic behind it is
-in reset. The timing budgets are those of the specification: 300 ps of input
+sideband outputs) is 0 while its domain is in reset, from the edge after the
+first one at which the logic samples its reset (section "Reset entry"), and
+s_axis_tready one edge earlier in the hand-off. m_axis_tdata, m_axis_tuser
+and m_axis_tlast are only meaningful while m_axis_tvalid is high. In the
+hand-off no port accepts a transfer while the logic behind it is in reset. The timing budgets are those of the specification: 300 ps of input
 delay on the s_axis inputs and m_axis_tready, 335 ps of output delay on the
 m_axis outputs and s_axis_tready, 2.5 ns on tel_data and tel_valid. We give
 the sideband outputs 335 ps as well. The scan ports (scan_en, scan_in and
@@ -154,6 +156,46 @@ a frame s_axis_tready rises in the cycle after a beat is first presented,
 after any length of idle time, telemetry words are taken as at full rate,
 a reset acts in the same cycles, and registers, tables and the coefficient
 store keep their contents across idle time.
+
+Reset entry
+-----------
+
+rst_core_n passes a two-flop synchronizer and a two-register reset tree, so
+the clk_core logic samples its reset four edges after the port. We count
+clk_core rising edges: E1 is the first edge that samples rst_core_n low and
+R1 the first edge that samples it high again. The logic behind s_axis and
+m_axis samples its reset at E5 and at every edge up to and including R4, and
+is out of reset from R5 on. An output's value "at" an edge is the one that
+edge samples, registered at the edge before. The hand-off (release 2.1)
+clears s_axis_tready one edge ahead of the reset, so that no beat completes
+its handshake at an edge at which the logic samples its reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - s_axis_tready, hand-off (release 2.1)
+     - s_axis_tready, frozen RTL (release 2.0)
+   * - E1 to E4
+     - as without the reset
+     - the same
+   * - E5
+     - low
+     - may be high, as registered at E4; a beat presented then completes its handshake and is dropped
+   * - E6 to R5
+     - low
+     - low
+   * - R6 on
+     - as after power-up; a beat held through the reset is taken at R6 at the earliest
+     - the same
+
+m_axis_tvalid and the sideband outputs are low from E6 to R5 in both
+releases. At E5 m_axis_tvalid still shows the beat registered at E4, which
+completes its handshake if m_axis_tready is high. Every accepted beat that
+has not reached the output register by E4 is dropped, and so is every beat
+waiting in the output queue, since the reset at E5 clears the pipeline. This holds for rst_core_n alone and
+with rst_tel_n, in every sequencer state. rst_tel_n alone does not touch
+s_axis. No other port or cycle differs between the two releases.
 
 Beat kinds
 ----------
@@ -455,7 +497,7 @@ Outcomes where requests meet
    * - rst_tel_n alone
      - the FIFO on both sides and the sticky shutter flag are cleared; the newest temperatures are kept; frames go on
    * - first access after a reset
-     - a beat presented in the first cycle after the reset ends waits until the block leaves reset and is then handled normally
+     - a beat presented in the first cycle after rst_core_n rises waits until the block leaves reset and is taken at R6 at the earliest, then handled normally
    * - both resets together
      - as each alone; the block starts as after power-up, with SRAM contents kept
    * - beat, telemetry word or reset after idle time

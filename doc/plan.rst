@@ -744,7 +744,8 @@ Test
 Full scan. Every flop is a DFFHQN with a synchronous reset and is swapped to
 SDFH after the floorplan. Chains are stitched by location after global
 placement, per clock domain, and no chain ends on a synchronizer's first
-stage. Chain 31 holds exactly the clk_tel flops (164), and chains 0 to 30
+stage. Chain 31 holds exactly the clk_tel flops (165 with the spare flop of
+section "Spare cells"), and chains 0 to 30
 are balanced over the clk_core flops. Clock gates take scan_en on their
 test enable. In shift mode scan_en is timed as data against both clocks,
 with 1.0 ns outside the block like the other scan ports, so that the step
@@ -799,3 +800,152 @@ sign-off and 22.9% SLVT, and with the updated rules the sign-off gives
 +38.6 ps (release 1.2: +51.7 and +48.3 ps, 18.5% SLVT).
 Release 1.1 quoted +42.9 ps on that broadcast, the flow's timer then
 reading a gate whose two inputs share a net as switching both at once.
+
+Spare cells
+-----------
+
+A logic fix found after the masks are made can only use cells that are
+already in the base layers, so the frozen layout carries spare cells from
+release 2.1. We size them from the fixes that they must serve:
+
+- A term added to a register's next state (an enable, a clear, a select or a
+  compare) takes one to three two-input gates and an inverter in its cone.
+  We plan for two such fixes in each cluster: two each of NAND2, NOR2, AND2
+  and OR2, one AO21, one OA21, one XOR2 and four inverters (15 cells).
+- The net that brings the new term from another unit needs repeaters. The
+  clusters stand 40 to 100 um apart along the band, and a BUFx4f drives
+  100 um of M4 with an edge well inside the kit's 320 ps limit, so a route
+  takes one or two buffers from each cluster it passes. Six buffers a cluster
+  let three routes pass any cluster.
+- A fix that needs a state bit or one more cycle takes a flop. Each cluster
+  has two scan flops. Most sit on their unit's gated clock, so that taking
+  one changes neither the clock tree nor idle power, but the fix must then
+  also add the flop's change condition to that gate's enable, for which the
+  cluster's OR2 serves. The input and output stages have one flop each on
+  the always-on branch, for fixes next to the registers that watch the ports
+  while the unit's clock is stopped, and the notch has one on clk_tel.
+
+Each cluster thus holds 23 spares, and its 36 inputs are tied low by five
+TIELOx1 cells of at most eight loads each. There are 21 clusters, one at the
+centroid of each unit's cells after the first global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - cells of
+     - spare flops clocked by
+   * - input stage
+     - u_ingress
+     - west gate, always-on gate
+   * - output stage
+     - u_egress
+     - east gate, always-on gate
+   * - configuration
+     - u_config
+     - centre gate
+   * - drift estimator
+     - u_drift
+     - drift gate
+   * - south notch
+     - u_telemetry
+     - telemetry reader's gate, clk_tel
+   * - lane 0 to 7
+     - g_lane[k].u_lane
+     - lane k's gate
+   * - column table 0 to 7
+     - g_lane[k].u_lane.g_table
+     - lane k's gate
+
+That gives 483 spares, 0.73% of the 66,418 cells placed at release 2.0, and
+588 cells with the tie cells, in about 62 um\ :sup:`2` of row. The count
+follows from the fixes above and stays below the usual 1%. Every master is
+LVT (NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, XOR2x1, INVx2, BUFx4f,
+SDFHx1, TIELOx1), and none is on the late kit update's list, which bans the
+SLVT flops, latches and clock gates and the xp33 AOI and OAI cells. The spares
+are made after the first global placement and held at their cluster while
+the chains are stitched and the timing-driven placement runs, then legalized
+with the rest. Spares, tie cells and tie nets are dont_touch from then on, so
+that no repair sizes, moves or buffers them. The tree builder gets the spare
+flops free for its own step, since it connects their clock pins. The gates'
+outputs are open. The spare flops are full scan flops on the chains,
+stitched by location like every other flop, with D tied low, so their QN
+drives the next flop's scan input. One spare flop is on clk_tel, so chain 31
+holds 165 flops.
+
+Reset-entry ECO
+---------------
+
+Release 2.0 registers s_axis_tready and clears it on the internal reset, so
+a beat presented at the first edge at which the clk_core logic samples its
+reset (E5 in section "Reset entry" of the interface note) completes its
+handshake there and is then cleared. That breaks the specification's rule
+that no port accepts a transfer while the logic behind it is in reset. The
+fix clears the ready register one cycle earlier, on rst_next, the reset
+tree's first register (tree1), which the synchronizer already holds. It is
+made as a functional ECO on the kit-updated database, in metal only, and
+that database becomes the hand-off. The frozen RTL stays as it is. The RTL
+change is a patch in eco/ (reset_entry.patch) that make applies to a copy,
+and the ECO's testbench lives in eco/tb/.
+
+Synthesis folds rst into the ready register's next-state cone, where it
+reaches one gate pin. The patch replaces rst by (rst | rst_next) at that pin
+with one spare gate, an AND2 where both signals are active low there and an
+OR2 where both are active high. The data paths into the register keep their
+cells and their slack. An AND2 on the D pin itself would have landed on the
+input path from s_axis_tvalid, the block's tightest port path. The script
+finds the registers by name, walks the cone back from D to find the pin,
+takes the sense of rst at the pin and of tree1's QN from the count of
+inversions through the synchronizer, and stops if rst reaches the cone at
+more than one pin or the senses differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - source
+     - u_reset_core.tree1 at the top of the notch
+   * - sink
+     - the gate in the ready register's cone that takes rst, in the input stage
+   * - spares taken
+     - the AND2 or OR2 nearest that gate, and spare buffers from the clusters on the way, the first within 30 um of tree1 so that the flop drives a short wire, the others at most 100 um apart
+   * - new path budget
+     - 740.7 ps less 20 ps of uncertainty, the flop's setup time, the skew between the notch and the west end and 5% OCV, from a register on the always-on branch through the rest of the cone
+   * - data paths into the register
+     - unchanged
+
+The script reconnects the spares, destroys the wires of every net whose
+pins changed (the new nets, the pin's old net, tree1's QN net and the tie
+nets that lost a pin) and routes them with the router's incremental mode,
+with every cell in place and the filler cells left as they are. It adds,
+removes, moves, resizes and swaps no cell, so the base layers stay as they
+were, and it stops if any cell, fill included, differs in master, place or
+orientation from the kit-updated layout. Timing is repaired by metal only,
+if at all, by the choice of spares and layers. The new path is timed at
+three corners in both modes, and antennas and the router's checks run on the
+result.
+
+The ECO has its own sign-off configuration (signoff/dcu_reset_eco.toml)
+with the same locked limits. Its [frozen] table holds it to the kit-updated
+layout: base layers, ports, pins, pin order, outline and clock tree, with
+goals of 0 on cells added, removed, moved and resized. Its synthesized
+netlist and RTL are those of the patched copy, and its testbench adds the
+reset-entry bench. Equivalence proves the ECO netlist equal to the patched
+RTL.
+
+Tests of the fix:
+
+- eco/tb/dcu_reset_entry_tb.sv presents a beat in every cycle around each
+  reset entry in IDLE, ARMING and FRAME, for rst_core_n alone and for both
+  resets, and fails on any handshake at E5 to R4, on ready high at E5 to R5
+  and on m_axis_tvalid or a sideband output high at E6 to R5. It judges the
+  ports only, so it also runs on the netlists. It fails on the frozen RTL in
+  FRAME at every entry and in IDLE in the phases where ready is high. In
+  ARMING release 2.0's ready rises only for the start beat, so an entry
+  fails there only in that one cycle.
+- A mutant that reverts the fix in the patched copy must fail that bench.
+- The lockstep bench runs the patched RTL beside release 2.0's and allows
+  exactly one difference: s_axis_tready low in a cycle in which rst_core is
+  high and release 2.0's ready is high.
+- The locked testbench passes on the patched RTL and on the ECO netlist.
