@@ -601,8 +601,8 @@ ci:
 	    reset-entry lockstep-reset,build/ci)
 
 # The frozen layout, the kit-update ECO and the reset-entry ECO are each signed off with every own
-# check. SIGNOFF_ARGS can add --release or --record. The three sign-offs run side by side at four
-# jobs each.
+# check. SIGNOFF_ARGS can add --release or --record. Two sign-offs at four jobs each take about
+# half of the memory, and three side by side ran out of it, so the third runs after the first two.
 SIGNOFF_ARGS ?=
 signoff-frozen: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
 	signoff run signoff/dcu.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu
@@ -631,7 +631,10 @@ check-frozen: $(if $(CHECK_LAYOUT),$(ECO_DIR)/final.odb)
 	$(PYTHON) scripts/check_frozen.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def
 
 signoff-all:
-	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-frozen signoff-eco signoff-reset
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-frozen signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-reset || status=1; \
+	exit $$status
 
 # The flow's own timing of each layout is held to the sign-off's, mode by mode and corner by corner,
 # and endpoint by endpoint between registers and memories. Paths from and to ports are listed

@@ -30,7 +30,8 @@ set spare_mix {
     flop  SDFHx1_ASAP7_75t_L  2
 }
 
-# Inputs per tie cell, so that a tie net stays short inside its cluster.
+# Inputs per tie cell, so that a tie net stays short inside its cluster. A tie net takes its cell's
+# name with _net, since a netlist may not give a cell and a wire one name.
 set spare_tie_loads 8
 set spare_tie_master TIELOx1_ASAP7_75t_L
 
@@ -112,7 +113,7 @@ proc insert_spares {} {
             set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] spare_${cluster}_tie_$ties]
             $tie setLocation [expr {$centre_x + ($ties - 2) * $pitch_x}] [expr {$centre_y + 3 * $pitch_y}]
             $tie setPlacementStatus FIRM
-            set net [odb::dbNet_create $block spare_${cluster}_tie_$ties]
+            set net [odb::dbNet_create $block spare_${cluster}_tie_${ties}_net]
             [$tie findITerm L] connect $net
             foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] { $iterm connect $net }
             incr ties

@@ -109,8 +109,8 @@ def main():
         if kind == "tie":
             net = connections.get("L")
             loads = [key for key in by_net.get(net, []) if key[0] != name]
-            if net != name:
-                problems.append(f"{name} drives {net}, not its own tie net")
+            if net != f"{name}_net":
+                problems.append(f"{name} drives {net}, not its own tie net {name}_net")
             elif len(loads) > TIE_LOADS:
                 problems.append(f"{name} has {len(loads)} loads, more than {TIE_LOADS}")
             elif any(not NAME.match(inst) for inst, _ in loads):
@@ -125,7 +125,7 @@ def main():
                 continue
             if pin in OUTPUTS:
                 problems.append(f"{name}/{pin} of a free spare is on {net}")
-            elif not re.match(rf"^spare_{cluster}_tie_\d+$", net):
+            elif not re.match(rf"^spare_{cluster}_tie_\d+_net$", net):
                 problems.append(f"{name}/{pin} of a free spare is on {net}, not a tie net of its cluster")
         expected = {"flop": {"CLK", "D", "SE", "SI", "QN"}}.get(kind)
         if expected and set(connections) != expected:

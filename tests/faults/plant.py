@@ -57,7 +57,7 @@ def banned_master(layout):
 def spare_output(layout):
     # The output of a free spare gate joined to a tie net, as if a spare had been taken by hand.
     def change(text):
-        return re.sub(r"(- spare_ingress_tie_0 \( spare_ingress_tie_0 L \))", r"\1 ( spare_ingress_nand2_0 Y )", text, count=1)
+        return re.sub(r"(- spare_ingress_tie_0_net \( spare_ingress_tie_0 L \))", r"\1 ( spare_ingress_nand2_0 Y )", text, count=1)
     edit(f"{layout}/final.def", change)
 
 
