@@ -1,13 +1,22 @@
 DCU integration notes
 =====================
 
-The DCU is delivered as a hard block: the ECO layout, which carries the
-late kit update, with its GDS, LEF, Liberty at the slow, typical and fast
-corners, netlist, SPEF and the SDC of each mode (``make views``, under
-build/eco/views). The abstracts that integration reads are committed under
-views/ (LEF, Liberty, SDC), and those of the frozen layout before the
-update under views/frozen. Ports, packets and registers are in the
-interface notes (doc/interface.rst).
+The DCU is delivered as a hard block: the reset-entry ECO layout, which
+carries the late kit update and the reset-entry fix of release 2.1, with its
+GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
+the SDC of each mode (``make views``, under build/reset_eco/views). The
+abstracts that integration reads are committed under views/ (LEF, Liberty,
+SDC), those of the kit-update ECO layout under views/kit_update and those of
+the frozen layout under views/frozen. Ports, packets and registers are in
+the interface notes (doc/interface.rst).
+
+The hand-off differs from the frozen RTL in one cycle at the ports. At a
+reset of clk_core, s_axis_tready falls one edge earlier, so that no beat
+completes its handshake at the first edge at which the logic samples its
+reset (section "Reset entry" of the interface notes). Its netlist is proved
+equal to the RTL with eco/reset_entry.patch applied (make reset-rtl), not to
+rtl/ as it stands. Every other port behaves cycle for cycle as in the frozen
+RTL.
 
 Pins
 ----
@@ -75,11 +84,12 @@ against that mean arrival.
 
 The figures below are from the OpenRCX extraction of each layout, one
 session per corner (``make check-skew`` and build/*/timing), over the
-17,678 clk_core register clock pins and the 56 memory clock pins, and over
-the 164 clk_tel registers. Insertion is the late arrival from the clock
-pin with the 5% derate, skew the worse of the late and early spreads. The
-ECO layout, which is the hand-off, is the frozen layout with the updated
-extraction rules, so its clock arrives later.
+17,719 clk_core register clock pins (the spare flops included) and the 56
+memory clock pins, and over the 165 clk_tel registers. Insertion is the
+late arrival from the clock pin with the 5% derate, skew the worse of the
+late and early spreads. The hand-off is the frozen layout with the updated
+extraction rules and two ECOs that leave the clock tree as it was, so its
+clock arrives later than the frozen layout's.
 
 .. list-table::
    :header-rows: 1
@@ -90,47 +100,48 @@ extraction rules, so its clock arrives later.
      - typical (TT)
      - fast (FF)
    * - clk_core mean arrival (port reference)
-     - ECO
-     - 402.2 ps
-     - 303.9 ps
-     - 248.6 ps
+     - hand-off
+     - 394.4 ps
+     - 295.5 ps
+     - 239.3 ps
    * - clk_core mean arrival (port reference)
      - frozen
-     - 390.4 ps
-     - 295.1 ps
-     - 241.4 ps
+     - 383.5 ps
+     - 287.4 ps
+     - 233.0 ps
    * - clk_core insertion, late
-     - ECO
-     - 414.4 to 465.6 ps
-     - 314.0 to 350.5 ps
-     - 258.1 to 285.9 ps
+     - hand-off
+     - 415.5 to 450.9 ps
+     - 310.0 to 338.1 ps
+     - 249.1 to 274.3 ps
    * - clk_core insertion, late
      - frozen
-     - 401.9 to 449.5 ps
-     - 304.5 to 338.3 ps
-     - 250.4 to 276.1 ps
+     - 403.6 to 437.3 ps
+     - 300.9 to 328.4 ps
+     - 242.7 to 266.5 ps
    * - clk_core skew
-     - ECO
-     - 51.2 ps
-     - 36.5 ps
-     - 27.8 ps
+     - hand-off
+     - 36.7 ps
+     - 28.7 ps
+     - 25.2 ps
    * - clk_core skew
      - frozen
-     - 47.6 ps
      - 33.8 ps
-     - 25.7 ps
+     - 27.5 ps
+     - 23.8 ps
    * - clk_tel mean arrival, insertion
-     - ECO
-     - 180.2 ps, 191.8 to 195.6 ps
-     - 137.3 ps, 145.7 to 149.4 ps
-     - 112.8 ps, 119.3 to 122.9 ps
+     - hand-off
+     - 175.0 ps, 186.8 to 190.8 ps
+     - 133.5 ps, 142.2 to 145.1 ps
+     - 109.9 ps, 116.8 to 119.2 ps
 
-These are the release 2.0 layouts (runs final-7 and eco-5). The sign-off's
-clock latency figure is this mean arrival at SS: 390.3 ps for the frozen
-layout and 402.1 ps for the ECO layout (runs signoff-7-record and
-signoff-eco-5-record). The sign-off's skew figure, over the registers
-alone, is 45.2 and 49.0 ps. Release 2.0 gates the clock of most registers
-between frames, which the parent cannot see at the ports.
+These are the release 2.1 layouts (runs final-8 and reset-1; the
+kit-update ECO eco-6 has the hand-off's clock figures). The sign-off's
+clock latency figure is this mean arrival at SS: 383.4 ps for the frozen
+layout and 394.2 ps for the kit-update ECO (runs signoff-8 and
+signoff-eco-6). The sign-off's skew figure, over the registers alone, is
+33.2 and 35.3 ps. The block gates the clock of most registers between
+frames, which the parent cannot see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +182,13 @@ rails on every row. Each memory's M4 supply pins are joined to the grid by
 M5 straps at a 2.7 um pitch over the memory.
 
 Sign-off holds every M9 strap at the supply along its length and reads a
-worst static drop in the block of 2.31% (16.2 mV) for the ECO layout and
-the frozen one, with the workload's average power of 329.1 mW, the memories
-counted at 1.5 mW for each 2048x39 and 0.5 mW for each 64x64 (run
-signoff-eco-5-record). That is 0.47 A on each rail. At TT, with the activity
-of the bench's sustained workload, the standard cells draw 52.77 mW
-while frames stream and 0.733 mW with no frame in flight, 1.4% of full
-load (``make check-power-eco``). Between frames the clocks of the unit's
+worst static drop in the block of 2.31% (16.2 mV) for the kit-update ECO
+layout and the frozen one, with the workload's average power of 328.9 mW,
+the memories counted at 1.5 mW for each 2048x39 and 0.5 mW for each 64x64
+(runs signoff-8 and signoff-eco-6). That is 0.47 A on each rail. At TT,
+with the activity of the bench's sustained workload, the standard cells of
+the hand-off draw 52.60 mW while frames stream and 0.663 mW with no frame
+in flight, 1.3% of full load (``make check-power-reset``). Between frames the clocks of the unit's
 branches stop, so the idle figure depends on the gating.
 
 The parent must hold every M9 strap of each net at the supply along its
@@ -196,6 +207,28 @@ Resets
 * Reset does not clear the coefficient store or the column tables. After
   power-up the host loads both with configuration packets before the first
   frame.
+* In the hand-off, s_axis_tready is low from the fifth clk_core edge after
+  rst_core_n is first sampled low. A beat taken at the four edges before is
+  dropped by the reset, like every beat that has not reached the output
+  register. The frozen layouts can take one more beat at the fifth edge and
+  drop it.
+
+Spare cells
+-----------
+
+Every layout of release 2.1 carries 483 spare cells in 21 clusters, one at
+each unit's centroid (the input and output stages, the configuration unit,
+the drift estimator, the notch, each lane and each column table), with their
+inputs tied low by 105 TIELOx1 cells and their outputs open. Each cluster
+has two each of NAND2x1, NOR2x1, AND2x2 and OR2x2, one each of AO21x1,
+OA21x2 and XOR2x1, four INVx2, six BUFx4f and two SDFHx1, all LVT and none
+banned by the kit update. The spare flops are on the scan chains with D tied
+low, on their unit's gated clock, except one each on the always-on branch in
+the input and output stages and one on clk_tel in the notch. A fix that takes
+a gated spare flop must also add the flop's change condition to that gate's
+enable. The reset-entry ECO took spare_notch_buf_5, spare_lane6_buf_0 and
+spare_ingress_and2_1. The placement's list of spares is
+build/dcu/reports/spares.txt, and make check-spares holds a layout to it.
 
 Test mode
 ---------
@@ -208,7 +241,8 @@ Test mode
   from scan_in to scan_out. Chain 31 is clocked by clk_tel and the others by
   clk_core. A chain may invert its data, since the scan flops have only an
   inverted output. The chain lengths and inversions are written next to the
-  routed database (build/eco/scan/chains.txt).
+  routed database (build/reset_eco/scan/chains.txt). The spare flops shift
+  like every other flop.
 * In test_mode the memories are disabled. The reset synchronizers are on
   the chains and are not bypassed.
 * Shifting leaves every flop in an arbitrary state. To leave test mode
@@ -235,8 +269,8 @@ What the views leave out
 * The Liberty models read a gate whose two inputs carry one signal as the
   sign-off reads it, one input at a time (since release 1.2).
 * Crosstalk is in no view. Under the project's bound (coupling counted
-  twice at SS, left out at FF) the input stage keeps +0.45 ps of hold after
-  the ECO's 11 delay cells behind s_axis_tdata, and setup inside the block
-  goes negative by up to 137.8 ps (runs/crosstalk.rst). The parent's own
+  twice at SS, left out at FF) the hand-off keeps +0.53 ps of hold after the
+  kit-update ECO's delay cells, and setup inside the block goes negative by
+  up to 184.9 ps (runs/crosstalk.rst, run xtalk-3). The parent's own
   nets along the block's pin edges couple to the pins' wires, which the
   block's extraction does not see.

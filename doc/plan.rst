@@ -86,8 +86,11 @@ entry, so a lane owns 40/LANES coefficient banks and 8/LANES column tables.
 Synthesis of the release 2.0 RTL gives 52,807 cells at 8 lanes (8,419
 um\ :sup:`2`, 17,842 registers, 1,610 clock gates), and the routed block has
 66,418 with scan, the clock trees and the repair buffers (run final-7), and
-66,426 after the ECO (run eco-5).
-That is the block's size. The requirements' estimate of about 80,000
+66,426 after the ECO (run eco-5). At release 2.1 the frozen layout has
+66,972 with its 588 spare and tie cells (run final-8), and 66,977 after the
+kit-update ECO (eco-6) and after the reset-entry ECO (reset-1). The
+patched copy of the RTL synthesizes to 52,884 cells. That is the block's
+size. The requirements' estimate of about 80,000
 cells at 8 lanes was an estimate, and nothing is added to reach it.
 
 Pixel order and lane mapping
@@ -694,7 +697,8 @@ branches (the tree above the gates, leakage and the rest), and the
 always-on branch adds its 16 registers and their wire, so we expect 0.85 to
 0.9 mW at TT with the workload's telemetry, against the limit of 1.0 mW.
 Each telemetry word in idle adds two cycles of the reader's branch. The
-release 2.0 layout gave 0.733 mW (run final-7, runs/idle_gating.rst).
+release 2.0 layout gave 0.733 mW (run final-7, runs/idle_gating.rst), and
+the release 2.1 frozen layout, with its spares, 0.663 mW (final-8).
 
 The tree must hold clk_core skew to the specification's 60 ps at every
 corner over every register and memory clock pin, gated or not, and we aim
@@ -789,15 +793,21 @@ bound, and each endpoint that goes negative there gets one delay cell in
 front of it, since less coupling cannot add delay. Where nothing is under a
 margin or under the bound, the ECO changes no cell. Its repairs move no cell
 of the frozen layout, and it stops if one moves. At release 2.0 it adds 8
-delay cells in front of column-table write-data pins (run eco-5).
+delay cells in front of column-table write-data pins (run eco-5), and at
+release 2.1 5 (run eco-6).
 
 To leave the ECO room, the frozen layout keeps at least 20 ps of setup
 slack at the slow corner after extraction on wire-dominated paths, and an
 SLVT share of at most 24%, so that Vt swaps in the ECO stay under the
 specification's 28%. The route stage's repair on global routes aims at
-those 20 ps. At release 2.0 the frozen layout has +45.0 ps at SS in
-sign-off and 22.9% SLVT, and with the updated rules the sign-off gives
-+38.6 ps (release 1.2: +51.7 and +48.3 ps, 18.5% SLVT).
+those 20 ps, and the last stage repairs what extraction reads under them,
+since a draw of the placement came out of extraction 27 ps under its
+estimate (runs/spares.rst). At release 2.0 the frozen layout has +45.0 ps
+at SS in sign-off and 22.9% SLVT, and with the updated rules the sign-off
+gives +38.6 ps (release 1.2: +51.7 and +48.3 ps, 18.5% SLVT). At release 2.1
+the frozen layout has +38.7 ps and 19.2% SLVT, and the update takes the
+configuration unit's broadcast to the coefficient banks to +13.4 ps, over
+the ECO's margin of 10 ps, so the ECO leaves it.
 Release 1.1 quoted +42.9 ps on that broadcast, the flow's timer then
 reading a gate whose two inputs share a net as switching both at once.
 

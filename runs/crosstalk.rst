@@ -242,3 +242,62 @@ The worst paths are again the configuration unit's memory control
 broadcast across the band. The frozen layout keeps -5.76 ps of hold under
 the bound (441 setup endpoints below zero), and no change is made from the
 setup figures, as before.
+
+Release 2.1 (xtalk-3)
+---------------------
+
+make crosstalk now bounds the three layouts of release 2.1: the frozen
+layout with its spares (final-8), the kit-update ECO (eco-6) and the
+reset-entry ECO, the hand-off (reset-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, mode
+     - setup SS
+     - bound
+     - hold FF
+     - bound
+   * - frozen (final-8), func
+     - +38.40
+     - -140.73
+     - +6.24
+     - -6.42
+   * - frozen (final-8), shift
+     - +498.50
+     - +477.02
+     - +6.24
+     - -6.42
+   * - kit update (eco-6), func
+     - +13.09
+     - -184.94
+     - +7.45
+     - +0.53
+   * - kit update (eco-6), shift
+     - +494.37
+     - +470.89
+     - +7.45
+     - +0.53
+   * - reset entry (reset-1), func
+     - +13.08
+     - -184.94
+     - +6.62
+     - +0.53
+   * - reset entry (reset-1), shift
+     - +494.36
+     - +470.77
+     - +6.62
+     - +0.53
+
+::
+
+    reset: worst endpoints of func mode under the bound
+      setup  -184.94  g_lane[0].u_lane.g_bank[3].u_bank.u_ram/addr_in[0]  from u_config.access[213]$_DFFE_PP_/QN
+      hold     +0.53  g_lane[2].u_lane.g_table[0].u_table.u_ram/wdata_in[27]  from u_config.access[28]$_DFFE_PP_/QN
+
+The worst setup paths are still the configuration unit's broadcast to the
+memories, whose nominal slack the kit update took to +13.1 ps; under the
+bound 1,572 func setup endpoints of each ECO layout are below zero (659 on
+the frozen layout). The kit-update ECO's delay cells mend the frozen
+layout's -6.42 ps of hold under the bound, and the reset-entry ECO, which
+changed no cell, keeps +0.53 ps. No change is made from the setup figures.
