@@ -71,6 +71,8 @@ LOCKSTEP_SIM       = poppy sim -f $(BUILD_DIR)/lockstep/files.f -f $(BUILD_DIR)/
 # The reset-entry bench runs on the frozen RTL and on the patched copy, each from its own list,
 # and the ECO's lockstep bench runs release 2.0's RTL beside the patched copy.
 RESET_ENTRY_SIM    = poppy sim --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3
+RESET_ENTRY_GATES  = poppy sim -f $(SIM_CELLS)/cells.f models/fakeram7_2048x39.v models/fakeregfile_64x64.v -nospecify \
+                         --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3
 RESET_LOCKSTEP_SIM = poppy sim -f $(RESET_DIR)/lockstep/files.f -f $(RESET_DIR)/lockstep/r20/files.f \
                          --top dcu_reset_lockstep_tb --seed 1 --timescale 1ns/1ps --threads 3 --build-threads 3 \
                          --cache $(RESET_DIR)/lockstep/cache
