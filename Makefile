@@ -46,7 +46,7 @@ endef
 FORCE:
 .PHONY: FORCE reset-rtl reset-eco reset-eco-gds synth unit-cells kit kit-trial eco-timing eco eco-gds trunk-trial views-commit floorplan pdn place cts route finish gds views layout signoff signoff-frozen signoff-eco signoff-reset signoff-all agreement path-compare crosstalk early check-floorplan \
         check-skew check-cells check-spares check-frozen track-use check-scan check-power power-branches xcheck equivalence gate-idle lockstep \
-        reset-entry lockstep-reset \
+        reset-entry reset-entry-run reset-entry-netlist lockstep-reset \
         $(ECO_CHECKS) $(RESET_CHECKS) ci ci-function ci-early ci-layout image versions clean
 
 # SYNTHESIS
@@ -554,6 +554,10 @@ lockstep:
 # The ECO's lockstep bench runs release 2.0's RTL beside the patched copy on every vector set.
 RESET_SEEDS := 1 2 3
 reset-entry: $(RESET_SRC)/design.json
+	$(MAKE) --no-print-directory reset-entry-run
+
+# The recipe alone, for a copy of the RTL that a fault has changed in place.
+reset-entry-run:
 	@mkdir -p $(RESET_DIR)/entry
 	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
 	    eco/tb/dcu_reset_entry_tb.sv > $(RESET_DIR)/entry/frozen.f
@@ -571,6 +575,24 @@ reset-entry: $(RESET_SRC)/design.json
 	    done; \
 	done
 	@echo "RESET ENTRY PASS: the bench fails on the frozen RTL and passes on the patched copy at seeds $(RESET_SEEDS)"
+
+# The sign-off runs an extra bench for coverage and mutants alone, so the reset-entry bench also
+# runs on the netlists here: it must fail on the kit-update ECO and pass on the reset-entry ECO.
+reset-entry-netlist: $(ECO_DIR)/final.odb $(RESET_DIR)/final.odb
+	$(PYTHON) scripts/sim_cells.py --out $(SIM_CELLS)
+	@mkdir -p $(RESET_DIR)/entry_netlist
+	@for seed in $(RESET_SEEDS); do \
+	    for layout in $(ECO_DIR) $(RESET_DIR); do \
+	        name=$$(basename $$layout); log=$(RESET_DIR)/entry_netlist/$$name.$$seed.log; \
+	        $(RESET_ENTRY_GATES) $$layout/final.v eco/tb/dcu_reset_entry_tb.sv --seed $$seed \
+	            --cache $(RESET_DIR)/entry_netlist/cache_$$name +test=reset_entry +seed=$$seed > $$log 2>&1 || true; \
+	        if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=fail; fi; \
+	        echo "seed $$seed, $$name netlist: $$result ($$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log))"; \
+	        if [ $$layout = $(ECO_DIR) ] && [ $$result = pass ]; then echo "RESET ENTRY FAIL: the bench passes on $$layout"; exit 1; fi; \
+	        if [ $$layout = $(RESET_DIR) ] && [ $$result = fail ]; then tail -n 20 $$log; echo "RESET ENTRY FAIL: $$layout fails"; exit 1; fi; \
+	    done; \
+	done
+	@echo "RESET ENTRY PASS: the bench fails on the kit-update ECO netlist and passes on the reset-entry ECO netlist at seeds $(RESET_SEEDS)"
 
 lockstep-reset: $(RESET_SRC)/design.json
 	@mkdir -p $(RESET_DIR)/lockstep
@@ -732,7 +754,7 @@ crosstalk: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/timing/summary.txt $(RESET
 
 signoff:
 	$(call run_steps,layout track-use eco eco-timing reset-eco views kit signoff-all agreement path-compare crosstalk \
-	    $(FROZEN_CHECKS) xcheck gate-idle lockstep reset-entry lockstep-reset $(ECO_CHECKS) $(RESET_CHECKS),build/steps)
+	    $(FROZEN_CHECKS) xcheck gate-idle lockstep reset-entry reset-entry-netlist lockstep-reset $(ECO_CHECKS) $(RESET_CHECKS),build/steps)
 
 # PICTURE
 # The README shows the hand-off, the ECO layout (make image CHECK_DIR=build/eco).

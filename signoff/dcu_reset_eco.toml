@@ -150,10 +150,13 @@ reason = "bits 31:29 of the telemetry word are reserved and ignored by the speci
 # FAULTS
 # Each fault damages one built file of the reset-entry ECO layout, and one of our own checks must
 # fail on it. The checks then run on the files as they are (CHECK_LAYOUT empty), so nothing is
-# rebuilt. The first reverts the fix in the patched copy, and the reset-entry bench must fail.
+# rebuilt. The first reverts the fix in the patched copy, and the reset-entry bench must fail on
+# it; the sign-off runs that bench for coverage and mutants alone, so our own target runs it.
 [[fault]]
+name = "revert_reset_entry"
 patch = "tests/faults/revert_reset_entry.patch"
-fails = "bench"
+command = "make reset-entry-run"
+says = "RESET ENTRY FAIL: the patched RTL fails"
 
 [[fault]]
 name = "pin_moved"
