@@ -165,3 +165,20 @@ Tests
   EQUIVALENT.
 - The sign-off's fault revert_reset_entry reverts the fix in the patched
   copy, and its bench check must fail.
+
+Agreement with the sign-off
+---------------------------
+
+make agreement (run agree-3) holds the flow's timing of each layout to the
+sign-off's within 2 ps. The frozen layout agrees within 0.76 ps on the
+worst slack of each mode and corner and within 1.62 ps at every endpoint
+between registers and memories. Both ECO layouts miss on two figures::
+
+    func   FF        +213.43   +217.83      +7.45     +7.46        4.40     (kit update)
+    func   FF        +212.60   +217.38      +6.62     +7.02        4.78     (reset entry)
+    func   SS     setup inside    1195      -0.35      +2.86  g_lane[7].u_lane.g_bank[3].u_bank.u_ram/ce_in (+93.27 flow, +90.41 sign-off)
+
+The FF setup figure is the path from u_ingress.error_flag to the sb_error
+output, whose reference pin the two timers read from opposite sides, as at
+release 2.0. The ce_in endpoint was not traced. Both stay listed in
+signoff/pending, and the check was not loosened.
