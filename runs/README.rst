@@ -505,3 +505,143 @@ flow.
      - 0
      - 11,014
      - idle_gating.rst
+   * - spares-1
+     - scripts as before commit 4d05323: spares, spare flops free in repair
+     - extraction, timing
+     - +32.1
+     - 0
+     - +3.2
+     - 
+     - 0
+     - 
+     - spares.rst
+   * - spares-2
+     - spare flops held by dont_touch
+     - extraction, timing: hold misses on three input-port paths
+     - +14.5
+     - 0
+     - -1.6
+     - 
+     - 0
+     - 
+     - spares.rst
+   * - spares-3
+     - hold pads on the routed extraction
+     - extraction, timing
+     - +14.5
+     - 0
+     - +5.1
+     - 
+     - 0
+     - 
+     - spares.rst
+   * - spares-4
+     - spare flop clocks of the review; setup repair on the routed extraction
+     - extraction, timing; the routed layout had -6.6 ps before the last stage
+     - +38.4
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 
+     - spares.rst
+   * - final-8
+     - commit 3a91a39: 483 spares; the release 2.1 frozen layout
+     - extraction, timing, GDS
+     - +38.4
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 10,977
+     - spares.rst
+   * - eco-6
+     - kit-update ECO of commit 3a91a39 on final-8, no cell moved
+     - timing at the updated RC, crosstalk bound's hold reading; 5 delay cells added
+     - +13.1
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 10,977
+     - reset_eco.rst
+   * - reset-1
+     - reset-entry ECO of commit 3a91a39 on eco-6, metal only
+     - 3 spares taken, 8 nets routed again, 0 cells changed; new path +329.7 ps (SS) and +137.4 ps (FF hold)
+     - +13.1
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 10,977
+     - reset_eco.rst
+   * - reset-entry-1, lockstep-reset-1
+     - RTL of commit 3a91a39, patched copy beside the frozen RTL and release 2.0's
+     - the bench fails on the frozen RTL and passes on the patched copy at 3 seeds; 19 of 19 vector sets equal to release 2.0 but one allowed cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_eco.rst
+   * - signoff-8-record, signoff-eco-6-record, signoff-reset-1-record
+     - layouts of final-8, eco-6 and reset-1, --record with the checks that give the recorded figures
+     - size, placement, bench, slack, power, routing, constrained, clocks, sdc, exceptions passed (and frozen for reset-1); 19 figures each written
+     - +38.7, +13.4, +13.4
+     - 0
+     - +6.3, +7.5, +7.0
+     - 
+     - 0
+     - 10,977
+     - reset_eco.rst
+   * - signoff-8, signoff-eco-6
+     - layouts of final-8 and eco-6, clean checkout of commit a97eba2, empty build folder, --release
+     - release sign-off: SIGNOFF PASS, 31 and 32 checks, 8 of 8 and 7 of 7 faults, 21 of 21 recorded figures each
+     - +38.7, +13.4
+     - 0
+     - +6.3, +7.5
+     - 
+     - 0
+     - 10,977
+     - reset_eco.rst
+   * - signoff-reset-1
+     - layout of reset-1 in the same release run
+     - SIGNOFF FAIL on one item: the fault revert_reset_entry named the bench check, which runs no extra bench at a release
+     - +13.4
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 10,977
+     - reset_eco.rst
+   * - signoff-reset-2
+     - the same build, configuration of commit cd38423 (the fault runs make reset-entry-run), --release
+     - release sign-off: SIGNOFF PASS, 32 checks, frozen check 6 of 6 (0 cells added, removed, moved or resized, 9 nets rerouted), 8 of 8 faults, 21 of 21 recorded figures
+     - +13.4
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 10,977
+     - reset_eco.rst
+   * - agree-3, xtalk-3
+     - final-8, eco-6 and reset-1, make agreement and make crosstalk
+     - agreement misses 2 ps on both ECO layouts (4.40 and 4.78 ps, sb_error at FF; 2.86 ps at a ce_in); crosstalk bound
+     - -140.7 (frozen), -184.9 (ECOs) under the bound
+     - 
+     - -6.42 (frozen), +0.53 (ECOs) under the bound
+     - 
+     - 
+     - 
+     - crosstalk.rst
+   * - reset-entry-2
+     - eco-6 and reset-1 netlists, make reset-entry-netlist
+     - the bench fails on the kit-update ECO netlist and passes on the hand-off's at seeds 1, 2 and 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - reset_eco.rst
