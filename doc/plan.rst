@@ -959,3 +959,166 @@ Tests of the fix:
   exactly one difference: s_axis_tready low in a cycle in which rst_core is
   high and release 2.0's ready is high.
 - The locked testbench passes on the patched RTL and on the ECO netlist.
+
+Speed grade of 1.5 GHz
+----------------------
+
+Release 3.0 is the same block closed at 666.6 ps (1.5 GHz) at SS in
+functional mode. Its function is that of release 2.1's hand-off, the frozen
+RTL with the reset-entry fix, which release 3.0 folds into rtl/. Every port
+behaves cycle for cycle as in release 2.1, and the outline (554.364 x
+420.120 um), the pins, their layers and their order are those of release
+2.1's abstract, so the chip's integration does not change. Every other
+limit is the 1.35 GHz grade's (signoff/dcu_1500.limits.toml). The block is
+a new tape-out, so it is built on the updated kit from synthesis on and
+needs no kit-update ECO. The 1.35 GHz grade stays release 2.1 and is
+rebuilt from its own commit.
+
+We first laid out the release 2.1 RTL, with the reset-entry fix, at 666.6
+ps on the updated kit with the release 2.1 flow (runs/grade_trial.rst). The
+worst func setup path of each class at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placement
+     - after the tree
+     - routed, before the last stage
+     - final, extracted
+   * - lane arithmetic
+     - +32.7
+     - +0.7
+     - +37.7
+     - +37.7
+   * - coefficient read
+     - >= 100
+     - +38.9
+     - >= 100
+     - >= 100
+   * - configuration broadcast to the banks
+     - +45.5
+     - -30.5
+     - +23.1
+     - +23.1
+   * - 128-bit buses across the band
+     - +61.7
+     - +7.0
+     - +47.6
+     - +47.6
+   * - ports
+     - +33.6
+     - -11.4
+     - -59.0
+     - +1.3
+   * - control and telemetry
+     - +38.9
+     - +3.9
+     - -23.3
+     - +10.2
+
+Slacks are in ps, placement with ideal clocks, and the first two columns
+come from the flow's estimate. That run's tree stage first came out at
+-717 ps, which was not a path of the design at all. The stage's last step
+repairs shift-mode hold in a session that holds both modes' constraints,
+and there the tool's hold repair also won back setup for scan_en endpoints
+that the merged constraints show at -1,547 ps. It resized 29,803 cells for
+that. With the flow fixed (below) the 2.1 RTL closes at +1.3 ps setup and
++3.8 ps hold, with 25.3% SLVT and 69,922 cells, but clk_core skew is 53.0
+ps at SS against the aim of 35. One register of the distribution stage at
+lane 5 is 37 ps later than the mean, because synthesis gives that stage's
+128 registers at each lane one clock gate, and the tree below it spans the
+band. The crosstalk bound of that layout is -144.1 ps, with 1,348 func
+endpoints negative under it, 968 of them on the configuration broadcast.
+
+No path calls for a change of the RTL's timing, so the planned changes are
+in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause
+     - seen in trial
+   * - clk_core period 666.6 ps in func mode, the crossing bounds at one such period
+     - the grade
+     - every run
+   * - the updated kit's layer RC in every stage's estimate and its extraction rules at every corner, the banned masters don't-use from synthesis on
+     - the kit of this tape-out
+     - every run
+   * - the shift-mode hold repair may take setup in its merged session, and setup is repaired after it on the func constraints alone
+     - the -717 ps of the first tree stage
+     - +1.3 ps final setup
+   * - the tree is kept as built through every later repair
+     - the repair moved one register to another branch for slack
+     - +20.1 ps setup, skew 46.7 ps at SS
+   * - the tree builder clones a clock gate whose registers lie apart, so that each group gets a gate near it
+     - the distribution stage's gates span the band
+     - +20.0 ps setup, +5.5 ps hold, skew 31.1 / 24.0 / 21.3 ps at SS / TT / FF
+   * - a routing rule of double spacing for the rd_out nets and the configuration broadcast's nets, assigned before global routing
+     - the crosstalk bound, whose negative endpoints are mostly on the broadcast
+     - to be judged at global route (overflow) and under the bound
+
+A cloned gate has the same enable and test enable as its original, so
+scan, the idle gating and equivalence are unchanged in function. The
+cloned gates sit below the unit gates, so at idle they stop with those
+gates, but the always-on part of the tree grows.
+
+RTL changes
+~~~~~~~~~~~
+
+- The reset-entry fix of release 2.1 goes into rtl/: dcu_reset_sync gives
+  rst_next (tree1), and the input stage clears s_axis_tready on rst or
+  rst_next.
+- The lanes' and other units' assertions are masked before the first reset
+  by a check flag with an initial value of 0, since in a two-state start
+  from random values the flag itself could start at 1. The flag feeds only
+  assertions, so synthesis removes it.
+- An assertion in each lane checks that every column-table read follows
+  the last write of that column: a column read ahead for a pixel is marked
+  in flight until its word is written back, and a read of a column in
+  flight fails. The run-ahead stays as in release 2.1 (read, products and
+  sum in three cycles), well under the recurrence of 40 beats.
+
+The latency stays 8 cycles with no variation, one pixel per lane per
+cycle, 10,240 cycles a frame, and the coefficient read one cycle with the
+five-way select.
+
+Budgets at 666.6 ps
+~~~~~~~~~~~~~~~~~~~
+
+A path between registers has 666.6 ps less 20 ps of uncertainty and the
+capture register's setup time. With about 420 ps of insertion at SS, the
+5% derate on launch and capture clocks costs about 20 ps after the common
+path is credited, and the 35 ps of skew aim comes on top. The coefficient
+read (macro clock to output with its 10% derate, up to 166 um of rd_out
+wire and the select) had more than 100 ps to spare at 666.6 ps in the
+trial. The input budget of 300 ps leaves 346.6 ps inside the block, and
+the output budget of 335 ps leaves 311.6 ps, both counted from the mean
+clock arrival at the registers. Telemetry keeps 2.5 ns of its 5 ns, scan
+shift stays at 250 MHz, and the crossing bounds are one period, 666.6 ps.
+
+At the same energy per frame, full-load power scales with the clock:
+52.60 mW x 1.5 / 1.35 = 58.4 mW, against the specification's 61.4 mW.
+Idle power is leakage and the always-on part of the tree, which also
+scales with the clock. Release 2.1's 0.663 mW becomes about 0.74 mW, plus
+the leakage of the larger SLVT share (19.2% to about 24%) and the longer
+always-on wires to the cloned gates, against the limit of 1.0 mW. IR drop
+follows full-load power and had 2.31% at release 2.1, so about 2.6% is
+expected against 3%.
+
+Flow, spares and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare mix of section "Spare cells" stays: every master is LVT and none
+is on the update's list. The clusters are placed again at the centroids of
+the new placement. The grade's own checks hold the outline, each pin's
+place, layer and order to release 2.1's committed abstract (make
+check-pins, which fails on a planted fault that moves one pin), count
+banned masters and SLVT, read skew and insertion by branch at every
+corner, and flush every chain. The lockstep bench runs release 2.1's
+hand-off RTL (its commit with the patch applied) beside the 3.0 RTL on
+every vector set and on the reset-entry bench's stimulus, and allows no
+difference. The grade is signed off by signoff/dcu_1500.toml, which
+includes the locked limits, extracts with the updated rules at every corner
+and runs the power workload at 666.6 ps.
