@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
     },
     {
       "port": "clk_tel",

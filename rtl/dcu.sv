@@ -51,6 +51,7 @@ module dcu
   logic clk_basis;
   logic clk_drift;
   logic rst_core;
+  logic rst_core_next;
   logic rst_tel;
   logic lane_clock_on;
   logic basis_clock_on;
@@ -115,13 +116,15 @@ module dcu
   dcu_reset_sync u_reset_core (
     .clk       (clk_always),
     .rst_n     (rst_core_n),
-    .rst       (rst_core)
+    .rst       (rst_core),
+    .rst_next  (rst_core_next)
   );
 
   dcu_reset_sync u_reset_tel (
     .clk       (clk_tel),
     .rst_n     (rst_tel_n),
-    .rst       (rst_tel)
+    .rst       (rst_tel),
+    .rst_next  ()
   );
 
   // SCAN PORTS
@@ -149,6 +152,7 @@ module dcu
     .clk           (clk_west),
     .clk_always    (clk_always),
     .rst           (rst_core),
+    .rst_next      (rst_core_next),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -474,7 +478,7 @@ module dcu
   // wait for a reset, because a random start state need not meet them, and
   // the two-edge history masks the first edges, where the reset tree itself
   // is still random.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk_centre) begin
     if (rst_core)

@@ -426,7 +426,7 @@ module dcu_drift
   // The checks wait for a reset, because a random start state need not meet
   // them. The two-edge history also masks the first edges, where the reset
   // tree itself is still random.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst)

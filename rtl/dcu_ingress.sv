@@ -7,6 +7,7 @@ module dcu_ingress
   input  logic         clk,
   input  logic         clk_always,      // always-on branch
   input  logic         rst,
+  input  logic         rst_next,        // rst one cycle ahead
 
   input  logic [127:0] s_axis_tdata,
   input  logic [1:0]   s_axis_tuser,
@@ -101,8 +102,10 @@ module dcu_ingress
       tready_next = s_axis_tvalid & seq_idle;
   end
 
+  // Ready falls one cycle ahead of the reset, so that no beat completes its
+  // handshake at the first edge at which this logic samples the reset.
   always_ff @(posedge clk_always) begin
-    if (rst)
+    if (rst | rst_next)
       tready <= 1'b0;
     else
       tready <= tready_next;
@@ -341,7 +344,7 @@ module dcu_ingress
   // The checks wait for a reset, because a random start state need not meet
   // them. The two-edge history also masks the first edges, where the reset
   // tree itself is still random.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst)

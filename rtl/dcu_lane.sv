@@ -506,6 +506,40 @@ module dcu_lane
     assign table_wmask[j]         = ~access_write_hit[j]                  ? {{50{1'b1}}, 14'd0}
                                   : access.write_residual                ? {50'd0, {14{1'b1}}}
                                   :                                        {64{1'b1}};
+
+    // Column order check
+    // A column word read ahead for a pixel is in flight until that pixel
+    // passes the write stage, written or not. A read of a column in flight
+    // would miss the last write of that column.
+    logic        column_check_on = 1'b0;
+    logic        s5_valid;
+    logic [63:0] column_in_flight;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        column_check_on <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        s5_valid <= 1'b0;
+      else
+        s5_valid <= s4_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst | fill_start) begin
+        column_in_flight <= '0;
+      end else begin
+        if (s5_valid)
+          column_in_flight[s5_entry] <= 1'b0;
+        if (f0_valid)
+          column_in_flight[f0_entry] <= 1'b1;
+      end
+    end
+
+    a_column_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || column_check_on !== 1'b1)
+                                      f0_valid |-> !column_in_flight[f0_entry]);
   end
 
   assign y      = slot_y;
@@ -515,7 +549,7 @@ module dcu_lane
   // The checks wait for a reset, because a random start state need not meet
   // them. The two-edge history also masks the first edges, where the reset
   // tree itself is still random.
-  logic reset_seen;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -2,7 +2,8 @@
 module dcu_reset_sync (
   input  logic clk,
   input  logic rst_n,        // port reset, asynchronous, active low
-  output logic rst           // internal synchronous reset, active high
+  output logic rst,          // internal synchronous reset, active high
+  output logic rst_next      // rst one cycle ahead
 );
 
   logic sync1;
@@ -22,6 +23,7 @@ module dcu_reset_sync (
     tree2 <= tree1;
   end
 
-  assign rst = tree2;
+  assign rst      = tree2;
+  assign rst_next = tree1;
 
 endmodule
