@@ -1,6 +1,6 @@
 # MODE
 set dcu_mode func
-set core_period 740.7
+set core_period 666.6
 set tel_period 5000.0
 
 source constraints/dcu_common.sdc
