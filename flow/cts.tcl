@@ -34,6 +34,11 @@ hold_spare_flops 0
 clock_tree_synthesis {*}$cts_options
 hold_spare_flops 1
 
+# The later repairs keep the tree as built. Left free, the repair after the tree moved a register
+# to another branch and resized nine clock buffers for slack, and the layout came out 19 ps worse
+# at SS than with the tree kept. The layout tool's hook says how.
+if {[llength [info procs keep_clock_tree]]} { keep_clock_tree }
+
 detailed_placement
 
 # TIMING AFTER THE TREE

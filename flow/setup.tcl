@@ -32,8 +32,11 @@ proc apply_settings {} {
     # The synthesis list stands, but the scan flops are freed for the swap.
     set_dont_use $::env(DONT_USE_CELLS)
 
-    # The platform gives M8 and M9 no resistance, and the power grid uses both.
-    source $::platform/setRC.tcl
+    # The layer RC is the updated kit's, the changed copy that make writes at build time. The
+    # platform gives M8 and M9 no resistance, and the power grid uses both.
+    set kit [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
+    if {![file exists $kit/setRC.tcl]} { error "no layer RC of the updated kit in $kit" }
+    source $kit/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -62,10 +65,13 @@ proc repair_design_with_test_inputs {} {
 
 # Shift mode times scan_en as data. Its paths into the flops' scan enables and the clock gates'
 # test enables get a hold repair of their own, with the shift constraints in place of the
-# functional ones, since a second SDC read in one session only adds to the first.
+# functional ones, since a second SDC read in one session only adds to the first. In that merged
+# session scan_en's paths read far over their setup bound, and a repair that won setup back for
+# them resized most of the design, so this repair may take setup. Func setup is reported after it
+# in every stage and repaired again by the next stage and by the last one.
 proc repair_shift_hold {margin} {
     unset_case_analysis [get_ports scan_en]
     read_sdc constraints/dcu_shift.sdc
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -allow_setup_violations
     read_sdc $::env(FLOW_SDC)
 }
