@@ -1,7 +1,14 @@
 # CLOCK TREE
 # The layout tool spends skew on timing unless it is bounded, so the tree is held to the aim of
-# 35 ps.
-set cts_tool_options {-max_skew 35}
+# 35 ps. A fine-grain gate whose registers lie far apart is cloned, so that each group has a gate
+# near it: one gate of the distribution stage drove eleven registers over 127 um of the band,
+# and its farthest register was 36 ps later than the mean at SS.
+set cts_tool_options {-max_skew 35 -clone_clock_gates}
+
+# Builds nothing and marks the standing tree as kept, so that repair_timing leaves it alone.
+proc keep_clock_tree {} {
+    clock_tree_synthesis -keep_tree
+}
 
 # ECO REPAIR
 # The layout tool's hold repair also pads endpoints that meet the margin narrowly, and its
