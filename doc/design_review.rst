@@ -6,7 +6,8 @@ plan was then fixed. A second reading of the plan and the requirements added
 cases 15 to 17. The clock gating of release 2.0 was reviewed the same way,
 from the requirements and the revised plan alone, before its RTL (rows 39
 to 47), and so were the spare cells and the reset-entry ECO of release 2.1
-(rows 48 to 54, row 45 updated). Each row gives the failing case, its severity, the fix that
+(rows 48 to 54, row 45 updated) and the 1.5 GHz speed grade of release 3.0
+(rows 55 to 61). Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=...``), and the
 state of each run is in the README.
@@ -332,6 +333,41 @@ its scan-enable finding is row 24.
      - minor
      - The ECO script compares every cell, fill included, by master, place and orientation and stops on any change. The sign-off's base_layers check compares the same.
      - flow/reset_eco.tcl; the sign-off's frozen check
+   * - 55
+     - The grade's full-load limit of 61.4 mW was not derived in the plan, and the plan's section "Power" still held full load within 1% of 52.53 mW, which the grade's 58.4 mW estimate breaks by 11%.
+     - serious
+     - The plan derives the grade's limit (52.60 mW x 1.5 / 1.35 at the same energy per frame, plus 5%) and says that the 1% rule held release 2.1's ECOs to their frozen layout. Power is measured on the grade's layout at 666.6 ps.
+     - make check-power and the sign-off's power check of signoff/dcu_1500.toml
+   * - 56
+     - The column-order assertion would fail falsely after a frame cut short or a reset in mid-frame, since columns read ahead for pixels that never come stay marked, and the next frame reads them first.
+     - serious
+     - The marks are cleared by the internal reset and when arming flushes the queue, a pixel clears its mark when it passes the write stage whether or not it writes, and the filler issues no read past index 10,239.
+     - test=malformed, test=reset_core and test=reset_both (seeds 1 to 3), with the assertion active; make column-check, where columns that recur every 4 beats must fire it
+   * - 57
+     - Folding the reset-entry fix into rtl/ and changing the flow means that the head of the repository no longer rebuilds release 2.1's three databases.
+     - serious
+     - Not changed. The grade is a new tape-out and no ECO of the frozen design, so the rule that an ECO leaves the frozen RTL and scripts as they are does not bind it. The repository builds one grade. Release 2.1 rebuilds from its own commit, which the README names, and that commit's layouts were rebuilt and compared with the release run's.
+     - the README's rebuild of release 2.1 (runs/grade_trial.rst)
+   * - 58
+     - The tree builder's gate cloning also copies unit gates, whose clones sit on the ungated trunk, so the always-on part of the tree grows and idle power rises.
+     - minor
+     - The plan says so. The tool has no per-gate choice, and idle power is judged on the layout against 1.0 mW and 15% of full load.
+     - make check-power
+   * - 59
+     - "Integration does not change" claims too much: insertion delay, full-load power and the reset's minimum length in ns all change with the grade.
+     - minor
+     - The plan lists what changes, the integration notes give the grade's figures, and the pin check covers the supply pins.
+     - make check-pins; doc/integration.rst
+   * - 60
+     - The crosstalk routing rule had no criterion and no next step if double spacing leaves the broadcast negative under the bound.
+     - minor
+     - The aim is no negative endpoint under the bound, reported before and after as an estimate. The next step is a layer change of the broadcast to M6 and M7.
+     - make crosstalk (runs/crosstalk.rst)
+   * - 61
+     - The run-ahead claim gave the filler's latency of three cycles, not the run-ahead distance, and no queue depth.
+     - minor
+     - The plan gives the queue depth (8), the write-back 5 cycles after the pixel enters the lane, and the sum of 13 beats against the recurrence of 40.
+     - the column-order assertion in every bench run
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every

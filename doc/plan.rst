@@ -1026,9 +1026,9 @@ that the merged constraints show at -1,547 ps. It resized 29,803 cells for
 that. With the flow fixed (below) the 2.1 RTL closes at +1.3 ps setup and
 +3.8 ps hold, with 25.3% SLVT and 69,922 cells, but clk_core skew is 53.0
 ps at SS against the aim of 35. One register of the distribution stage at
-lane 5 is 37 ps later than the mean, because synthesis gives that stage's
-128 registers at each lane one clock gate, and the tree below it spans the
-band. The crosstalk bound of that layout is -144.1 ps, with 1,348 func
+lane 5 is 37 ps later than the mean. It is one of eleven registers behind
+one of the fine-grain gates that synthesis gives the distribution stage,
+and they span 127 um of the band. The crosstalk bound of that layout is -144.1 ps, with 1,348 func
 endpoints negative under it, 968 of them on the configuration broadcast.
 
 No path calls for a change of the RTL's timing, so the planned changes are
@@ -1060,9 +1060,11 @@ in the flow:
      - to be judged at global route (overflow) and under the bound
 
 A cloned gate has the same enable and test enable as its original, so
-scan, the idle gating and equivalence are unchanged in function. The
-cloned gates sit below the unit gates, so at idle they stop with those
-gates, but the always-on part of the tree grows.
+scan, the idle gating and equivalence are unchanged in function. The tree
+builder has no per-gate choice and also clones unit gates (in the trial the
+always-on, basis, centre, drift and reader gates). A clone of a unit gate
+sits on the ungated trunk, so at idle the trunk's wire to it still toggles,
+and idle power is judged on the layout (make check-power).
 
 RTL changes
 ~~~~~~~~~~~
@@ -1076,9 +1078,17 @@ RTL changes
   assertions, so synthesis removes it.
 - An assertion in each lane checks that every column-table read follows
   the last write of that column: a column read ahead for a pixel is marked
-  in flight until its word is written back, and a read of a column in
-  flight fails. The run-ahead stays as in release 2.1 (read, products and
-  sum in three cycles), well under the recurrence of 40 beats.
+  in flight until the pixel passes the write stage (written or, in a scene
+  row whose edge gate is closed, not), and a read of a column in flight
+  fails. The marks are cleared by the internal reset and when arming
+  flushes the queue, and the filler issues no read past index 10,239, so a
+  frame cut short or a reset in mid-frame leaves no mark behind.
+- The run-ahead stays as in release 2.1. The queue holds 8 entries, so a
+  column is read at most 8 pixels ahead of its pixel, and the pixel's word
+  is written back 5 cycles after the pixel enters the lane (subtract,
+  saturate, gradient, gate, accumulate). The next read of the same column,
+  for the pixel 40 beats later, waits until 32 later pixels have entered,
+  so distance plus depth is 13 beats against the recurrence of 40.
 
 The latency stays 8 cycles with no variation, one pixel per lane per
 cycle, 10,240 cycles a frame, and the coefficient read one cycle with the
@@ -1099,7 +1109,10 @@ clock arrival at the registers. Telemetry keeps 2.5 ns of its 5 ns, scan
 shift stays at 250 MHz, and the crossing bounds are one period, 666.6 ps.
 
 At the same energy per frame, full-load power scales with the clock:
-52.60 mW x 1.5 / 1.35 = 58.4 mW, against the specification's 61.4 mW.
+release 2.1's 52.60 mW x 1.5 / 1.35 = 58.4 mW. The grade's limit is that
+figure plus 5% for the larger cells and SLVT share that the shorter period
+takes, 61.4 mW at TT. The 1% rule of section "Power" held release 2.1's
+ECOs to the frozen layout and does not apply to a new tape-out.
 Idle power is leakage and the always-on part of the tree, which also
 scales with the clock. Release 2.1's 0.663 mW becomes about 0.74 mW, plus
 the leakage of the larger SLVT share (19.2% to about 24%) and the longer
@@ -1113,8 +1126,9 @@ Flow, spares and checks
 The spare mix of section "Spare cells" stays: every master is LVT and none
 is on the update's list. The clusters are placed again at the centroids of
 the new placement. The grade's own checks hold the outline, each pin's
-place, layer and order to release 2.1's committed abstract (make
-check-pins, which fails on a planted fault that moves one pin), count
+place, layer and order, the supply pins included, to release 2.1's
+committed abstract (make check-pins, which fails on a planted fault that
+moves one pin), count
 banned masters and SLVT, read skew and insertion by branch at every
 corner, and flush every chain. The lockstep bench runs release 2.1's
 hand-off RTL (its commit with the patch applied) beside the 3.0 RTL on
@@ -1122,3 +1136,14 @@ every vector set and on the reset-entry bench's stimulus, and allows no
 difference. The grade is signed off by signoff/dcu_1500.toml, which
 includes the locked limits, extracts with the updated rules at every corner
 and runs the power workload at 666.6 ps.
+
+The crosstalk bound is an estimate and no sign-off check. We aim at no
+negative endpoint under it after the routing rule, and give its worst func
+setup and endpoint count before and after. Should double spacing leave the
+broadcast negative under the bound, the next step is a layer change of
+those nets to M6 and M7, whose pitch is wider.
+
+For integration, the grade keeps pins and outline but not every figure:
+the clock insertion, the power at full load (about 11% more) and the
+reset's minimum length in ns (64 clk_core cycles are 42.7 ns at 666.6 ps)
+change, and the integration notes give the grade's values.
