@@ -187,9 +187,23 @@ spread_pins [concat [bus_bits s_axis_tdata 0 63] [port_names {s_axis_tuser* s_ax
 spread_pins [concat [bus_bits m_axis_tdata 0 63] [port_names {m_axis_tuser* m_axis_tlast m_axis_tvalid m_axis_tready}] \
                  [bus_bits m_axis_tdata 64 127]] $die_x1 $band_y1 $band_y0
 
+# The south pins keep the places and layers of release 2.1's abstract, since the pin placer's
+# choice follows the netlist and the grade must be a drop-in for that release.
+set reference [open $::env(PIN_REFERENCE)]
+set abstract [read $reference]
+close $reference
 set south [port_names {tel_* sb_* scan_* test_mode clk_* rst_*}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$notch_x0 + $halo}]-[expr {$notch_x1 - $halo}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+foreach name $south {
+    set start [string first "PIN $name\n" $abstract]
+    set end [string first "END $name\n" $abstract $start]
+    if {$start < 0 || $end < 0} { error "no pin $name in $::env(PIN_REFERENCE)" }
+    set body [string range $abstract $start $end]
+    if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $body -> layer x1 y1 x2 y2]} {
+        error "cannot read pin $name in $::env(PIN_REFERENCE)"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
 
 # SCAN FLOPS
 swap_scan_flops

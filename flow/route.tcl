@@ -3,6 +3,58 @@ set ::clock_tree_built 1
 read_stage cts
 file mkdir $build/reports
 
+# ROUTING RULES
+# Under the crosstalk bound most endpoints that go negative lie on the configuration broadcast to
+# the banks and tables, and the memories' read data nets are the longest signal nets with more
+# than half of their capacitance coupled. Both get double spacing on every routing layer. The
+# broadcast is the nets from the configuration unit's access registers through their repeaters.
+create_ndr -name double_spacing -spacing {M2:M7 *2}
+set block [ord::get_db_block]
+set rule_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_2048x39"} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match rd_out* [[$iterm getMTerm] getName]]} {
+            dict set rule_nets [$net getName] read_data
+        }
+    }
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+set frontier {}
+foreach inst [$block getInsts] {
+    if {[string match {u_config.access\[*} [string map {\\ {}} [$inst getName]]]} {
+        lappend frontier {*}[output_nets $inst]
+    }
+}
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $rule_nets [$net getName]]} { continue }
+    dict set rule_nets [$net getName] broadcast
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+            lappend frontier {*}[output_nets $load]
+        }
+    }
+}
+set report [open $build/reports/route_rules.txt w]
+dict for {name group} $rule_nets {
+    assign_ndr -ndr double_spacing -net $name
+    puts $report "$group\t$name"
+}
+close $report
+puts "routing rules: double spacing on [llength [lsearch -all [dict values $rule_nets] read_data]] read data nets and [llength [lsearch -all [dict values $rule_nets] broadcast]] broadcast nets"
+
 # GLOBAL ROUTE
 # Pin access needs most of the reserve on M2 and M3. Above them the reserve is a tenth, since over
 # each column table M6 is the only horizontal layer that the table's blockage leaves, and the lane
@@ -24,6 +76,10 @@ repair_design_with_test_inputs
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 20 -setup_margin 20
 repair_shift_hold 20
+
+# A delay cell of the hold repair can drive four mask pins of a column table with a 470 ps edge
+# against the kit's 320 ps, so the electrical repair runs again after it.
+repair_design_with_test_inputs
 detailed_placement
 check_placement
 global_route -end_incremental
