@@ -1,21 +1,18 @@
 #!/usr/bin/env python3
-# Reads the crosstalk bound of make crosstalk beside the layouts' own timing.
-#
 # The bound is an estimate: every coupling capacitance of the SPEF is counted twice at the slow
 # corner (an aggressor switching against the victim, for setup) and left out at the fast corner
 # (one switching with it, for hold). Clock nets take the same factor as data nets, so launch and
-# capture clocks move alike above their common point. The script prints, per layout and mode, the
-# worst setup at SS and hold at FF as the flow times them and under the bound, the endpoints
-# under the bound's margin, and the nets whose wire capacitance is most coupling, from the SPEF.
-# It fails if a session's summary or the SPEF cannot be read, and where the bound goes negative,
-# unless --report-only.
+# capture clocks move alike above their common point. It fails if a session's summary, the SPEF or
+# the list of ruled nets cannot be read, and where the bound goes negative, unless --report-only.
 
 import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from path_classes import CLASSES  # noqa: E402
+
 MODES = ("func", "shift")
-LAYOUTS = ("frozen", "eco", "reset")
 
 
 def fail(message):
@@ -129,63 +126,98 @@ def clock_nets(def_path):
     return found
 
 
+def ruled_nets(path):
+    """The nets that the route stage gave a routing rule, by group."""
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    groups = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != 2:
+                fail(f"{path}:{number}: cannot read '{line.rstrip()}'")
+            groups[words[1].replace("\\", "")] = words[0]
+    if not groups:
+        fail(f"{path} names no net")
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bound", required=True, help="make crosstalk's folder")
-    parser.add_argument("--frozen", required=True, help="the frozen layout's build folder")
-    parser.add_argument("--eco", required=True, help="the kit-update ECO layout's build folder")
-    parser.add_argument("--reset", required=True, help="the reset-entry ECO layout's build folder")
+    parser.add_argument("--layout", required=True, help="the layout's build folder")
+    parser.add_argument("--rules", required=True, help="the route stage's list of nets with a routing rule")
     parser.add_argument("--nets", type=int, default=10, help="how many nets to list")
     parser.add_argument("--min-wire-ff", type=float, default=2.0, help="least wire capacitance of a listed net")
     parser.add_argument("--report-only", action="store_true", help="lists a negative bound without failing")
     args = parser.parse_args()
-    layouts = {"frozen": args.frozen, "eco": args.eco, "reset": args.reset}
 
     print("Crosstalk bound (an estimate): setup at SS with each coupling capacitance counted twice, "
           "hold at FF with none; slacks in ps")
-    print(f"{'layout':<7} {'mode':<6} {'setup SS':>9} {'bound':>9} {'hold FF':>9} {'bound':>9}")
+    print(f"{'mode':<6} {'setup SS':>9} {'bound':>9} {'hold FF':>9} {'bound':>9}")
     misses = []
-    for layout in LAYOUTS:
-        for mode in MODES:
-            nominal_ss = summary(os.path.join(layouts[layout], "timing", f"{mode}_SS"))
-            nominal_ff = summary(os.path.join(layouts[layout], "timing", f"{mode}_FF"))
-            bound_ss = summary(os.path.join(args.bound, layout, f"{mode}_SS"))
-            bound_ff = summary(os.path.join(args.bound, layout, f"{mode}_FF"))
-            if bound_ss["coupling_factor"] != 2 or bound_ff["coupling_factor"] != 0:
-                fail(f"{layout} {mode}: the sessions were not run with the factors 2 and 0")
-            if nominal_ss["coupling_factor"] != 1 or nominal_ff["coupling_factor"] != 1:
-                fail(f"{layout} {mode}: the layout's own timing was not run with the factor 1")
-            print(f"{layout:<7} {mode:<6} {nominal_ss['setup_wns']:>+9.2f} {bound_ss['setup_wns']:>+9.2f} "
-                  f"{nominal_ff['hold_wns']:>+9.2f} {bound_ff['hold_wns']:>+9.2f}")
-            if bound_ss["setup_wns"] < 0:
-                misses.append(f"{layout} {mode} setup {bound_ss['setup_wns']:+.2f} ps")
-            if bound_ff["hold_wns"] < 0:
-                misses.append(f"{layout} {mode} hold {bound_ff['hold_wns']:+.2f} ps")
-    for layout in LAYOUTS:
-        print(f"\n{layout}: worst endpoints of func mode under the bound")
-        for side, corner in (("setup", "SS"), ("hold", "FF")):
-            for slack, endpoint, start in endpoints(os.path.join(args.bound, layout, f"func_{corner}"), side, 5):
-                print(f"  {side:<5} {slack:+8.2f}  {endpoint}  from {start}")
-        nets = coupling(os.path.join(layouts[layout], "final.spef"))
-        wired = {name: value for name, value in nets.items() if value[0] + value[1] >= args.min_wire_ff}
-        total = sum(value[0] + value[1] for value in nets.values())
-        coupled = sum(value[1] for value in nets.values())
-        print(f"{layout}: {len(nets)} nets, {total:.0f} fF of wire capacitance, {100.0 * coupled / total:.1f}% of it coupling")
-        print(f"{layout}: the {args.nets} nets of at least {args.min_wire_ff} fF of wire with the largest coupling share")
-        ranked = sorted(wired.items(), key=lambda item: -item[1][1] / (item[1][0] + item[1][1]))
-        for name, (ground, couple) in ranked[:args.nets]:
-            print(f"  {100.0 * couple / (ground + couple):5.1f}%  {ground + couple:7.2f} fF  {name}")
-        print(f"{layout}: the {args.nets} nets with the most coupling capacitance")
-        for name, (ground, couple) in sorted(nets.items(), key=lambda item: -item[1][1])[:args.nets]:
-            print(f"  {couple:7.2f} fF  {100.0 * couple / (ground + couple):5.1f}%  {name}")
-        clock_names = clock_nets(os.path.join(layouts[layout], "final.def"))
-        clocks = {name: value for name, value in nets.items() if name in clock_names}
-        if not clocks:
-            fail(f"{layout}: no clock net of the DEF is in the SPEF")
-        shares = sorted((100.0 * value[1] / (value[0] + value[1]), name) for name, value in clocks.items()
-                        if value[0] + value[1] > 0)
-        print(f"{layout}: {len(clocks)} clock nets: coupling share median {shares[len(shares) // 2][0]:.1f}%, "
-              f"largest {shares[-1][0]:.1f}% ({shares[-1][1]})")
+    for mode in MODES:
+        nominal_ss = summary(os.path.join(args.layout, "timing", f"{mode}_SS"))
+        nominal_ff = summary(os.path.join(args.layout, "timing", f"{mode}_FF"))
+        bound_ss = summary(os.path.join(args.bound, f"{mode}_SS"))
+        bound_ff = summary(os.path.join(args.bound, f"{mode}_FF"))
+        if bound_ss["coupling_factor"] != 2 or bound_ff["coupling_factor"] != 0:
+            fail(f"{mode}: the sessions were not run with the factors 2 and 0")
+        if nominal_ss["coupling_factor"] != 1 or nominal_ff["coupling_factor"] != 1:
+            fail(f"{mode}: the layout's own timing was not run with the factor 1")
+        print(f"{mode:<6} {nominal_ss['setup_wns']:>+9.2f} {bound_ss['setup_wns']:>+9.2f} "
+              f"{nominal_ff['hold_wns']:>+9.2f} {bound_ff['hold_wns']:>+9.2f}")
+        if bound_ss["setup_wns"] < 0:
+            misses.append(f"{mode} setup {bound_ss['setup_wns']:+.2f} ps")
+        if bound_ff["hold_wns"] < 0:
+            misses.append(f"{mode} hold {bound_ff['hold_wns']:+.2f} ps")
+
+    # NEGATIVE ENDPOINTS BY CLASS
+    for side, corner in (("setup", "SS"), ("hold", "FF")):
+        found = endpoints(os.path.join(args.bound, f"func_{corner}"), side, 10000000)
+        negative = [(slack, end, start) for slack, end, start in found if slack < 0]
+        counts = {}
+        for slack, end, start in negative:
+            name = "hold" if side == "hold" else next(name for name, test in CLASSES if test(end, start))
+            worst = counts.get(name, (0, slack))
+            counts[name] = (worst[0] + 1, min(worst[1], slack))
+        print(f"\nfunc {side} at {corner} under the bound: {len(negative)} negative endpoints")
+        for name, (count, worst) in sorted(counts.items(), key=lambda item: -item[1][0]):
+            print(f"  {count:6d}  worst {worst:+8.2f}  {name}")
+        for slack, end, start in negative[:5]:
+            print(f"  {side:<5} {slack:+8.2f}  {end}  from {start}")
+
+    # COUPLING BY NET GROUP
+    nets = coupling(os.path.join(args.layout, "final.spef"))
+    groups = ruled_nets(args.rules)
+    totals = {}
+    for name, (ground, couple) in nets.items():
+        group = groups.get(name.replace("\\", ""), "other signal and clock nets")
+        entry = totals.setdefault(group, [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += ground
+        entry[2] += couple
+    found = {group for name, group in groups.items()}
+    missing = found - set(totals)
+    if missing:
+        fail(f"no net of the group(s) {', '.join(sorted(missing))} is in the SPEF")
+    print("\nwire capacitance by net group")
+    for group, (count, ground, couple) in sorted(totals.items()):
+        print(f"  {group:<28} {count:6d} nets  {ground + couple:9.0f} fF  {100.0 * couple / (ground + couple):5.1f}% coupling"
+              f"  {(ground + couple) / count:6.2f} fF a net")
+    wired = {name: value for name, value in nets.items() if value[0] + value[1] >= args.min_wire_ff}
+    print(f"the {args.nets} nets of at least {args.min_wire_ff} fF of wire with the largest coupling share")
+    ranked = sorted(wired.items(), key=lambda item: -item[1][1] / (item[1][0] + item[1][1]))
+    for name, (ground, couple) in ranked[:args.nets]:
+        print(f"  {100.0 * couple / (ground + couple):5.1f}%  {ground + couple:7.2f} fF  {name}")
+    clock_names = clock_nets(os.path.join(args.layout, "final.def"))
+    clocks = {name: value for name, value in nets.items() if name in clock_names}
+    if not clocks:
+        fail("no clock net of the DEF is in the SPEF")
+    shares = sorted((100.0 * value[1] / (value[0] + value[1]), name) for name, value in clocks.items()
+                    if value[0] + value[1] > 0)
+    print(f"{len(clocks)} clock nets: coupling share median {shares[len(shares) // 2][0]:.1f}%, "
+          f"largest {shares[-1][0]:.1f}% ({shares[-1][1]})")
     if misses:
         message = "the bound goes negative: " + "; ".join(misses)
         if args.report_only:
