@@ -1,21 +1,23 @@
 `timescale 1ns/1ps
 
+// Release 2.1's hand-off beside the design on the locked bench's stimulus.
 module dcu_lockstep_tb;
 
   dcu_tb bench ();
 
-  // RELEASE 1.2 BESIDE THE DESIGN
-  logic         ref_s_axis_tready;
-  logic [127:0] ref_m_axis_tdata;
-  logic [1:0]   ref_m_axis_tuser;
-  logic         ref_m_axis_tlast;
-  logic         ref_m_axis_tvalid;
-  logic         ref_sb_busy;
-  logic         ref_sb_frame_done;
-  logic         ref_sb_error;
-  logic [31:0]  ref_scan_out;
+  // RELEASE 2.1 BESIDE THE DESIGN
+  // The reference's outputs are nets, so that an undriven output would show as Z.
+  wire         ref_s_axis_tready;
+  wire [127:0] ref_m_axis_tdata;
+  wire [1:0]   ref_m_axis_tuser;
+  wire         ref_m_axis_tlast;
+  wire         ref_m_axis_tvalid;
+  wire         ref_sb_busy;
+  wire         ref_sb_frame_done;
+  wire         ref_sb_error;
+  wire [31:0]  ref_scan_out;
 
-  dcu_r12 reference (
+  dcu_r21 reference (
     .clk_core      (bench.clk_core),
     .clk_tel       (bench.clk_tel),
     .rst_core_n    (bench.rst_core_n),
@@ -42,63 +44,40 @@ module dcu_lockstep_tb;
   );
 
   // COMPARISON
-  // Both designs see the same power-up reset, and their outputs are compared from the first
-  // clk_core edge after both reset ports have been released once.
-  bit core_released;
-  bit tel_released;
-  bit failed;
-  longint compared;
+  logic failed;
 
-  initial begin
-    core_released = 0;
-    tel_released = 0;
-    failed = 0;
-    compared = 0;
-  end
+  dcu_lockstep_compare #(
+    .REFERENCE ("release 2.1"),
+    .DESIGN    ("design")
+  ) compare (
+    .clk_core          (bench.clk_core),
+    .clk_tel           (bench.clk_tel),
+    .rst_core_n        (bench.rst_core_n),
+    .rst_tel_n         (bench.rst_tel_n),
+    .s_axis_tready     (bench.s_axis_tready),
+    .m_axis_tdata      (bench.m_axis_tdata),
+    .m_axis_tuser      (bench.m_axis_tuser),
+    .m_axis_tlast      (bench.m_axis_tlast),
+    .m_axis_tvalid     (bench.m_axis_tvalid),
+    .sb_busy           (bench.sb_busy),
+    .sb_frame_done     (bench.sb_frame_done),
+    .sb_error          (bench.sb_error),
+    .scan_out          (bench.scan_out),
+    .ref_s_axis_tready (ref_s_axis_tready),
+    .ref_m_axis_tdata  (ref_m_axis_tdata),
+    .ref_m_axis_tuser  (ref_m_axis_tuser),
+    .ref_m_axis_tlast  (ref_m_axis_tlast),
+    .ref_m_axis_tvalid (ref_m_axis_tvalid),
+    .ref_sb_busy       (ref_sb_busy),
+    .ref_sb_frame_done (ref_sb_frame_done),
+    .ref_sb_error      (ref_sb_error),
+    .ref_scan_out      (ref_scan_out),
+    .failed            (failed)
+  );
 
-  always @(posedge bench.rst_core_n)
-    core_released = 1;
-
-  always @(posedge bench.rst_tel_n)
-    tel_released = 1;
-
-  function automatic bit differs(input string port, input logic [127:0] current, input logic [127:0] earlier);
-    if (current === earlier)
-      return 0;
-    $display("LOCKSTEP FAIL: %s differs at %0.3f ns (compared edge %0d): design %h, release 1.2 %h",
-             port, $realtime, compared, current, earlier);
-    return 1;
-  endfunction
-
-  always @(posedge bench.clk_core) begin
-    bit mismatch;
-    if (core_released && tel_released && !failed) begin
-      mismatch = 0;
-      mismatch |= differs("s_axis_tready", 128'(bench.s_axis_tready), 128'(ref_s_axis_tready));
-      mismatch |= differs("m_axis_tdata", bench.m_axis_tdata, ref_m_axis_tdata);
-      mismatch |= differs("m_axis_tuser", 128'(bench.m_axis_tuser), 128'(ref_m_axis_tuser));
-      mismatch |= differs("m_axis_tlast", 128'(bench.m_axis_tlast), 128'(ref_m_axis_tlast));
-      mismatch |= differs("m_axis_tvalid", 128'(bench.m_axis_tvalid), 128'(ref_m_axis_tvalid));
-      mismatch |= differs("sb_busy", 128'(bench.sb_busy), 128'(ref_sb_busy));
-      mismatch |= differs("sb_frame_done", 128'(bench.sb_frame_done), 128'(ref_sb_frame_done));
-      mismatch |= differs("sb_error", 128'(bench.sb_error), 128'(ref_sb_error));
-      mismatch |= differs("scan_out", 128'(bench.scan_out), 128'(ref_scan_out));
-      compared++;
-      if (mismatch) begin
-        failed = 1;
-        bench.errors++;
-        $error("lockstep check failed");
-        $finish;
-      end
-    end
-  end
-
-  final begin
-    if (!failed && compared == 0) begin
-      $display("LOCKSTEP FAIL: no clk_core edge compared");
-      $error("lockstep check failed");
-    end else if (!failed)
-      $display("LOCKSTEP PASS: %0d clk_core edges compared, every output port equal to release 1.2", compared);
-  end
+  // The first difference also counts as an error of the bench, so that its closing line is
+  // BENCH FAIL; the run goes on to its end, so that every differing edge is counted.
+  always @(posedge failed)
+    bench.errors++;
 
 endmodule
