@@ -53,29 +53,34 @@ SIMULATOR          = poppy
 SIM_CELLS          = $(BUILD_DIR)/sim_cells
 GATE_SIM           = poppy sim -f $(SIM_CELLS)/cells.f models/fakeram7_2048x39.v models/fakeregfile_64x64.v $(CHECK_DIR)/final.v -nospecify --threads 3 --build-threads 3 --cache $(CHECK_DIR)/sim_cache
 SCAN_SIM           = $(GATE_SIM) tb/dcu_scan_tb.sv --top dcu_scan_tb +chains=$(CHECK_DIR)/scan/chains.txt
-POWER_WORKLOAD_CMD = $(GATE_SIM) tb/dcu_tb.sv --top dcu_tb +test=workload
-POWER_ACTIVITY_CMD = $(GATE_SIM) tb/dcu_tb.sv tb/dcu_power_tb.sv --top dcu_power_tb +test=workload +stop_ns={to_ns} --activity {out} --activity-scope dcu_power_tb.bench.dut --activity-from {from_ps}
+POWER_WORKLOAD_CMD = $(GATE_SIM) tb/dcu_tb.sv --top dcu_tb +test=workload +period_ns=$(BENCH_PERIOD_NS)
+POWER_ACTIVITY_CMD = $(GATE_SIM) tb/dcu_tb.sv tb/dcu_power_tb.sv --top dcu_power_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) +stop_ns={to_ns} --activity {out} --activity-scope dcu_power_tb.bench.dut --activity-from {from_ps}
 export POWER_WORKLOAD_CMD POWER_ACTIVITY_CMD
 
 # The four-state check reads the cells' sequential models as a library.
 XCHECK_LIBRARY     = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_SIM         = poppy sim -f $(BUILD_DIR)/xcheck/files.f --top dcu_xcheck_tb --seed 1 --timescale 1ns/1ps
 
-# The gate bench and the lockstep bench run the RTL in the same way.
+# The gate bench and the lockstep benches run the RTL in the same way. The lockstep runs release
+# 2.1's hand-off (r21) beside the RTL on the locked bench, and beside the RTL renamed (r30) on the
+# reset-entry bench; the recipe adds --seed N and the plusargs.
 GATE_IDLE_SIM      = poppy sim -f $(BUILD_DIR)/gate/files.f --top dcu_gate_tb --seed 1 --timescale 1ns/1ps \
                          --threads 3 --build-threads 3 --cache $(BUILD_DIR)/gate/cache
-LOCKSTEP_SIM       = poppy sim -f $(BUILD_DIR)/lockstep/files.f -f $(BUILD_DIR)/lockstep/r12/files.f \
-                         --top dcu_lockstep_tb --seed 1 --timescale 1ns/1ps --threads 3 --build-threads 3 \
-                         --cache $(BUILD_DIR)/lockstep/cache
+LOCKSTEP_SIM       = poppy sim -f $(LOCKSTEP_DIR)/r21/files.f -f $(LOCKSTEP_DIR)/files.f \
+                         --top dcu_lockstep_tb --timescale 1ns/1ps --threads 3 --build-threads 3 \
+                         --cache $(LOCKSTEP_DIR)/cache
+LOCKSTEP_ENTRY_SIM = poppy sim -f $(LOCKSTEP_DIR)/r21/files.f -f $(LOCKSTEP_DIR)/r30/files.f -f $(LOCKSTEP_DIR)/entry.f \
+                         --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3 \
+                         --cache $(LOCKSTEP_DIR)/entry_cache
 
-# The reset-entry bench runs on the frozen RTL and on the patched copy, each from its own list,
-# and the ECO's lockstep bench runs release 2.0's RTL beside the patched copy.
+# The reset-entry bench runs on the RTL and on the netlist with the kit's cell models.
 RESET_ENTRY_SIM    = poppy sim --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3
 RESET_ENTRY_GATES  = poppy sim -f $(SIM_CELLS)/cells.f models/fakeram7_2048x39.v models/fakeregfile_64x64.v -nospecify \
                          --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3
-RESET_LOCKSTEP_SIM = poppy sim -f $(RESET_DIR)/lockstep/files.f -f $(RESET_DIR)/lockstep/r20/files.f \
-                         --top dcu_reset_lockstep_tb --seed 1 --timescale 1ns/1ps --threads 3 --build-threads 3 \
-                         --cache $(RESET_DIR)/lockstep/cache
+
+# The locked bench on a copy of the RTL with a deliberate fault, for the column-order assertion.
+COLUMN_SIM         = poppy sim -f $(COLUMN_DIR)/files.f --top dcu_tb --seed 1 --timescale 1ns/1ps --threads 3 \
+                         --build-threads 3 --cache $(COLUMN_DIR)/cache
 
 # CLOCK SKEW
 SKEW_CHECK         = $(LAYOUT) scripts/check_skew.tcl
