@@ -54,18 +54,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
-      "+test=config",
-      "+test=malformed",
-      "+test=reset_core",
-      "+test=reset_tel",
-      "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2",
-      "+test=reset_both +seed=3",
-      "+test=telemetry"
+      "+test=workload +period_ns=0.6666",
+      "+test=stalls +seed=1 +period_ns=0.6666",
+      "+test=stalls +seed=2 +period_ns=0.6666",
+      "+test=stalls +seed=3 +period_ns=0.6666",
+      "+test=config +period_ns=0.6666",
+      "+test=malformed +period_ns=0.6666",
+      "+test=reset_core +period_ns=0.6666",
+      "+test=reset_tel +period_ns=0.6666",
+      "+test=reset_both +seed=1 +period_ns=0.6666",
+      "+test=reset_both +seed=2 +period_ns=0.6666",
+      "+test=reset_both +seed=3 +period_ns=0.6666",
+      "+test=telemetry +period_ns=0.6666"
     ]
   },
   "spec": "doc/plan.rst",
