@@ -47,9 +47,10 @@ while {[llength $frontier] > 0} {
         }
     }
 }
+# ROUTE_RULES = 0 lists the nets but gives them no rule, for the crosstalk record's comparison.
 set report [open $build/reports/route_rules.txt w]
 dict for {name group} $rule_nets {
-    assign_ndr -ndr double_spacing -net $name
+    if {![info exists ::env(ROUTE_RULES)] || $::env(ROUTE_RULES)} { assign_ndr -ndr double_spacing -net $name }
     puts $report "$group\t$name"
 }
 close $report
