@@ -180,8 +180,9 @@ module dcu
   beat_t lane_beat;
 
   dcu_bus_pipe #(
-    .WIDTH  ($bits(beat_t)),
-    .STAGES (2)
+    .WIDTH      ($bits(beat_t)),
+    .STAGES     (2),
+    .GROUP_BITS (16)
   ) u_dist (
     .clk       (clk_west),
     .rst       (rst_core),
