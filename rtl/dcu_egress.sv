@@ -61,17 +61,39 @@ module dcu_egress
   assign pop         = load_output & from_queue;
   assign push        = in_valid & (from_queue | ~load_output);
 
+  // m_axis_tready comes from the east edge late in the cycle, so the queue's next state is formed
+  // for both of its values and the port only selects between them.
+  logic       pop_ready;
+  logic       pop_stalled;
+  logic       push_ready;
+  logic       push_stalled;
+  logic [3:0] write_pointer_ready;
+  logic [3:0] write_pointer_stalled;
+  logic [3:0] read_pointer_ready;
+  logic [3:0] read_pointer_stalled;
+  logic [4:0] count_ready;
+  logic [4:0] count_stalled;
+
+  assign pop_ready             = from_queue;
+  assign pop_stalled           = ~m_axis_tvalid & from_queue;
+  assign push_ready            = in_valid & from_queue;
+  assign push_stalled          = in_valid & (from_queue | m_axis_tvalid);
+  assign write_pointer_ready   = write_pointer + {3'd0, push_ready};
+  assign write_pointer_stalled = write_pointer + {3'd0, push_stalled};
+  assign read_pointer_ready    = read_pointer + {3'd0, pop_ready};
+  assign read_pointer_stalled  = read_pointer + {3'd0, pop_stalled};
+  assign count_ready           = count + {4'd0, push_ready} - {4'd0, pop_ready};
+  assign count_stalled         = count + {4'd0, push_stalled} - {4'd0, pop_stalled};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      if (push)
-        write_pointer <= write_pointer + 4'd1;
-      if (pop)
-        read_pointer <= read_pointer + 4'd1;
-      count <= count + {4'd0, push} - {4'd0, pop};
+      write_pointer <= m_axis_tready ? write_pointer_ready : write_pointer_stalled;
+      read_pointer  <= m_axis_tready ? read_pointer_ready : read_pointer_stalled;
+      count         <= m_axis_tready ? count_ready : count_stalled;
     end
   end
 
