@@ -30,14 +30,9 @@ set cts_options [list -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40]
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 if {[info exists cts_tool_options]} { lappend cts_options {*}$cts_tool_options }
-# The tree builder may clone the fine-grain gates, but a copy of a unit gate would sit on the
-# trunk, which toggles at idle.
-set unit_gates [get_cells {u_icg_*.u_cell g_lane*.u_icg.u_cell}]
-set_dont_touch $unit_gates
 hold_spare_flops 0
 clock_tree_synthesis {*}$cts_options
 hold_spare_flops 1
-unset_dont_touch $unit_gates
 
 # The later repairs keep the tree as built. Left free, the repair after the tree moved a register
 # to another branch and resized nine clock buffers for slack, and the layout came out 19 ps worse
