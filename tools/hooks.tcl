@@ -1,9 +1,8 @@
 # CLOCK TREE
 # The layout tool spends skew on timing unless it is bounded, so the tree is held to the aim of
-# 35 ps. A fine-grain gate whose registers lie far apart is cloned, so that each group has a gate
-# near it: one gate of the distribution stage drove eleven registers over 127 um of the band,
-# and its farthest register was 36 ps later than the mean at SS.
-set cts_tool_options {-max_skew 35 -clone_clock_gates}
+# 35 ps. Its gate cloning met that aim but cost over 2 mW of clock power at full load, past the
+# grade's limit, so gates are not cloned (runs/grade_trial.rst).
+set cts_tool_options {-max_skew 35}
 
 # Builds nothing and marks the standing tree as kept, so that repair_timing leaves it alone.
 proc keep_clock_tree {} {
