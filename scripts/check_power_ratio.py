@@ -219,6 +219,7 @@ def main():
     parser.add_argument("--scope", default="dcu_power_tb/bench/dut", help="the design's instance in the activity files")
     parser.add_argument("--limit", type=float, default=15.0, help="idle power limit, in percent of full load")
     parser.add_argument("--idle-limit-mw", type=float, default=1.0, help="idle power limit, in mW")
+    parser.add_argument("--full-limit-mw", type=float, default=61.4, help="full-load power limit, in mW")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
@@ -315,10 +316,11 @@ def main():
         print(f"POWER RATIO FAIL: full-load standard-cell power is {full * 1e3:.3f} mW")
         return 1
     ratio = 100.0 * idle / full
-    verdict = "PASS" if ratio <= args.limit and idle * 1e3 <= args.idle_limit_mw else "FAIL"
+    met = ratio <= args.limit and idle * 1e3 <= args.idle_limit_mw and full * 1e3 <= args.full_limit_mw
+    verdict = "PASS" if met else "FAIL"
     print(f"POWER RATIO {verdict}: idle {idle * 1e3:.3f} mW (leakage {idle_leakage * 1e3:.3f}, limit "
           f"{args.idle_limit_mw:g} mW) over {durations['idle']:.0f} ns, full load {full * 1e3:.3f} mW "
-          f"(leakage {full_leakage * 1e3:.3f}) over {durations['full']:.0f} ns, ratio {ratio:.1f}% "
+          f"(leakage {full_leakage * 1e3:.3f}, limit {args.full_limit_mw:g} mW) over {durations['full']:.0f} ns, ratio {ratio:.1f}% "
           f"(limit {args.limit:g}%), standard cells at TT")
     return 0 if verdict == "PASS" else 1
 
