@@ -351,8 +351,8 @@ its scan-enable finding is row 24.
    * - 58
      - The tree builder's gate cloning also copies unit gates, whose clones sit on the ungated trunk, so the always-on part of the tree grows and idle power rises.
      - minor
-     - The plan says so. The tool has no per-gate choice, and idle power is judged on the layout against 1.0 mW and 15% of full load.
-     - make check-power
+     - Cloning is dropped. Measured, it met the skew aim but took full load over the grade's limit (about 2.5 mW more clock power), and holding the unit gates out of it made the tree builder add about 300 clock buffers. The skew aim stays open at SS.
+     - make check-power; runs/grade_trial.rst (grade-3 to grade-8)
    * - 59
      - "Integration does not change" claims too much: insertion delay, full-load power and the reset's minimum length in ns all change with the grade.
      - minor

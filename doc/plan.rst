@@ -1031,15 +1031,16 @@ one of the fine-grain gates that synthesis gives the distribution stage,
 and they span 127 um of the band. The crosstalk bound of that layout is -144.1 ps, with 1,348 func
 endpoints negative under it, 968 of them on the configuration broadcast.
 
-No path calls for a change of the RTL's timing, so the planned changes are
-in the flow:
+No class was negative after the last stage of that trial, so the first
+changes were in the flow. Runs on the grade's own flow then called for two
+changes of the RTL's timing (runs/grade_trial.rst):
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - cause
-     - seen in trial
+     - outcome
    * - clk_core period 666.6 ps in func mode, the crossing bounds at one such period
      - the grade
      - every run
@@ -1052,23 +1053,34 @@ in the flow:
    * - the tree is kept as built through every later repair
      - the repair moved one register to another branch for slack
      - +20.1 ps setup, skew 46.7 ps at SS
-   * - the tree builder clones a clock gate whose registers lie apart, so that each group gets a gate near it
+   * - gate cloning in the tree builder
      - the distribution stage's gates span the band
-     - +20.0 ps setup, +5.5 ps hold, skew 31.1 / 24.0 / 21.3 ps at SS / TT / FF
+     - rejected: skew 31.1 ps at SS, but about 2.5 mW more clock power at full load, over the grade's limit
    * - a routing rule of double spacing for the rd_out nets and the configuration broadcast's nets, assigned before global routing
      - the crosstalk bound, whose negative endpoints are mostly on the broadcast
-     - to be judged at global route (overflow) and under the bound
+     - the bound's worst func setup from -97.3 to -71.3 ps and its negative endpoints from 634 to 209, router clean
+   * - the distribution stage's last hop loads in 16-bit lane groups, each on a copy of the valid flag (RTL)
+     - a fine-grain gate over eleven registers of two lanes, 127 um apart, left one register 36 ps late at SS
+     - each lane's bits get a gate of their own; skew 35.7 ps in one draw, 42.0 in the next
+   * - the output queue's pointers and count are formed for both values of m_axis_tready, which then selects them (RTL)
+     - the routed layout read -110.6 to -149.1 ps on 176 endpoints from m_axis_tready
+     - -23.2 ps on one endpoint before the last stage, +20.1 ps after it
 
-A cloned gate has the same enable and test enable as its original, so
-scan, the idle gating and equivalence are unchanged in function. The tree
-builder has no per-gate choice and also clones unit gates (in the trial the
-always-on, basis, centre, drift and reader gates). A clone of a unit gate
-sits on the ungated trunk, so at idle the trunk's wire to it still toggles,
-and idle power is judged on the layout (make check-power).
+The tree builder's cloning has no per-gate choice and also copied unit
+gates, whose copies sit on the ungated trunk, and holding the unit gates
+out of it made the builder add about 300 clock buffers below them. The
+grade therefore builds its tree without cloning and leaves the skew aim
+open at SS.
 
 RTL changes
 ~~~~~~~~~~~
 
+- The distribution stage (dcu_bus_pipe) loads its last hop in groups of
+  16 bits from the top bit, each on its own copy of the valid flag, so that
+  the bits of each lane's pixel share a clock gate. The copies equal the
+  flag at every edge.
+- The output stage forms the queue's next pointers and count for both
+  values of m_axis_tready, which selects them as the last step.
 - The reset-entry fix of release 2.1 goes into rtl/: dcu_reset_sync gives
   rst_next (tree1), and the input stage clears s_axis_tready on rst or
   rst_next.
