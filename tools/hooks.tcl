@@ -9,9 +9,7 @@ proc keep_clock_tree {} {
     clock_tree_synthesis -keep_tree
 }
 
-# ECO REPAIR
-# The layout tool's hold repair also pads endpoints that meet the margin narrowly, and its
-# repairs may move cells of the layout to shorten wires. The ECO repairs only the endpoints that
-# miss the margin, and moves no cell.
-set hold_repair_tool_options {-hold_missed_only -skip_cell_moves}
+# LAST STAGE REPAIR
+# The layout tool's repairs may move cells of the layout to shorten wires. The last stage repairs
+# the routed layout and moves no cell.
 set setup_repair_tool_options {-skip_cell_moves}
