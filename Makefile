@@ -311,7 +311,7 @@ check-spares: $(CHECK_LAYOUT)
 
 # Outline, pins, their layers and their order against release 2.1's abstract, in the layout and
 # in its own abstract.
-check-pins: $(if $(CHECK_LAYOUT),$(CHECK_DIR)/views/dcu.lef) $(PIN_REFERENCE)
+check-pins: $(if $(CHECK_LAYOUT),$(CHECK_DIR)/views/dcu.lef $(PIN_REFERENCE))
 	$(PYTHON) scripts/check_pins.py --reference $(PIN_REFERENCE) --def $(CHECK_DIR)/final.def --lef $(CHECK_DIR)/views/dcu.lef
 
 # Track use by routing layer in the band and at the column tables, from the routed DEF.
