@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 740.7 ps
+     - core clock, 666.6 ps (release 2.1, the 1.35 GHz grade: 740.7 ps)
    * - clk_tel
      - in
      - 1

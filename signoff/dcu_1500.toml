@@ -95,7 +95,7 @@ plusargs = ["+test=reset_entry +seed=1 +period_ns=0.6666", "+test=reset_entry +s
 # POWER
 # The workload runs clk_core at the grade's period.
 [power]
-workload = "test=workload +period_ns=0.6666"
+workload = "test=workload,period_ns=0.6666"
 from_ns = "frame_start_ns"
 to_ns = "frame_end_ns"
 
