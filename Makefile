@@ -198,7 +198,7 @@ $(BUILD_DIR)/route_timing/summary.txt: $(BUILD_DIR)/route_timing.stamp
 	$(call time_layout,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/route.spef,$(BUILD_DIR)/route_timing,"Routed layout before the last stage",--report-only)
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_timing/summary.txt flow/setup.tcl \
-                          flow/finish.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(KIT_FILES) FORCE
+                          flow/finish.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(KIT_FILES) $(PIN_REFERENCE) FORCE
 	$(call stamp,$(LAYOUT))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp

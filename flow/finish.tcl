@@ -149,4 +149,25 @@ foreach master {TAPCELL DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp
 write_verilog -remove_cells $physical $build/final.v
 write_sdc $build/final.sdc
 
+# SOUTH PINS
+# The pin placer rounded the M7 pins' 0.069 um to 0.070, so each south pin's shape is set to
+# release 2.1's rectangle exactly, around the same centre.
+set reference [open $::env(PIN_REFERENCE)]
+set abstract [read $reference]
+close $reference
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name [lmap port [get_ports {tel_* sb_* scan_* test_mode clk_* rst_*}] { get_full_name $port }] {
+    set start [string first "PIN $name\n" $abstract]
+    set end [string first "END $name\n" $abstract $start]
+    if {$start < 0 || $end < 0} { error "no pin $name in $::env(PIN_REFERENCE)" }
+    if {![regexp {LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} [string range $abstract $start $end] -> layer x1 y1 x2 y2]} {
+        error "cannot read pin $name in $::env(PIN_REFERENCE)"
+    }
+    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+    foreach box [$bpin getBoxes] { odb::dbBox_destroy $box }
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
 write_stage final

@@ -203,15 +203,6 @@ foreach name $south {
     }
     place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
         -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-
-    # The pin placer rounds the size to its own grid (0.069 um became 0.070 on M7), so the shape
-    # is then set to the abstract's rectangle exactly.
-    set bpin [lindex [[$block findBTerm $name] getBPins] 0]
-    foreach box [$bpin getBoxes] { odb::dbBox_destroy $box }
-    set dbu [$block getDbUnitsPerMicron]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    $bpin setPlacementStatus FIRM
 }
 
 # SCAN FLOPS
