@@ -1,22 +1,24 @@
 DCU integration notes
 =====================
 
-The DCU is delivered as a hard block: the reset-entry ECO layout, which
-carries the late kit update and the reset-entry fix of release 2.1, with its
-GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and
-the SDC of each mode (``make views``, under build/reset_eco/views). The
-abstracts that integration reads are committed under views/ (LEF, Liberty,
-SDC), those of the kit-update ECO layout under views/kit_update and those of
-the frozen layout under views/frozen. Ports, packets and registers are in
-the interface notes (doc/interface.rst).
+The DCU is delivered as a hard block in two speed grades. Release 3.0,
+this repository's grade, runs clk_core at 666.6 ps (1.5 GHz) at the slow
+corner and is built on the late kit update from synthesis on. Its GDS, LEF,
+Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of
+each mode come from ``make views`` under build/dcu/views, and the abstracts
+that integration reads are committed under views/ (LEF, Liberty, SDC).
+Release 2.1, the 1.35 GHz grade (740.7 ps), is rebuilt from its own commit
+with its views. Ports, packets and registers are in the interface notes
+(doc/interface.rst).
 
-The hand-off differs from the frozen RTL in one cycle at the ports. At a
-reset of clk_core, s_axis_tready falls one edge earlier, so that no beat
-completes its handshake at the first edge at which the logic samples its
-reset (section "Reset entry" of the interface notes). Its netlist is proved
-equal to the RTL with eco/reset_entry.patch applied (make reset-rtl), not to
-rtl/ as it stands. Every other port behaves cycle for cycle as in the frozen
-RTL.
+The grade is a drop-in for release 2.1's hand-off: the outline, every
+pin's place, layer and shape, the pin order and the supply pins are those
+of release 2.1's abstract (the LEF is byte for byte the same, and make
+check-pins compares the layout with it), and every port behaves cycle for
+cycle as in release 2.1's hand-off (make lockstep). What changes is the
+clock period, the clock's insertion at the ports, the power, and the
+reset's minimum length in ns, which stays 64 clk_core cycles (42.7 ns at
+666.6 ps).
 
 Pins
 ----
@@ -82,66 +84,41 @@ registers, midway between the early and the late arrival, as in the
 specification. The parent balances its registers at the block's ports
 against that mean arrival.
 
-The figures below are from the OpenRCX extraction of each layout, one
-session per corner (``make check-skew`` and build/*/timing), over the
-17,719 clk_core register clock pins (the spare flops included) and the 56
-memory clock pins, and over the 165 clk_tel registers. Insertion is the
-late arrival from the clock pin with the 5% derate, skew the worse of the
-late and early spreads. The hand-off is the frozen layout with the updated
-extraction rules and two ECOs that leave the clock tree as it was, so its
-clock arrives later than the frozen layout's.
+The figures below are from the OpenRCX extraction of the grade's layout
+(run grade-12), one session per corner (``make check-skew`` and
+build/dcu/timing), over the 17,728 clk_core register clock pins (the spare
+flops included) and the 56 memory clock pins, and over the 165 clk_tel
+registers. Insertion is the late arrival from the clock pin with the 5%
+derate, skew the worse of the late and early spreads.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - layout
      - slow (SS)
      - typical (TT)
      - fast (FF)
    * - clk_core mean arrival (port reference)
-     - hand-off
-     - 394.4 ps
-     - 295.5 ps
-     - 239.3 ps
-   * - clk_core mean arrival (port reference)
-     - frozen
-     - 383.5 ps
-     - 287.4 ps
-     - 233.0 ps
+     - 380.4 ps
+     - 290.6 ps
+     - 239.8 ps
    * - clk_core insertion, late
-     - hand-off
-     - 415.5 to 450.9 ps
-     - 310.0 to 338.1 ps
-     - 249.1 to 274.3 ps
-   * - clk_core insertion, late
-     - frozen
-     - 403.6 to 437.3 ps
-     - 300.9 to 328.4 ps
-     - 242.7 to 266.5 ps
+     - 394.1 to 436.1 ps
+     - 302.6 to 332.3 ps
+     - 246.4 to 275.9 ps
    * - clk_core skew
-     - hand-off
-     - 36.7 ps
-     - 28.7 ps
-     - 25.2 ps
-   * - clk_core skew
-     - frozen
-     - 33.8 ps
-     - 27.5 ps
-     - 23.8 ps
+     - 42.0 ps
+     - 29.7 ps
+     - 29.5 ps
    * - clk_tel mean arrival, insertion
-     - hand-off
-     - 175.0 ps, 186.8 to 190.8 ps
-     - 133.5 ps, 142.2 to 145.1 ps
-     - 109.9 ps, 116.8 to 119.2 ps
+     - 209.1 ps, 221.9 to 226.1 ps
+     - 158.7 ps, 168.0 to 171.1 ps
+     - 130.1 ps, 137.4 to 140.0 ps
 
-These are the release 2.1 layouts (runs final-8 and reset-1; the
-kit-update ECO eco-6 has the hand-off's clock figures). The sign-off's
-clock latency figure is this mean arrival at SS: 383.4 ps for the frozen
-layout and 394.2 ps for the kit-update ECO (runs signoff-8 and
-signoff-eco-6). The sign-off's skew figure, over the registers alone, is
-33.2 and 35.3 ps. The block gates the clock of most registers between
-frames, which the parent cannot see at the ports.
+Release 2.1's hand-off had a mean arrival of 394.4 ps at SS, so a parent
+balanced for it sees the grade's clock 14.0 ps earlier at the slow corner.
+The block gates the clock of most registers between frames, which the
+parent cannot see at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +158,15 @@ M6 straps of 0.288 um and M5 straps of 0.12 um at 5.4 um, and M1 and M2
 rails on every row. Each memory's M4 supply pins are joined to the grid by
 M5 straps at a 2.7 um pitch over the memory.
 
-Sign-off holds every M9 strap at the supply along its length and reads a
-worst static drop in the block of 2.31% (16.2 mV) for the kit-update ECO
-layout and the frozen one, with the workload's average power of 328.9 mW,
-the memories counted at 1.5 mW for each 2048x39 and 0.5 mW for each 64x64
-(runs signoff-8 and signoff-eco-6). That is 0.47 A on each rail. At TT,
-with the activity of the bench's sustained workload, the standard cells of
-the hand-off draw 52.60 mW while frames stream and 0.663 mW with no frame
-in flight, 1.3% of full load (``make check-power-reset``). Between frames the clocks of the unit's
-branches stop, so the idle figure depends on the gating.
+Sign-off holds every M9 strap at the supply along its length. The
+workload's average power at 666.6 ps is 359.4 mW, the memories counted at
+1.5 mW for each 2048x39 and 0.5 mW for each 64x64 (signoff-30-record), and
+the README gives the worst static drop of the release sign-off. At TT, with the activity of the
+bench's sustained workload at 666.6 ps, the standard cells draw 60.61 mW
+while frames stream and 0.947 mW with no frame in flight, 1.6% of full load
+(make check-power, run grade-12). Release 2.1's hand-off drew 52.60 and
+0.663 mW at 740.7 ps. Between frames the clocks of the unit's branches stop,
+so the idle figure depends on the gating.
 
 The parent must hold every M9 strap of each net at the supply along its
 length. The drop in the parent's own grid up to those straps comes on top
@@ -207,28 +184,27 @@ Resets
 * Reset does not clear the coefficient store or the column tables. After
   power-up the host loads both with configuration packets before the first
   frame.
-* In the hand-off, s_axis_tready is low from the fifth clk_core edge after
-  rst_core_n is first sampled low. A beat taken at the four edges before is
-  dropped by the reset, like every beat that has not reached the output
-  register. The frozen layouts can take one more beat at the fifth edge and
-  drop it.
+* s_axis_tready is low from the fifth clk_core edge after rst_core_n is
+  first sampled low, as in release 2.1's hand-off. A beat taken at the four
+  edges before is dropped by the reset, like every beat that has not
+  reached the output register.
 
 Spare cells
 -----------
 
-Every layout of release 2.1 carries 483 spare cells in 21 clusters, one at
-each unit's centroid (the input and output stages, the configuration unit,
-the drift estimator, the notch, each lane and each column table), with their
-inputs tied low by 105 TIELOx1 cells and their outputs open. Each cluster
-has two each of NAND2x1, NOR2x1, AND2x2 and OR2x2, one each of AO21x1,
-OA21x2 and XOR2x1, four INVx2, six BUFx4f and two SDFHx1, all LVT and none
-banned by the kit update. The spare flops are on the scan chains with D tied
-low, on their unit's gated clock, except one each on the always-on branch in
-the input and output stages and one on clk_tel in the notch. A fix that takes
-a gated spare flop must also add the flop's change condition to that gate's
-enable. The reset-entry ECO took spare_notch_buf_5, spare_lane6_buf_0 and
-spare_ingress_and2_1. The placement's list of spares is
-build/dcu/reports/spares.txt, and make check-spares holds a layout to it.
+The layout carries 483 spare cells in 21 clusters, one at each unit's
+centroid after the first global placement (the input and output stages,
+the configuration unit, the drift estimator, the notch, each lane and each
+column table), with their inputs tied low by 105 TIELOx1 cells and their
+outputs open. Each cluster has two each of NAND2x1, NOR2x1, AND2x2 and
+OR2x2, one each of AO21x1, OA21x2 and XOR2x1, four INVx2, six BUFx4f and two
+SDFHx1, all LVT and none banned by the kit update. The spare flops are on
+the scan chains with D tied low, on their unit's gated clock, except one
+each on the always-on branch in the input and output stages and one on
+clk_tel in the notch. A fix that takes a gated spare flop must also add the
+flop's change condition to that gate's enable. The placement's list of
+spares is build/dcu/reports/spares.txt, and make check-spares holds the
+layout to it.
 
 Test mode
 ---------
@@ -241,7 +217,7 @@ Test mode
   from scan_in to scan_out. Chain 31 is clocked by clk_tel and the others by
   clk_core. A chain may invert its data, since the scan flops have only an
   inverted output. The chain lengths and inversions are written next to the
-  routed database (build/reset_eco/scan/chains.txt). The spare flops shift
+  routed database (build/dcu/scan/chains.txt). The spare flops shift
   like every other flop.
 * In test_mode the memories are disabled. The reset synchronizers are on
   the chains and are not bypassed.
@@ -269,8 +245,8 @@ What the views leave out
 * The Liberty models read a gate whose two inputs carry one signal as the
   sign-off reads it, one input at a time (since release 1.2).
 * Crosstalk is in no view. Under the project's bound (coupling counted
-  twice at SS, left out at FF) the hand-off keeps +0.53 ps of hold after the
-  kit-update ECO's delay cells, and setup inside the block goes negative by
-  up to 184.9 ps (runs/crosstalk.rst, run xtalk-3). The parent's own
-  nets along the block's pin edges couple to the pins' wires, which the
-  block's extraction does not see.
+  twice at SS, left out at FF) setup inside the block goes negative by up
+  to 85.9 ps on 257 func endpoints, mostly on the configuration broadcast,
+  and hold at the s_axis_tdata inputs by up to 14.5 ps on 48 endpoints
+  (runs/grade.rst). The parent's own nets along the block's pin edges
+  couple to the pins' wires, which the block's extraction does not see.

@@ -12,8 +12,12 @@ updates every column residual from the blind rows and those statistics, and
 blends it toward the last shutter calibration. Telemetry arrives on its own
 clock, ``clk_tel``.
 
-The block is hardened flat as one level, ``dcu``, on ASAP7 at 740.7 ps
-(1.35 GHz) at the slow corner (SS, 0.63 V, 100 C). The ports, packets and
+The block is hardened flat as one level, ``dcu``, on ASAP7 at 666.6 ps
+(1.5 GHz) at the slow corner (SS, 0.63 V, 100 C), on the late kit update
+(release 3.0, section "Speed grade of 1.5 GHz"). Release 2.1 is the same
+block at 740.7 ps (1.35 GHz), built on the installed kit and changed by the
+kit-update and reset-entry ECOs; sections "Late kit update", "Spare cells"
+and "Reset-entry ECO" describe that release. The ports, packets and
 registers are specified in the interface notes (doc/interface.rst). This
 document is the specification of the function, the pipeline, the floorplan
 and the clocking.
@@ -432,7 +436,7 @@ Clocks, resets and modes
      - value
    * - clk_core
      - clock port
-     - 740.7 ps in func, 4.0 ns in shift; setup uncertainty 20 ps, hold 8 ps
+     - 666.6 ps in func (release 2.1: 740.7 ps), 4.0 ns in shift; setup uncertainty 20 ps, hold 8 ps
    * - clk_tel
      - clock port
      - 5.0 ns in func, 4.0 ns in shift; setup uncertainty 150 ps, hold 8 ps; asynchronous to clk_core
@@ -767,7 +771,8 @@ is standard-cell power with no frame in flight, after the drift update and
 before the next start of frame. It must be at most 15% of full load and,
 from release 2.0, at most 1.0 mW at TT on both layouts. Every gate but the
 always-on one is off then. Full-load power may rise by at most 1% over
-release 1.2's 52.53 mW. SLVT cells are at most 28% of
+release 1.2's 52.53 mW at release 2.1, and is at most 61.4 mW in the
+1.5 GHz grade (section "Speed grade of 1.5 GHz"). SLVT cells are at most 28% of
 all cells. Static IR drop is at most 3% per rail with 1.5 mW per 2048x39
 macro and 0.5 mW per 64x64 macro.
 
@@ -1127,8 +1132,10 @@ takes, 61.4 mW at TT. The 1% rule of section "Power" held release 2.1's
 ECOs to the frozen layout and does not apply to a new tape-out.
 Idle power is leakage and the always-on part of the tree, which also
 scales with the clock. Release 2.1's 0.663 mW becomes about 0.74 mW, plus
-the leakage of the larger SLVT share (19.2% to about 24%) and the longer
-always-on wires to the cloned gates, against the limit of 1.0 mW. IR drop
+the leakage of the larger SLVT share (19.2% to about 24%) and the larger
+unit gates that the tree builder sizes, against the limit of 1.0 mW. The
+grade's layout draws 0.947 mW at idle and 60.61 mW at full load (run
+grade-12). IR drop
 follows full-load power and had 2.31% at release 2.1, so about 2.6% is
 expected against 3%.
 

@@ -645,3 +645,203 @@ flow.
      - 
      - 
      - reset_eco.rst
+   * - grade-trial-1
+     - release 2.1 RTL with the reset-entry patch, 666.6 ps, updated kit, release 2.1 flow, 8 threads
+     - tree stage
+     - -717.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - grade_trial.rst
+   * - grade-trial-2
+     - grade-trial-1 with the shift-mode hold repair allowed to take setup
+     - final, extracted
+     - +1.33
+     - 0
+     - +3.75
+     - 6 tracks
+     - 0
+     - 69,922 cells, 25.3% SLVT
+     - grade_trial.rst
+   * - grade-trial-3
+     - no skew on purpose in the tree builder
+     - final
+     - +1.33
+     - 0
+     - +3.75
+     - 
+     - 0
+     - 
+     - grade_trial.rst
+   * - grade-trial-4
+     - no skew bound
+     - final
+     - +17.61
+     - 0
+     - +5.35
+     - 
+     - 0
+     - 
+     - grade_trial.rst
+   * - grade-trial-5
+     - tree kept as built
+     - final
+     - +20.14
+     - 0
+     - +4.88
+     - 
+     - 0
+     - 69,788 cells, 25.2% SLVT
+     - grade_trial.rst
+   * - grade-trial-6
+     - tree kept, gate cloning
+     - final
+     - +19.95
+     - 0
+     - +5.53
+     - 
+     - 0
+     - 70,531 cells, 24.2% SLVT
+     - grade_trial.rst
+   * - grade-1
+     - grade flow, 4 threads: cloning, double spacing on read data nets
+     - final
+     - +12.25
+     - 0
+     - +4.07
+     - 18 tracks
+     - 0
+     - 
+     - grade_trial.rst
+   * - grade-2
+     - and on the configuration broadcast
+     - final
+     - +6.61
+     - 0
+     - +4.85
+     - 89 tracks
+     - 0
+     - 
+     - grade_trial.rst
+   * - grade-3
+     - unit gates held out of cloning, slew repair after hold
+     - final
+     - +15.19
+     - 0
+     - +5.53
+     - 70 tracks
+     - 0
+     - 71,719 cells, 26.1% SLVT
+     - grade_trial.rst, grade.rst
+   * - grade-3, rules off
+     - grade-3 with ROUTE_RULES=0
+     - final
+     - +19.92
+     - 0
+     - +6.27
+     - 
+     - 0
+     - 
+     - grade.rst
+   * - grade-4
+     - cloning of the bus pipes' gates only
+     - final
+     - -3.81
+     - -10.28
+     - +9.25
+     - 
+     - 
+     - 
+     - grade_trial.rst
+   * - grade-5
+     - no cloning, unit gates held
+     - final
+     - +24.28
+     - 0
+     - +5.72
+     - 
+     - 
+     - 69,658 cells, 27.1% SLVT
+     - grade_trial.rst
+   * - grade-6
+     - no cloning, nothing held
+     - final
+     - -38.60
+     - -392.53
+     - +4.00
+     - 
+     - 
+     - 69,334 cells, 25.7% SLVT
+     - grade_trial.rst
+   * - grade-7
+     - grade-6 with lane groups in the distribution stage (RTL)
+     - final
+     - +9.49
+     - 0
+     - +4.34
+     - 
+     - 
+     - 69,301 cells, 25.7% SLVT
+     - grade_trial.rst
+   * - grade-8
+     - grade-7 with the output queue formed for both values of m_axis_tready (RTL)
+     - final
+     - +14.47
+     - 0
+     - +5.35
+     - 
+     - 0
+     - 70,408 cells, 26.4% SLVT
+     - grade_trial.rst
+   * - grade-9
+     - grade-8 with power recovery
+     - final
+     - +19.26
+     - 0
+     - +6.06
+     - 
+     - 
+     - 70,407 cells
+     - grade_trial.rst
+   * - grade-10
+     - grade-8 with the south pins' shapes set in the floorplan
+     - final
+     - -97.19
+     - -170.92
+     - -0.85
+     - 
+     - 
+     - 
+     - grade_trial.rst
+   * - grade-11
+     - grade-10 with the shift-mode hold buffers taken out where they cost func setup
+     - final
+     - +21.39
+     - 0
+     - -0.70
+     - 
+     - 
+     - 
+     - grade_trial.rst
+   * - grade-12
+     - grade-8 with the south pins' shapes set in the last stage: the grade's layout
+     - final
+     - +14.47
+     - 0
+     - +5.35
+     - 
+     - 0
+     - 70,408 cells, 26.4% SLVT
+     - grade.rst
+   * - r21-rebuild
+     - clean checkout of cd38423, make layout eco reset-eco
+     - three layouts of release 2.1, byte for byte as its release run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README (section Grades)
