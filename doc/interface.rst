@@ -137,9 +137,9 @@ Ports
 All outputs come from registers. Every control output (the valid, ready and
 sideband outputs) is 0 while its domain is in reset, from the edge after the
 first one at which the logic samples its reset (section "Reset entry"), and
-s_axis_tready one edge earlier in the hand-off. m_axis_tdata, m_axis_tuser
-and m_axis_tlast are only meaningful while m_axis_tvalid is high. In the
-hand-off no port accepts a transfer while the logic behind it is in reset. The timing budgets are those of the specification: 300 ps of input
+s_axis_tready one edge earlier. m_axis_tdata, m_axis_tuser
+and m_axis_tlast are only meaningful while m_axis_tvalid is high. No port
+accepts a transfer while the logic behind it is in reset. The timing budgets are those of the specification: 300 ps of input
 delay on the s_axis inputs and m_axis_tready, 335 ps of output delay on the
 m_axis outputs and s_axis_tready, 2.5 ns on tel_data and tel_valid. We give
 the sideband outputs 335 ps as well. The scan ports (scan_en, scan_in and
@@ -166,16 +166,17 @@ clk_core rising edges: E1 is the first edge that samples rst_core_n low and
 R1 the first edge that samples it high again. The logic behind s_axis and
 m_axis samples its reset at E5 and at every edge up to and including R4, and
 is out of reset from R5 on. An output's value "at" an edge is the one that
-edge samples, registered at the edge before. The hand-off (release 2.1)
-clears s_axis_tready one edge ahead of the reset, so that no beat completes
-its handshake at an edge at which the logic samples its reset.
+edge samples, registered at the edge before. The block (release 2.1's
+hand-off and release 3.0) clears s_axis_tready one edge ahead of the reset,
+so that no beat completes its handshake at an edge at which the logic
+samples its reset.
 
 .. list-table::
    :header-rows: 1
 
    * - edges
-     - s_axis_tready, hand-off (release 2.1)
-     - s_axis_tready, frozen RTL (release 2.0)
+     - s_axis_tready (release 2.1's hand-off and release 3.0)
+     - s_axis_tready, release 2.0 and release 2.1's frozen RTL
    * - E1 to E4
      - as without the reset
      - the same
