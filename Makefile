@@ -470,7 +470,8 @@ column-check:
 # SIGN-OFF
 # Sign-off runs take most of the memory, so they are held to four jobs.
 SIGNOFF_CONFIG := signoff/dcu_1500.toml
-ci-function:
+# The configuration's corners read the updated kit's extraction rules, so the kit comes first.
+ci-function: $(KIT_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: $(BUILD_DIR)/place.odb
