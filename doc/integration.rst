@@ -161,7 +161,7 @@ M5 straps at a 2.7 um pitch over the memory.
 Sign-off holds every M9 strap at the supply along its length. The
 workload's average power at 666.6 ps is 359.4 mW, the memories counted at
 1.5 mW for each 2048x39 and 0.5 mW for each 64x64 (signoff-30-record), and
-the README gives the worst static drop of the release sign-off. At TT, with the activity of the
+the worst static drop in the block is 2.55% (17.9 mV) (signoff-30). At TT, with the activity of the
 bench's sustained workload at 666.6 ps, the standard cells draw 60.61 mW
 while frames stream and 0.947 mW with no frame in flight, 1.6% of full load
 (make check-power, run grade-12). Release 2.1's hand-off drew 52.60 and

@@ -845,3 +845,23 @@ flow.
      - 
      - 
      - README (section Grades)
+   * - signoff-30-record
+     - grade-12's layout, --record (bench, size, placement, routing, power, slack, sdc, exceptions, constrained, clocks)
+     - 10 groups passed; 19 figures recorded
+     - +14.58
+     - 0
+     - +4.73
+     - 
+     - 
+     - 70,408 cells
+     - grade.rst
+   * - signoff-30
+     - clean checkout of commit 10f2f30, empty build folder, make signoff SIGNOFF_ARGS="--release"
+     - SIGNOFF PASS, 31 checks, 11 of 11 faults, 21 of 21 recorded figures; layout byte for byte grade-12
+     - +14.58
+     - 0
+     - +4.73
+     - 
+     - 0
+     - 70,408 cells, 26.4% SLVT; IR 2.55%
+     - README (section Status)
