@@ -7,7 +7,8 @@ cases 15 to 17. The clock gating of release 2.0 was reviewed the same way,
 from the requirements and the revised plan alone, before its RTL (rows 39
 to 47), and so were the spare cells and the reset-entry ECO of release 2.1
 (rows 48 to 54, row 45 updated) and the 1.5 GHz speed grade of release 3.0
-(rows 55 to 61). Each row gives the failing case, its severity, the fix that
+(rows 55 to 61), and the two-grade build of release 3.1 (rows 62 to 71, row
+57 updated). Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=...``), and the
 state of each run is in the README.
@@ -346,8 +347,8 @@ its scan-enable finding is row 24.
    * - 57
      - Folding the reset-entry fix into rtl/ and changing the flow means that the head of the repository no longer rebuilds release 2.1's three databases.
      - serious
-     - Not changed. The grade is a new tape-out and no ECO of the frozen design, so the rule that an ECO leaves the frozen RTL and scripts as they are does not bind it. The repository builds one grade. Release 2.1 rebuilds from its own commit, which the README names, and that commit's layouts were rebuilt and compared with the release run's.
-     - the README's rebuild of release 2.1 (runs/grade_trial.rst)
+     - Release 3.0 built one grade. From release 3.1 both grades build from the head of the main line with one flow (section "Two grades"): the 1.35 GHz grade as a new tape-out of the current RTL with its own frozen layout and kit-update ECO, and the 1.5 GHz grade. Release 2.1's frozen design and ECOs still rebuild from commit cd38423, which the README names.
+     - make signoff (three layouts, three sign-offs); the README's rebuild of release 2.1 (runs/grade_trial.rst)
    * - 58
      - The tree builder's gate cloning also copies unit gates, whose clones sit on the ungated trunk, so the always-on part of the tree grows and idle power rises.
      - minor
@@ -368,6 +369,56 @@ its scan-enable finding is row 24.
      - minor
      - The plan gives the queue depth (8), the write-back 5 cycles after the pixel enters the lane, and the sum of 13 beats against the recurrence of 40.
      - the column-order assertion in every bench run
+   * - 62
+     - The crosstalk-bound hold pads had three rules in the plan, took setup slack down to 40 ps without the stage's margin, and an endpoint missing from a session's timing (a D pin timed only in shift mode) read as unlimited setup, so an HB4 could take 100 ps of func setup in the last stage, after which nothing repairs.
+     - serious
+     - One rule for the last stage and the ECO (flow/bound_hold.tcl): the smallest HB cell that covers the deficit, else the largest that the worst setup slack over both modes and three corners can take, with the cell's SS delay at a slow slew plus 20 ps; an endpoint missing from the timing counts at 100 ps, the listing's bound. Endpoints left are reported.
+     - each layout's reports/final_repair.txt and eco_crosstalk_hold.txt; the flow's timing after the last stage; make crosstalk before and after (runs/two_grades.rst)
+   * - 63
+     - The 1.35 GHz frozen layout is laid out from the current RTL and scripts, not from release 2.1's frozen design, and a later change of a shared script reshapes it.
+     - serious
+     - Not changed: release 3.1 is a new tape-out of the 1.35 GHz grade, frozen at this release, and the ECO's [frozen] reference is the frozen layout that the same run builds. After a release a change to the grade is made as an ECO. Release 2.1's frozen design and its ECOs rebuild from commit cd38423.
+     - the release run from a clean checkout (three layouts); the README's rebuild of release 2.1
+   * - 64
+     - The 1.35 GHz grade's full-load limit of 55.2 mW takes over the 5% that the 1.5 GHz limit grants for the shorter period, and is 4% over release 2.1's 53.06 mW, with no measured reason.
+     - serious
+     - Kept as a budget of the plan, not of the specification, which limits idle power only (15% of full load and, from release 2.0, 1.0 mW). The measured full load of each layout and its difference from release 2.1's 52.60 mW are recorded with their cause. The integration figure of the 1.5 GHz grade is corrected to 15.2% over release 2.1.
+     - make check-power on the frozen and ECO layouts (runs/two_grades.rst)
+   * - 65
+     - The plan's CI paragraph ran the layout checks on the ECO layout only, leaving the frozen and 1.5 GHz layouts without the early sign-off, the floorplan and scan check and the fail conditions of CI.
+     - serious
+     - CI runs the early sign-off, the floorplan and scan check and the sign-off's layout checks on the frozen and the 1.5 GHz layouts, and the same with the frozen check on the ECO layout; the plan now says so.
+     - make ci (three streams)
+   * - 66
+     - The frozen layout's margins (20 ps at SS, SLVT 24%) had no check, and the ECO's rules let a resized frozen cell be legalized, which moves it and stops the ECO.
+     - minor
+     - make check-margins holds the frozen layout to 20 ps at func SS on every path and SLVT at most 24%. The ECO resizes only within a footprint, removes no buffer, rebuilds no logic, and locks every frozen cell while new cells are legalized.
+     - make check-margins and its planted fault margin_short; the ECO's change report (0 moved, 0 removed)
+   * - 67
+     - The period has three sources (make, the sign-off vars, the design file), and the checks that run once run at one clk_tel to clk_core ratio; the enable path's budget was given at 740.7 ps only.
+     - minor
+     - The sign-off's constraint check holds each mode's period to the locked limits and its bench check holds the benches to the design file; CI checks designs/dcu_1500.json against design.json. The 1.5 GHz sign-off runs the locked bench, wake-up and reset-entry sets at 666.6 ps, so both ratios run. The enable path's budget is given for both grades.
+     - signoff/dcu.toml and signoff/dcu_1500.toml (sdc, bench); make ci-function
+   * - 68
+     - Static IR drop and equivalence were listed among the own checks, and the third stream of make signoff could start a third sign-off.
+     - minor
+     - IR drop is the sign-off's check and is taken from it; equivalence of each routed netlist is the project's own proof with the equivalence tool, beside the sign-off's. The own-check stream starts no sign-off. Peak memory per stream was not recorded.
+     - make signoff's step logs
+   * - 69
+     - The hand-off left out the frozen database and a record of the update's timing change, and the constraints read the period from a variable that integration would not have.
+     - minor
+     - The frozen layout is built and signed off by make signoff (signoff/dcu.toml), the update's timing change by path class is recorded, and the hand-off constraints are written by the timer with the period as a value.
+     - views/1350/dcu_func.sdc and views/1500/dcu_func.sdc (create_clock with the period); make eco-timing (runs/two_grades.rst)
+   * - 70
+     - The skew aim of 35 ps read as a verdict on every layout, and the section on two grades left placement out of the ECO's [frozen] table.
+     - minor
+     - The aim is a figure, listed in signoff/pending where missed; the [frozen] table keeps placement, which covers the macros.
+     - make check-skew; signoff/dcu_eco.toml
+   * - 71
+     - The pin check and the lockstep read release 2.1's abstract and RTL from the history, so a shallow checkout cannot run them.
+     - minor
+     - Not changed: the repository is used as a full clone, as CI's checkout is; the README says that both targets need the history.
+     - make check-pins and make lockstep in CI
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every

@@ -1,24 +1,28 @@
 DCU integration notes
 =====================
 
-The DCU is delivered as a hard block in two speed grades. Release 3.0,
-this repository's grade, runs clk_core at 666.6 ps (1.5 GHz) at the slow
-corner and is built on the late kit update from synthesis on. Its GDS, LEF,
-Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of
-each mode come from ``make views`` under build/dcu/views, and the abstracts
-that integration reads are committed under views/ (LEF, Liberty, SDC).
-Release 2.1, the 1.35 GHz grade (740.7 ps), is rebuilt from its own commit
-with its views. Ports, packets and registers are in the interface notes
-(doc/interface.rst).
+The DCU is delivered as a hard block in two speed grades, both built from
+one checkout from release 3.1 on. The 1.35 GHz grade runs clk_core at
+740.7 ps at the slow corner. Its layout is built on the installed kit,
+frozen, and then takes the late kit update by ECO, and the ECO layout is
+its hand-off. The 1.5 GHz grade runs clk_core at 666.6 ps and is built on
+the late kit update from synthesis on. For each grade ``make views``
+writes the GDS, LEF, Liberty at the slow, typical and fast corners,
+netlist, SPEF and the SDC of each mode, under build/dcu_eco/views for the
+1.35 GHz grade (``GRADE=1350``) and under build/dcu_1500/views for the
+1.5 GHz grade (``GRADE=1500``). The abstracts that integration reads (LEF,
+Liberty, SDC) are committed under views/1350 and views/1500. Release 2.1's
+hand-off is still rebuilt from commit cd38423 with its views. Ports,
+packets and registers are in the interface notes.
 
-The grade is a drop-in for release 2.1's hand-off: the outline, every
+Both grades are drop-ins for release 2.1's hand-off: the outline, every
 pin's place, layer and shape, the pin order and the supply pins are those
-of release 2.1's abstract (the LEF is byte for byte the same, and make
-check-pins compares the layout with it), and every port behaves cycle for
-cycle as in release 2.1's hand-off (make lockstep). What changes is the
-clock period, the clock's insertion at the ports, the power, and the
-reset's minimum length in ns, which stays 64 clk_core cycles (42.7 ns at
-666.6 ps).
+of release 2.1's abstract (release 3.0's LEF was byte for byte the same,
+and make check-pins compares each layout with it), and every port behaves
+cycle for cycle as in release 2.1's hand-off (make lockstep). What differs
+between the grades is the clock period, the clock's insertion at the
+ports, the power, and the reset's minimum length in ns, which stays 64
+clk_core cycles (47.4 ns at 740.7 ps, 42.7 ns at 666.6 ps).
 
 Pins
 ----
@@ -84,12 +88,14 @@ registers, midway between the early and the late arrival, as in the
 specification. The parent balances its registers at the block's ports
 against that mean arrival.
 
-The figures below are from the OpenRCX extraction of the grade's layout
-(run grade-12), one session per corner (``make check-skew`` and
-build/dcu/timing), over the 17,728 clk_core register clock pins (the spare
+The figures below are from the OpenRCX extraction of release 3.0's
+1.5 GHz layout (run grade-12), one session per corner (``make
+check-skew``), over the 17,728 clk_core register clock pins (the spare
 flops included) and the 56 memory clock pins, and over the 165 clk_tel
 registers. Insertion is the late arrival from the clock pin with the 5%
-derate, skew the worse of the late and early spreads.
+derate, skew the worse of the late and early spreads. The same figures of
+each grade's release 3.1 hand-off layout, the 1.35 GHz grade's ECO layout
+included, are given in the README's table for that grade.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +122,7 @@ derate, skew the worse of the late and early spreads.
      - 130.1 ps, 137.4 to 140.0 ps
 
 Release 2.1's hand-off had a mean arrival of 394.4 ps at SS, so a parent
-balanced for it sees the grade's clock 14.0 ps earlier at the slow corner.
+balanced for it sees the clock of grade-12 14.0 ps earlier at the slow corner.
 The block gates the clock of most registers between frames, which the
 parent cannot see at the ports.
 
@@ -158,15 +164,18 @@ M6 straps of 0.288 um and M5 straps of 0.12 um at 5.4 um, and M1 and M2
 rails on every row. Each memory's M4 supply pins are joined to the grid by
 M5 straps at a 2.7 um pitch over the memory.
 
-Sign-off holds every M9 strap at the supply along its length. The
-workload's average power at 666.6 ps is 359.4 mW, the memories counted at
-1.5 mW for each 2048x39 and 0.5 mW for each 64x64 (signoff-30-record), and
-the worst static drop in the block is 2.55% (17.9 mV) (signoff-30). At TT, with the activity of the
-bench's sustained workload at 666.6 ps, the standard cells draw 60.61 mW
-while frames stream and 0.947 mW with no frame in flight, 1.6% of full load
-(make check-power, run grade-12). Release 2.1's hand-off drew 52.60 and
-0.663 mW at 740.7 ps. Between frames the clocks of the unit's branches stop,
-so the idle figure depends on the gating.
+Sign-off holds every M9 strap at the supply along its length. In release
+3.0's 1.5 GHz layout the workload's average power at 666.6 ps is 359.4 mW,
+the memories counted at 1.5 mW for each 2048x39 and 0.5 mW for each 64x64
+(signoff-30-record), and the worst static drop in the block is 2.55% (17.9
+mV) (signoff-30). At TT, with the activity of the bench's sustained
+workload at 666.6 ps, its standard cells draw 60.61 mW while frames stream
+and 0.947 mW with no frame in flight, 1.6% of full load (make check-power,
+run grade-12). Release 2.1's hand-off drew 52.60 and 0.663 mW at 740.7 ps.
+Between frames the clocks of the unit's branches stop, so the idle figure
+depends on the gating. The power of each grade's release 3.1 hand-off
+layout is given in the README's table for that grade, and the limits of
+both grades in the specification (section "Power").
 
 The parent must hold every M9 strap of each net at the supply along its
 length. The drop in the parent's own grid up to those straps comes on top
@@ -203,8 +212,9 @@ the scan chains with D tied low, on their unit's gated clock, except one
 each on the always-on branch in the input and output stages and one on
 clk_tel in the notch. A fix that takes a gated spare flop must also add the
 flop's change condition to that gate's enable. The placement's list of
-spares is build/dcu/reports/spares.txt, and make check-spares holds the
-layout to it.
+spares is reports/spares.txt in the placement's build folder (build/dcu
+for the 1.35 GHz grade, whose ECO moves no spare, and build/dcu_1500 for
+the 1.5 GHz grade), and make check-spares holds each layout to it.
 
 Test mode
 ---------
@@ -217,8 +227,9 @@ Test mode
   from scan_in to scan_out. Chain 31 is clocked by clk_tel and the others by
   clk_core. A chain may invert its data, since the scan flops have only an
   inverted output. The chain lengths and inversions are written next to the
-  routed database (build/dcu/scan/chains.txt). The spare flops shift
-  like every other flop.
+  routed database (scan/chains.txt under build/dcu_eco for the 1.35 GHz
+  grade's hand-off and under build/dcu_1500). The spare flops shift like
+  every other flop.
 * In test_mode the memories are disabled. The reset synchronizers are on
   the chains and are not bypassed.
 * Shifting leaves every flop in an arbitrary state. To leave test mode
@@ -245,8 +256,11 @@ What the views leave out
 * The Liberty models read a gate whose two inputs carry one signal as the
   sign-off reads it, one input at a time (since release 1.2).
 * Crosstalk is in no view. Under the project's bound (coupling counted
-  twice at SS, left out at FF) setup inside the block goes negative by up
-  to 85.9 ps on 257 func endpoints, mostly on the configuration broadcast,
-  and hold at the s_axis_tdata inputs by up to 14.5 ps on 48 endpoints
-  (runs/grade.rst). The parent's own nets along the block's pin edges
+  twice at SS, left out at FF) setup inside release 3.0's 1.5 GHz layout
+  (run grade-12) goes negative by up to 85.9 ps on 257 func endpoints,
+  mostly on the configuration broadcast, and hold at the s_axis_tdata
+  inputs by up to 14.5 ps on 48 endpoints (runs/grade.rst). From release
+  3.1 every layout pads the hold endpoints that go negative under the
+  bound, where their setup slack allows, and the 1.35 GHz grade does so
+  again in its ECO. The parent's own nets along the block's pin edges
   couple to the pins' wires, which the block's extraction does not see.

@@ -12,13 +12,16 @@ updates every column residual from the blind rows and those statistics, and
 blends it toward the last shutter calibration. Telemetry arrives on its own
 clock, ``clk_tel``.
 
-The block is hardened flat as one level, ``dcu``, on ASAP7 at 666.6 ps
-(1.5 GHz) at the slow corner (SS, 0.63 V, 100 C), on the late kit update
-(release 3.0, section "Speed grade of 1.5 GHz"). Release 2.1 is the same
-block at 740.7 ps (1.35 GHz), built on the installed kit and changed by the
-kit-update and reset-entry ECOs; sections "Late kit update", "Spare cells"
-and "Reset-entry ECO" describe that release. The ports, packets and
-registers are specified in the interface notes (doc/interface.rst). This
+The block is hardened flat as one level, ``dcu``, on ASAP7 in two speed
+grades, both closed at the slow corner (SS, 0.63 V, 100 C) and built from
+one checkout (section "Two grades"). The 1.35 GHz grade runs clk_core at
+740.7 ps. Its layout is built and frozen on the installed kit and then
+takes the late kit update by ECO, and the ECO layout is the hand-off
+(sections "Late kit update" and "Spare cells"). The 1.5 GHz grade runs at
+666.6 ps and is built on the updated kit from synthesis on (section "Speed
+grade of 1.5 GHz"). Release 2.1 was the 1.35 GHz grade alone, with the
+reset-entry ECO of section "Reset-entry ECO", whose fix is now in the RTL.
+The ports, packets and registers are specified in the interface notes. This
 document is the specification of the function, the pipeline, the floorplan
 and the clocking.
 
@@ -436,7 +439,7 @@ Clocks, resets and modes
      - value
    * - clk_core
      - clock port
-     - 666.6 ps in func (release 2.1: 740.7 ps), 4.0 ns in shift; setup uncertainty 20 ps, hold 8 ps
+     - 740.7 ps in func in the 1.35 GHz grade and 666.6 ps in the 1.5 GHz grade, 4.0 ns in shift; setup uncertainty 20 ps, hold 8 ps
    * - clk_tel
      - clock port
      - 5.0 ns in func, 4.0 ns in shift; setup uncertainty 150 ps, hold 8 ps; asynchronous to clk_core
@@ -676,10 +679,11 @@ boundary:
   always-on branch. The compare opens the reader's gate for edge n+1, at
   which the reader pops the word, as in release 1.2, and word valid keeps it
   open for the update of the temperatures and the shutter flag at n+2. Words
-  arrive at most once a clk_tel cycle (6.75 clk_core cycles), and each opens
-  the reader's gate on its own, in any cycle of a wake-up for a beat, so no
-  word is lost. At full telemetry rate the reader runs two cycles in seven,
-  and the unit branches stay off.
+  arrive at most once a clk_tel cycle of 5 ns, which is 6.75 clk_core cycles
+  at 740.7 ps and 7.5 at 666.6 ps. Each word opens the reader's gate on its
+  own, in any cycle of a wake-up for a beat, so no word is lost. At full
+  telemetry rate the reader runs for two of those cycles, and the unit
+  branches stay off.
 * A reset of clk_core alone. The port reaches the always-on synchronizer,
   and the internal reset enables every gate, so every flop is reset. In the first cycle after the reset ends the ready register is 0 and
   sees the port as in any idle cycle.
@@ -695,7 +699,8 @@ boundary:
 The enable path starts at registers clocked about 200 ps after the gates at
 SS and ends at the gates' latches, and its OR gathers terms from the whole
 band, from the east edge to the west gate. That leaves it about 430 ps at
-SS, which the layout must show at every corner, on both layouts. Of the
+SS at 740.7 ps and about 356 ps at 666.6 ps, which every layout of its
+grade must show at every corner. Of the
 2.81 mW of idle power at release 1.2, 0.80 mW lay outside the three
 branches (the tree above the gates, leakage and the rest), and the
 always-on branch adds its 16 registers and their wire, so we expect 0.85 to
@@ -766,15 +771,18 @@ reset path of every flop in functional mode too.
 Power
 -----
 
-Full-load power is the workload's average while frames stream. Idle power
+Full-load power is the workload's average while frames stream, at TT at
+the grade's period. It is at most 55.2 mW in the 1.35 GHz grade and at most
+61.4 mW in the 1.5 GHz grade, as derived in section "Two grades". Idle power
 is standard-cell power with no frame in flight, after the drift update and
 before the next start of frame. It must be at most 15% of full load and,
-from release 2.0, at most 1.0 mW at TT on both layouts. Every gate but the
-always-on one is off then. Full-load power may rise by at most 1% over
-release 1.2's 52.53 mW at release 2.1, and is at most 61.4 mW in the
-1.5 GHz grade (section "Speed grade of 1.5 GHz"). SLVT cells are at most 28% of
-all cells. Static IR drop is at most 3% per rail with 1.5 mW per 2048x39
-macro and 0.5 mW per 64x64 macro.
+from release 2.0, at most 1.0 mW at TT on every layout (the frozen layout,
+its ECO and the 1.5 GHz layout). Every gate but the always-on one is off
+then. Release 2.1's ECOs were held by the 1% rule, under which full-load
+power could rise by at most 1% over release 1.2's 52.53 mW. The rule does
+not carry over to release 3.1. SLVT cells are at most 28% of all cells.
+Static IR drop is at most 3% per rail with 1.5 mW per 2048x39 macro and
+0.5 mW per 64x64 macro.
 
 Late kit update
 ---------------
@@ -791,13 +799,18 @@ replaces any banned master, and repairs only what that timing shows: setup
 at endpoints under 10 ps, hold at endpoints under 6 ps (flat timing at the
 parent can read hold inside a block a few ps worse than the block alone),
 and any slew or capacitance violation. Hold cells take no setup slack below
-the setup margin. Only new and resized cells are legalized, and only their
-nets are routed again. The same layout is also timed at the fast corner
-with every coupling capacitance left out, the hold side of the crosstalk
-bound, and each endpoint that goes negative there gets one delay cell in
-front of it, since less coupling cannot add delay. Where nothing is under a
+the setup margin. Only new cells are legalized, and only the nets of new and
+resized cells are routed again. The same layout is also timed at the fast
+corner with every coupling capacitance left out, the hold side of the
+crosstalk bound, and each endpoint that goes negative there gets one delay
+cell in front of it where its setup slack can take the cell (section "Two
+grades" gives the rule), since less coupling cannot add delay. Where nothing is under a
 margin or under the bound, the ECO changes no cell. Its repairs move no cell
-of the frozen layout, and it stops if one moves. At release 2.0 it adds 8
+of the frozen layout, and it stops if one moves. The ECO's sign-off
+configuration holds it to the frozen layout with its [frozen] check, which
+covers ports, pins, pin order, outline, logic, clock tree and placement.
+Its goals allow no cell of the frozen layout to be moved or removed, so the
+check also covers the macro placement. At release 2.0 the ECO adds 8
 delay cells in front of column-table write-data pins (run eco-5), and at
 release 2.1 5 (run eco-6).
 
@@ -974,10 +987,13 @@ RTL with the reset-entry fix, which release 3.0 folds into rtl/. Every port
 behaves cycle for cycle as in release 2.1, and the outline (554.364 x
 420.120 um), the pins, their layers and their order are those of release
 2.1's abstract, so the chip's integration does not change. Every other
-limit is the 1.35 GHz grade's (signoff/dcu_1500.limits.toml). The block is
+limit is the 1.35 GHz grade's (signoff/dcu_1500.limits.toml), except the
+full-load power limit, which differs between the grades (section "Two
+grades"). The block is
 a new tape-out, so it is built on the updated kit from synthesis on and
-needs no kit-update ECO. The 1.35 GHz grade stays release 2.1 and is
-rebuilt from its own commit.
+needs no kit-update ECO. From release 3.1 both grades build from the head
+of the main line (section "Two grades"), and release 2.1's hand-off is
+still rebuilt from commit cd38423.
 
 We first laid out the release 2.1 RTL, with the reset-entry fix, at 666.6
 ps on the updated kit with the release 2.1 flow (runs/grade_trial.rst). The
@@ -1129,7 +1145,7 @@ At the same energy per frame, full-load power scales with the clock:
 release 2.1's 52.60 mW x 1.5 / 1.35 = 58.4 mW. The grade's limit is that
 figure plus 5% for the larger cells and SLVT share that the shorter period
 takes, 61.4 mW at TT. The 1% rule of section "Power" held release 2.1's
-ECOs to the frozen layout and does not apply to a new tape-out.
+ECOs to release 1.2's 52.53 mW and does not apply to a new tape-out.
 Idle power is leakage and the always-on part of the tree, which also
 scales with the clock. Release 2.1's 0.663 mW becomes about 0.74 mW, plus
 the leakage of the larger SLVT share (19.2% to about 24%) and the larger
@@ -1163,6 +1179,156 @@ broadcast negative under the bound, the next step is a layer change of
 those nets to M6 and M7, whose pitch is wider.
 
 For integration, the grade keeps pins and outline but not every figure:
-the clock insertion, the power at full load (about 11% more) and the
+the clock insertion, the power at full load (release 3.0's 60.61 mW is
+15.2% over release 2.1's 52.60 mW) and the
 reset's minimum length in ns (64 clk_core cycles are 42.7 ns at 666.6 ps)
 change, and the integration notes give the grade's values.
+
+Two grades
+----------
+
+Release 3.1 builds and signs off both speed grades from one checkout with
+one flow. The grade is a make variable, ``GRADE``, of 1350 or 1500, and no
+script is copied for a grade. Both grades share the RTL (rtl/), the
+floorplan and outline (554.364 x 420.120 um), the pins with their layers
+and order (release 2.1's abstract of commit a97eba2, which make check-pins
+reads), the macro placement, the spares, the clock structure (the tree kept
+as built, no cloning), the routing rule (double spacing on the rd_out nets
+and the configuration broadcast), every script, and the don't-use list of
+the banned masters from synthesis on. The grade selects the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.35 GHz grade
+     - 1.5 GHz grade
+   * - clk_core period in func mode
+     - 740.7 ps
+     - 666.6 ps
+   * - kit of the layout
+     - the installed kit, then the late kit update by ECO on the frozen routed database
+     - the updated kit from synthesis on
+   * - extraction rules
+     - the installed kit's for the frozen layout, the updated kit's for the ECO layout
+     - the updated kit's
+   * - build folders
+     - build/dcu (frozen), build/dcu_eco (ECO)
+     - build/dcu_1500
+   * - design file for sign-off
+     - design.json
+     - designs/dcu_1500.json, which is design.json at 0.6666 ns, written by scripts/grade_design.py
+   * - sign-off configurations
+     - signoff/dcu.toml (frozen), signoff/dcu_eco.toml (ECO, whose [frozen] table holds ports, pins, pin order, outline, logic, clock tree and placement to the frozen layout, with goals of 0 cells moved and 0 removed)
+     - signoff/dcu_1500.toml
+   * - locked limits included
+     - signoff/dcu.limits.toml
+     - signoff/dcu_1500.limits.toml
+   * - full-load power limit at TT at the grade's period
+     - 55.2 mW
+     - 61.4 mW
+   * - hand-off
+     - the ECO layout
+     - the grade's layout
+   * - committed abstracts
+     - views/1350
+     - views/1500
+
+The constraints take the clk_core period from one variable,
+``CORE_PERIOD_PS``, which make sets and each sign-off mode passes in its
+vars. The crossing bounds are one functional period of the grade. The
+sign-off's constraint check holds each mode's period to the locked limits,
+and its bench check holds the benches to the design file's period, so a
+mismatch between make, the vars and the design file fails there. The hand-off
+constraints are written by the timer with the period as a value. The
+1.5 GHz sign-off runs the locked bench, the wake-up sets and the reset-entry
+bench at 666.6 ps, and the checks that run once run them at 740.7 ps, so
+both ratios of clk_tel to clk_core are simulated.
+
+Both grades now share release 3.0's changes (the reset-entry fix, the
+distribution stage's lane groups and the output queue's two-way pointers in
+the RTL, and the routing rule), so the 1.35 GHz grade takes the 1.5 GHz
+grade's limit at the same energy per frame: 61.4 mW x 1.35 / 1.5 = 55.26
+mW, rounded down to 55.2 mW. The 1% rule of section "Power" held release
+2.1's ECOs to release 1.2's 52.53 mW and does not carry over. Release 2.1's
+hand-off drew 52.60 mW (run reset-1). Idle power is at most 15% of full
+load and at most 1.0 mW in both grades.
+
+The 1.35 GHz frozen layout keeps the margins of section "Late kit update"
+(at least 20 ps of extracted setup slack at SS on wire-dominated paths, and
+SLVT at most 24%), so that the ECO has room, and the flow's stages repair
+with a 20 ps setup margin. make check-margins holds the whole frozen layout
+to both, the 20 ps on every path at func SS. Release 2.1's update moved the
+broadcast by at least 25 ps, so the ECO is expected to repair setup on
+paths that keep only the 20 ps. The kit-update ECO (flow/eco.tcl) runs on the
+frozen routed database as at release 2.1. It extracts the frozen layout
+with the updated rules and times it one mode and corner a session, replaces
+any banned master (none is expected, since they are don't-use from
+synthesis on), and repairs only where that timing shows it, with margins of
+10 ps for setup and 6 ps for hold. A frozen cell may be resized only to a
+cell of the same footprint (another threshold voltage), and no buffer is
+removed and no cone of logic rebuilt. Every frozen cell is locked while the
+new cells are legalized into free sites, and only the nets of new and
+resized cells are routed again, so no frozen cell is moved or removed. The reset-entry ECO of release 2.1 is not rebuilt, because its
+fix is in rtl/.
+
+The crosstalk bound is an estimate, and its hold side is the fast corner
+with every coupling capacitance left out, in both modes. Each layout's last
+step pads every hold endpoint that goes negative under it with one delay
+cell (HB1 to HB4 xp67, RVT), by one rule for the last stage and the ECO
+(flow/bound_hold.tcl): the smallest cell that covers the deficit, or else
+the largest that the endpoint's worst setup slack over both modes and three
+corners can take, or none. A cell covers its fastest arc at FF less 4 ps
+(9, 16, 24 and 32 ps) and costs its SS delay at a slow input slew plus the
+last stage's setup margin of 20 ps (68, 83, 100 and 119 ps of setup slack).
+The timing lists only endpoints under 100 ps, and one missing from it is
+taken at 100 ps. Endpoints left are reported with their figures. The 1.5 GHz grade pads in its
+last stage (flow/finish.tcl), which release 3.0 left at -14.5 ps on 48
+s_axis_tdata endpoints (run grade-12). The 1.35 GHz grade pads in its last
+stage and again in the ECO at the updated rules (flow/bound_hold.tcl). The
+bound's figures before and after are recorded on both hand-off layouts.
+
+The own checks run on the layouts as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - runs on
+     - checks
+   * - all three layouts (frozen, ECO, 1.5 GHz)
+     - floorplan, clk_core skew (60 ps at every corner; the aim of 35 ps at SS is a figure), cells and banned masters (SLVT at most 28%), spares, pins against release 2.1's abstract, scan shift through the 32 chains at 250 MHz, idle and full-load power at TT at the grade's period with the layout's own extraction rules, power by branch, equivalence of the routed netlist with the RTL, the reset-entry bench on the netlist, and the crosstalk bound
+   * - the frozen layout also
+     - the margins for the ECO (make check-margins: 20 ps at func SS, SLVT at most 24%)
+   * - the ECO layout also
+     - the frozen comparison: make check-floorplan against the frozen layout, and the sign-off's [frozen] check
+   * - once, since both grades share the RTL
+     - the four-state check, the gate bench (idle clock edges), the lockstep with release 2.1's hand-off RTL (22 runs), the reset-entry bench on the RTL, and the column-order check
+
+The floorplan, skew, cells, spares, pins, scan, power, timing and margin
+checks each have a planted fault in the layout's sign-off configuration
+that must fail them. Power by branch and the crosstalk bound give figures
+only. Static IR drop (at most 3%) and the sign-off's own equivalence are
+checks of the sign-off and are not repeated.
+
+The whole run (make signoff) builds the three layouts, the two grades side
+by side and the ECO after the frozen layout. It then runs three streams at
+once: the 1.5 GHz sign-off followed by the ECO's, the frozen layout's
+sign-off, each followed by the agreement of timing, and the own checks,
+which run no sign-off. At most two sign-offs run side by side, because
+three ran out of memory at release 2.1. The run fails on any miss.
+
+CI builds both grades at full size side by side, and the ECO after the
+frozen layout. On the frozen layout and on the 1.5 GHz layout it runs the
+early sign-off on the placement, the floorplan and scan check and the
+sign-off's layout checks (placement, macros, grid, routing, slack,
+constrained endpoints, constraints and exceptions); on the ECO layout the
+same layout checks with the frozen check, the floorplan check against the
+frozen layout and the cell check; equivalence of the ECO netlist and of the
+1.5 GHz netlist; the frozen layout's margins; and the function checks once.
+
+From release 3.1 the 1.35 GHz grade is a new tape-out of the current RTL,
+frozen at this release, and its frozen database is the one that make builds
+in the same run as its ECO. A later change of a shared script or of the RTL
+reshapes both grades, so after a release such a change to the 1.35 GHz
+grade is made as an ECO on its frozen database. Release 2.1's frozen design
+and its two ECOs rebuild from commit cd38423.
