@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.6666,
-      "target_ns": 0.6666
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
     },
     {
       "port": "clk_tel",
@@ -54,18 +54,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +period_ns=0.6666",
-      "+test=stalls +seed=1 +period_ns=0.6666",
-      "+test=stalls +seed=2 +period_ns=0.6666",
-      "+test=stalls +seed=3 +period_ns=0.6666",
-      "+test=config +period_ns=0.6666",
-      "+test=malformed +period_ns=0.6666",
-      "+test=reset_core +period_ns=0.6666",
-      "+test=reset_tel +period_ns=0.6666",
-      "+test=reset_both +seed=1 +period_ns=0.6666",
-      "+test=reset_both +seed=2 +period_ns=0.6666",
-      "+test=reset_both +seed=3 +period_ns=0.6666",
-      "+test=telemetry +period_ns=0.6666"
+      "+test=workload +period_ns=0.7407",
+      "+test=stalls +seed=1 +period_ns=0.7407",
+      "+test=stalls +seed=2 +period_ns=0.7407",
+      "+test=stalls +seed=3 +period_ns=0.7407",
+      "+test=config +period_ns=0.7407",
+      "+test=malformed +period_ns=0.7407",
+      "+test=reset_core +period_ns=0.7407",
+      "+test=reset_tel +period_ns=0.7407",
+      "+test=reset_both +seed=1 +period_ns=0.7407",
+      "+test=reset_both +seed=2 +period_ns=0.7407",
+      "+test=reset_both +seed=3 +period_ns=0.7407",
+      "+test=telemetry +period_ns=0.7407"
     ]
   },
   "spec": "doc/plan.rst",

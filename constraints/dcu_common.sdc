@@ -110,10 +110,10 @@ if {$dcu_mode eq "shift"} {
 # The Gray pointers, the FIFO words behind them and the cross-domain resets pass through
 # two-flop synchronizers. One functional clk_core period bounds their skew and the age of a
 # FIFO word when its pointer arrives.
-set_max_delay -ignore_clock_latency -from $from_tel -to [get_clocks clk_core] 666.6
+set_max_delay -ignore_clock_latency -from $from_tel -to [get_clocks clk_core] $::env(CORE_PERIOD_PS)
 
 # The same bound holds toward clk_tel for the read pointer and the clk_core reset.
-set_max_delay -ignore_clock_latency -from $from_core -to [get_clocks clk_tel] 666.6
+set_max_delay -ignore_clock_latency -from $from_core -to [get_clocks clk_tel] $::env(CORE_PERIOD_PS)
 
 # Hold between asynchronous clocks is meaningless at a synchronizer, whose first stage may
 # go metastable by design.

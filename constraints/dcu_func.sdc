@@ -1,6 +1,7 @@
 # MODE
 set dcu_mode func
-set core_period 666.6
+# The grade's clk_core period, from make or from the sign-off mode's vars
+set core_period $::env(CORE_PERIOD_PS)
 set tel_period 5000.0
 
 source constraints/dcu_common.sdc

@@ -32,11 +32,10 @@ proc apply_settings {} {
     # The synthesis list stands, but the scan flops are freed for the swap.
     set_dont_use $::env(DONT_USE_CELLS)
 
-    # The layer RC is the updated kit's, the changed copy that make writes at build time. The
-    # platform gives M8 and M9 no resistance, and the power grid uses both.
-    set kit [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]
-    if {![file exists $kit/setRC.tcl]} { error "no layer RC of the updated kit in $kit" }
-    source $kit/setRC.tcl
+    # The layer RC is the grade's kit: the installed one, or the updated copy that make writes at
+    # build time (LAYER_RC). The platform gives M8 and M9 no resistance, and the power grid uses both.
+    if {![file exists $::env(LAYER_RC)]} { error "no layer RC file $::env(LAYER_RC)" }
+    source $::env(LAYER_RC)
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_routing_layers -signal M2-M7 -clock M4-M7
