@@ -8,7 +8,8 @@ file mkdir $build/reports
 # worse than that (runs/spares.rst). The routed layout is extracted and timed like the final one
 # (FINISH_TIMING, FINISH_SPEF). Where an endpoint misses the setup margin there, timing is
 # repaired on the extracted parasitics, moving no cell, and each hold endpoint under its margin
-# gets one delay cell in front of its pin where its setup slack can take the cell. Other cells
+# gets one delay cell in front of its pin where its setup slack can take the cell, as does each
+# endpoint under the hold side of the crosstalk bound (FINISH_BOUND). Other cells
 # stay where they are, and only the changed nets are routed again.
 set setup_margin [expr {[info exists ::env(FINISH_SETUP_MARGIN_PS)] ? $::env(FINISH_SETUP_MARGIN_PS) : 20.0}]
 set hold_margin [expr {[info exists ::env(FINISH_HOLD_MARGIN_PS)] ? $::env(FINISH_HOLD_MARGIN_PS) : 4.0}]
@@ -23,7 +24,7 @@ foreach mode {func shift} {
         gets $handle
         while {[gets $handle line] >= 0} {
             lassign [split $line "\t"] side slack endpoint
-            if {$side eq "hold" && $slack < $hold_margin} { dict set pads $endpoint 1 }
+            if {$side eq "hold" && $slack < $hold_margin} { dict set pads $endpoint HB1xp67_ASAP7_75t_R }
             if {$side eq "setup" && (![dict exists $setup_slack $endpoint] || $slack < [dict get $setup_slack $endpoint])} {
                 dict set setup_slack $endpoint $slack
             }
@@ -31,6 +32,23 @@ foreach mode {func shift} {
         close $handle
     }
 }
+# The hold endpoints under the crosstalk bound are padded too, each with a cell sized to its
+# deficit where its setup slack can take one. An endpoint under both gets the larger cell. The
+# timing lists only endpoints under 100 ps, so an endpoint missing from it has at least that.
+source flow/bound_hold.tcl
+set bound [bound_hold_endpoints $::env(FINISH_BOUND) 0.0]
+set bound_left 0
+dict for {endpoint slack} $bound {
+    set setup [expr {[dict exists $setup_slack $endpoint] ? [dict get $setup_slack $endpoint] : 100.0}]
+    set cell [bound_hold_cell $slack $setup]
+    if {$cell eq ""} {
+        incr bound_left
+        continue
+    }
+    if {![dict exists $pads $endpoint] || [string compare $cell [dict get $pads $endpoint]] > 0} { dict set pads $endpoint $cell }
+}
+puts "crosstalk bound: [dict size $bound] hold endpoints under 0 ps, $bound_left with too little setup slack for a cell"
+
 set under_setup [llength [lmap {endpoint slack} $setup_slack { if {$slack < $setup_margin} { set endpoint } else continue }]]
 puts "after extraction: $under_setup setup endpoints under $setup_margin ps, [dict size $pads] hold endpoints under $hold_margin ps"
 
@@ -80,15 +98,18 @@ if {$under_setup > 0 || [dict size $pads] > 0} {
         foreach object $held before $held_before { $object setDoNotTouch $before }
     }
 
-    foreach endpoint [dict keys $pads] {
-        if {[dict exists $setup_slack $endpoint] && [dict get $setup_slack $endpoint] < $setup_room} {
+    dict for {endpoint cell} $pads {
+        if {$cell eq "HB1xp67_ASAP7_75t_R" && [dict exists $setup_slack $endpoint] && [dict get $setup_slack $endpoint] < $setup_room} {
             puts $changes "hold $endpoint left: setup slack [dict get $setup_slack $endpoint] ps"
             continue
         }
         set pin [get_pins -quiet $endpoint]
-        if {[llength $pin] != 1} { error "FINISH FAIL: $endpoint is not one cell pin" }
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name final_hold -net_name final_hold
-        puts $changes "hold $endpoint padded"
+        if {[llength $pin] != 1} {
+            puts $changes "hold $endpoint left: not a cell pin"
+            continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name final_hold -net_name final_hold
+        puts $changes "hold $endpoint padded with $cell"
     }
 
     set status {}
