@@ -5,8 +5,35 @@ SHELL        := /bin/bash
 DESIGN_TOP   := dcu
 THREADS      ?= 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD_DIR    := build/dcu
 PYTHON       ?= python3
+
+# GRADE
+# The grade selects the functional clk_core period, the kit that its layout is built on, the build
+# folder, the design file and sign-off configuration, and the full-load power limit. RTL, floorplan,
+# pins, macro placement, spares, clock structure and scripts are common. The 1.35 GHz grade is
+# built on the installed kit, frozen, and then takes the late kit update by ECO (ECO_DIR); the
+# 1.5 GHz grade is built on the updated kit from synthesis on.
+GRADE ?= 1500
+ifeq ($(GRADE),1350)
+GRADE_NAME     := dcu
+CORE_PERIOD_PS := 740.7
+DESIGN_JSON    := design.json
+FULL_LIMIT_MW  := 55.2
+LAYOUT_KIT     := installed
+else ifeq ($(GRADE),1500)
+GRADE_NAME     := dcu_1500
+CORE_PERIOD_PS := 666.6
+DESIGN_JSON    := designs/dcu_1500.json
+FULL_LIMIT_MW  := 61.4
+LAYOUT_KIT     := updated
+else
+$(error GRADE is 1350 or 1500, not $(GRADE))
+endif
+BUILD_DIR      := build/$(GRADE_NAME)
+ECO_DIR        := build/dcu_eco
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'print($(CORE_PERIOD_PS) / 1000.0)')
+export CORE_PERIOD_PS
 
 include tools/tools.mk
 
@@ -18,8 +45,6 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 CLOCK_PORTS := $(shell $(PYTHON) -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
-# The benches run clk_core at the grade's period, which design.json gives.
-BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 SDC_FILES := constraints/dcu_common.sdc constraints/dcu_func.sdc constraints/dcu_shift.sdc
 FLOW_SDC  := constraints/dcu_func.sdc
 export RTL_FILES FLOW_SDC
@@ -39,21 +64,24 @@ export DONT_USE_CELLS SYNTH_DONT_USE_CELLS
 # STAMPS
 # A stage reruns when the hash of its inputs, its scripts and its settings changes. The stamp is
 # rewritten only then, so a stage whose inputs came out the same leaves its successors alone.
+# The new stamp has a name of its own for each make call, since the streams of make signoff
+# look at the same stamps side by side.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
 .PHONY: FORCE synth unit-cells kit trunk-trial stage-timing views-commit floorplan pdn place cts route finish gds views layout \
-        signoff signoff-1500 agreement path-compare crosstalk early check-floorplan check-skew check-cells check-spares check-pins \
-        track-use check-scan check-power power-branches xcheck equivalence gate-idle lockstep reset-entry reset-entry-netlist \
-        column-check ci ci-function ci-early ci-layout image versions clean
+        eco eco-timing signoff signoff-layout signoff-eco agreement path-compare crosstalk early check-floorplan check-skew \
+        check-cells check-spares check-pins track-use check-scan check-power power-branches xcheck equivalence gate-idle \
+        lockstep reset-entry reset-entry-netlist column-check check-margins ci ci-function ci-early ci-layout ci-eco layouts layouts-1350 \
+        layouts-1500 stream-signoff-a stream-signoff-b stream-checks ci-stream-1350 ci-stream-1500 ci-stream-function designs image versions clean $(ECO_CHECKS)
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,$(DONT_USE_CELLS) $(SYNTH_DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH))
+	$(call stamp,$(GRADE_SETTINGS) $(DONT_USE_CELLS) $(SYNTH_DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(SYNTH))
 
 $(BUILD_DIR)/dcu.v: $(BUILD_DIR)/synth.stamp
 	@mkdir -p $(BUILD_DIR)/synth
@@ -82,10 +110,17 @@ unit-cells: $(BUILD_DIR)/dcu.v $(LANES4_DIR)/synth/dcu.v
 	    --title "Cells by unit, 4 lanes" --source "the synthesized netlist at LANES = 4" \
 	    --out runs/synth_cells_4.rst
 
-# UPDATED KIT
-# The grade is built on the late kit update: a changed copy of the installed kit under build/kit,
-# made at build time and compared with the installed one figure by figure. Every layout stage takes
-# its layer RC, and every extraction its rules.
+# GRADE DESIGN FILES
+# The sign-off's design file of the 1.5 GHz grade is design.json at that grade's period, written
+# by scripts/grade_design.py and committed; CI fails where the two differ in anything else.
+designs:
+	$(PYTHON) scripts/grade_design.py --period-ns 0.6666 --out designs/dcu_1500.json
+
+# KITS
+# The late kit update is a changed copy of the installed kit under build/kit, made at build time
+# and compared with the installed one figure by figure. A layout stage takes the layer RC of its
+# grade's kit (LAYER_RC), and each extraction the same kit's rules (RCX_RULES); the ECO and its
+# checks take the updated kit's.
 KIT_DIR := build/kit
 
 KIT_FILES := $(addprefix $(KIT_DIR)/,rcx_patterns.rules setRC.tcl banned.txt manifest.txt)
@@ -97,7 +132,21 @@ $(KIT_FILES) &: scripts/kit_update.py scripts/check_kit_update.py FORCE
 
 kit: $(KIT_FILES)
 
-export KIT_DIR
+UPDATED_RC    := $(KIT_DIR)/setRC.tcl
+UPDATED_RULES := $(KIT_DIR)/rcx_patterns.rules
+ifeq ($(LAYOUT_KIT),updated)
+LAYER_RC         := $(UPDATED_RC)
+RCX_RULES        := $(UPDATED_RULES)
+LAYOUT_KIT_FILES := $(KIT_FILES)
+else
+LAYER_RC         := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYOUT_KIT_FILES := $(LAYER_RC) $(RCX_RULES)
+endif
+export KIT_DIR LAYER_RC
+
+# A stage's stamp holds the grade's settings, which no input file carries.
+GRADE_SETTINGS := $(GRADE) $(CORE_PERIOD_PS) $(LAYER_RC) $(RCX_RULES)
 
 # RELEASE 2.1'S ABSTRACT
 # The grade keeps release 2.1's outline and pins. Its abstract is read from the commit that built
@@ -108,37 +157,36 @@ export PIN_REFERENCE
 
 $(PIN_REFERENCE): FORCE
 	@mkdir -p $(@D)
-	git show $(PINS_COMMIT):views/dcu.lef > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; git show $(PINS_COMMIT):views/dcu.lef > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # LAYOUT STAGES
-$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/dcu.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) $(KIT_FILES) \
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/dcu.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) $(LAYOUT_KIT_FILES) \
                               $(PIN_REFERENCE) FORCE
-	$(call stamp,$(DONT_USE_CELLS) $(LAYOUT))
+	$(call stamp,$(GRADE_SETTINGS) $(DONT_USE_CELLS) $(LAYOUT))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/pdn.tcl $(KIT_FILES) FORCE
-	$(call stamp,$(LAYOUT))
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb flow/setup.tcl flow/pdn.tcl $(LAYOUT_KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/pdn.log flow/pdn.tcl
 
-$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES) $(KIT_FILES) FORCE
-	$(call stamp,$(LAYOUT))
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl $(SDC_FILES) $(LAYOUT_KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/place.log flow/place.tcl
 
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb flow/setup.tcl flow/spares.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(KIT_FILES) FORCE
-	$(call stamp,$(LAYOUT))
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb flow/setup.tcl flow/spares.tcl flow/cts.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(LAYOUT_KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl $(SDC_FILES) $(KIT_FILES) FORCE
-	$(call stamp,$(LAYOUT))
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl $(SDC_FILES) $(LAYOUT_KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/route.log flow/route.tcl
@@ -150,8 +198,8 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp
 # other slacks than sign-off on the same layout (runs/extraction.rst). Each mode and corner is
 # then timed in a session of its own, the three corners of a mode side by side.
 define extract_layout
-TIME_DEF=$(1) TIME_RULES=$(2)/rcx_patterns.rules TIME_LAYER_RC=$(2)/setRC.tcl TIME_SPEF=$(3) \
-    openroad -no_splash -exit scripts/time_corner.tcl > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
+TIME_DEF=$(1) TIME_RULES=$(2) TIME_LAYER_RC=$(3) TIME_SPEF=$(4) \
+    openroad -no_splash -exit scripts/time_corner.tcl > $(4).log 2>&1 || { tail -n 5 $(4).log; exit 1; }
 endef
 
 define time_layout
@@ -169,72 +217,174 @@ done
 $(PYTHON) scripts/flow_timing.py --dir $(3) --title $(4) --out $(3)/summary.txt $(5)
 endef
 
-$(BUILD_DIR)/extract.stamp: $(BUILD_DIR)/final.odb scripts/time_corner.tcl flow/setup.tcl $(KIT_FILES) FORCE
-	$(call stamp,openroad)
+$(BUILD_DIR)/extract.stamp: $(BUILD_DIR)/final.odb scripts/time_corner.tcl flow/setup.tcl $(LAYOUT_KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) openroad)
 
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/extract.stamp
-	$(call extract_layout,$(BUILD_DIR)/final.def,$(KIT_DIR),$@)
+	$(call extract_layout,$(BUILD_DIR)/final.def,$(RCX_RULES),$(LAYER_RC),$@)
 
 $(BUILD_DIR)/timing.stamp: $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
                            flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
-	$(call stamp,$(LAYOUT))
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/timing/summary.txt: $(BUILD_DIR)/timing.stamp
 	$(call time_layout,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/timing,"Layout")
 
 # The routed layout is extracted and timed before the last stage, which pads the hold endpoints
 # that extraction reads under the margin.
-$(BUILD_DIR)/route_extract.stamp: $(BUILD_DIR)/route.odb scripts/time_corner.tcl flow/setup.tcl $(KIT_FILES) FORCE
-	$(call stamp,openroad)
+$(BUILD_DIR)/route_extract.stamp: $(BUILD_DIR)/route.odb scripts/time_corner.tcl flow/setup.tcl $(LAYOUT_KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) openroad)
 
 $(BUILD_DIR)/route.spef: $(BUILD_DIR)/route_extract.stamp
-	$(call extract_layout,$(BUILD_DIR)/route.def,$(KIT_DIR),$@)
+	$(call extract_layout,$(BUILD_DIR)/route.def,$(RCX_RULES),$(LAYER_RC),$@)
 
 $(BUILD_DIR)/route_timing.stamp: $(BUILD_DIR)/route.spef $(BUILD_DIR)/route.odb scripts/time_corner.tcl scripts/flow_timing.py \
                                  flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) FORCE
-	$(call stamp,$(LAYOUT))
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/route_timing/summary.txt: $(BUILD_DIR)/route_timing.stamp
 	$(call time_layout,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/route.spef,$(BUILD_DIR)/route_timing,"Routed layout before the last stage",--report-only)
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_timing/summary.txt flow/setup.tcl \
-                          flow/finish.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(KIT_FILES) $(PIN_REFERENCE) FORCE
-	$(call stamp,$(LAYOUT))
+# The hold side of the crosstalk bound: the routed layout timed at the fast corner with every
+# coupling capacitance left out (make crosstalk), one mode a session. The last stage pads the
+# endpoints that go negative there.
+define time_bound
+for mode in func shift; do \
+    out=$(3)/$${mode}_FF; rm -rf $$out; mkdir -p $$out; \
+    $(4) TIME_DB=$(1) TIME_SPEF=$(2) TIME_SDC=constraints/dcu_$$mode.sdc TIME_CORNER=FF TIME_OUT=$$out TIME_COUPLING=0 \
+        $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 & \
+done; \
+wait; \
+for mode in func shift; do \
+    grep -q '^TIME DONE' $(3)/$${mode}_FF/session.log || { tail -n 5 $(3)/$${mode}_FF/session.log; exit 1; }; \
+done
+endef
+
+ROUTE_BOUND_FILES := $(BUILD_DIR)/route_bound/func_FF/endpoints.tsv $(BUILD_DIR)/route_bound/shift_FF/endpoints.tsv
+
+$(BUILD_DIR)/route_bound.stamp: $(BUILD_DIR)/route.spef $(BUILD_DIR)/route.odb scripts/time_corner.tcl flow/setup.tcl \
+                                $(SDC_FILES) $(TIMER_HOOKS) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
+
+$(ROUTE_BOUND_FILES) &: $(BUILD_DIR)/route_bound.stamp
+	$(call time_bound,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/route.spef,$(BUILD_DIR)/route_bound)
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_timing/summary.txt $(ROUTE_BOUND_FILES) \
+                          flow/setup.tcl flow/finish.tcl flow/bound_hold.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(LAYOUT_KIT_FILES) \
+                          $(PIN_REFERENCE) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
-	FINISH_TIMING=$(BUILD_DIR)/route_timing FINISH_SPEF=$(BUILD_DIR)/route.spef $(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
+	FINISH_TIMING=$(BUILD_DIR)/route_timing FINISH_SPEF=$(BUILD_DIR)/route.spef FINISH_BOUND=$(BUILD_DIR)/route_bound \
+	    $(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
 # The GDS merge is KLayout's, on the final DEF.
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb flow/gds.py FORCE
-	$(call stamp,klayout)
+	$(call stamp,$(GRADE_SETTINGS) klayout)
 
 $(BUILD_DIR)/dcu.gds: $(BUILD_DIR)/gds.stamp
 	klayout -zz -r flow/gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@
 
+# KIT-UPDATE ECO
+# The late kit update's ECO runs on the 1.35 GHz grade's frozen routed database with the updated
+# kit. It never reruns synthesis, placement or the clock tree. The frozen layout is first extracted
+# with the updated rules and timed, and the ECO repairs what that timing shows and pads the hold
+# endpoints that go negative under the crosstalk bound. Its own layout is then extracted and timed
+# the same way. Every session of the ECO and of its checks takes the updated kit.
+ECO_KIT   := LAYER_RC=$(UPDATED_RC)
+ECO_HOOKS := tools/eco_hooks.tcl
+export ECO_DIR ECO_HOOKS
+
+$(ECO_DIR)/before.stamp: $(BUILD_DIR)/final.odb $(KIT_FILES) scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,$(GRADE_SETTINGS) openroad)
+
+$(ECO_DIR)/before.spef: $(ECO_DIR)/before.stamp
+	@mkdir -p $(ECO_DIR)
+	$(call extract_layout,$(BUILD_DIR)/final.def,$(UPDATED_RULES),$(UPDATED_RC),$@)
+
+$(ECO_DIR)/before_timing.stamp: $(ECO_DIR)/before.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                                flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) $(KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
+
+$(ECO_DIR)/before/summary.txt: $(ECO_DIR)/before_timing.stamp
+	$(call time_layout,$(BUILD_DIR)/final.odb,$(ECO_DIR)/before.spef,$(ECO_DIR)/before,"Frozen layout with the updated rules",--report-only,$(ECO_KIT))
+
+ECO_BOUND_FILES := $(ECO_DIR)/before_bound/func_FF/endpoints.tsv $(ECO_DIR)/before_bound/shift_FF/endpoints.tsv
+
+$(ECO_DIR)/before_bound.stamp: $(ECO_DIR)/before.spef $(BUILD_DIR)/final.odb scripts/time_corner.tcl flow/setup.tcl \
+                               $(SDC_FILES) $(TIMER_HOOKS) $(KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
+
+$(ECO_BOUND_FILES) &: $(ECO_DIR)/before_bound.stamp
+	$(call time_bound,$(BUILD_DIR)/final.odb,$(ECO_DIR)/before.spef,$(ECO_DIR)/before_bound,$(ECO_KIT))
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before/summary.txt $(ECO_BOUND_FILES) $(KIT_FILES) flow/setup.tcl \
+                      flow/eco.tcl flow/bound_hold.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(ECO_HOOKS) $(TIMER_HOOKS) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(DONT_USE_CELLS) $(LAYOUT))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
+	$(ECO_KIT) ECO_TIMING=$(ECO_DIR)/before ECO_BOUND=$(ECO_DIR)/before_bound $(LAYOUT) -log $(ECO_DIR)/eco.log flow/eco.tcl
+
+$(ECO_DIR)/extract.stamp: $(ECO_DIR)/final.odb $(KIT_FILES) scripts/time_corner.tcl flow/setup.tcl FORCE
+	$(call stamp,$(GRADE_SETTINGS) openroad)
+
+$(ECO_DIR)/final.spef: $(ECO_DIR)/extract.stamp
+	$(call extract_layout,$(ECO_DIR)/final.def,$(UPDATED_RULES),$(UPDATED_RC),$@)
+
+$(ECO_DIR)/timing.stamp: $(ECO_DIR)/final.spef $(ECO_DIR)/final.odb scripts/time_corner.tcl scripts/flow_timing.py \
+                         flow/setup.tcl $(SDC_FILES) $(TIMER_HOOKS) $(KIT_FILES) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
+
+$(ECO_DIR)/timing/summary.txt: $(ECO_DIR)/timing.stamp
+	$(call time_layout,$(ECO_DIR)/final.odb,$(ECO_DIR)/final.spef,$(ECO_DIR)/timing,"ECO layout with the updated rules",,$(ECO_KIT))
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(GRADE_SETTINGS) klayout)
+
+$(ECO_DIR)/dcu.gds: $(ECO_DIR)/gds.stamp
+	klayout -zz -r flow/gds.py -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@
+
+# The update's timing change by path class: the frozen layout with the installed rules (make's
+# timing) against the updated rules before the ECO, and that against the ECO layout.
+eco-timing: $(BUILD_DIR)/timing/summary.txt $(ECO_DIR)/before/summary.txt $(ECO_DIR)/timing/summary.txt
+	$(PYTHON) scripts/timing_classes.py --before $(BUILD_DIR)/timing --after $(ECO_DIR)/before \
+	    --csv $(ECO_DIR)/update_classes.csv | tee $(ECO_DIR)/update_classes.txt
+	$(PYTHON) scripts/timing_classes.py --before $(ECO_DIR)/before --after $(ECO_DIR)/timing \
+	    --csv $(ECO_DIR)/eco_classes.csv | tee $(ECO_DIR)/eco_classes.txt
+
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ECO_DIR)/timing/summary.txt $(ECO_DIR)/dcu.gds
+
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own corner, and the shift mode's constraints in
-# one of their own. The tool's own header line is dropped, so that the views can be compared with
-# the committed copies. The kit's one set of extraction rules gives the same parasitics at every
-# corner.
+# Views are built for each layout: the hand-off ones are the 1.35 GHz grade's ECO layout and the
+# 1.5 GHz grade's layout. Each timing view is written in a session of its own corner, and the shift
+# mode's constraints in one of their own. The tool's own header line is dropped, so that the views
+# can be compared with the committed copies. A kit's one set of extraction rules gives the same
+# parasitics at every corner.
 VIEW_CORNERS := slow typical fast
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BUILD_DIR)/dcu.gds flow/setup.tcl flow/views.tcl \
-                          $(SDC_FILES) $(TIMER_HOOKS) $(KIT_FILES) FORCE
-	$(call stamp,$(VIEW_CORNERS) $(LAYOUT))
+define view_rules
+$(1)/views.stamp: $(1)/final.odb $(1)/final.spef $(1)/dcu.gds flow/setup.tcl flow/views.tcl $(SDC_FILES) $(TIMER_HOOKS) $(3) FORCE
+	$$(call stamp,$$(GRADE_SETTINGS) $(2) $(VIEW_CORNERS) $$(LAYOUT))
 
-$(BUILD_DIR)/views/dcu.lef: $(BUILD_DIR)/views.stamp
-	@mkdir -p $(BUILD_DIR)/views
+$(1)/views/dcu.lef: $(1)/views.stamp
+	@mkdir -p $(1)/views
 	for corner in $(VIEW_CORNERS); do \
-	    VIEW_DIR=$(BUILD_DIR) VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD_DIR)/views/$$corner.log flow/views.tcl; \
+	    $(2) VIEW_DIR=$(1) VIEW_CORNER=$$$$corner $$(LAYOUT) -log $(1)/views/$$$$corner.log flow/views.tcl; \
 	done
-	VIEW_DIR=$(BUILD_DIR) VIEW_CORNER=typical VIEW_MODE=shift $(LAYOUT) -log $(BUILD_DIR)/views/shift.log flow/views.tcl
-	sed -i '1{/generated-by/d}' $(BUILD_DIR)/views/dcu.lef $(BUILD_DIR)/views/dcu_*.lib $(BUILD_DIR)/views/dcu_*.sdc
-	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/views/dcu.v
-	for corner in SS TT FF; do cp $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/dcu_$$corner.spef; done
-	cp $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.gds
+	$(2) VIEW_DIR=$(1) VIEW_CORNER=typical VIEW_MODE=shift $$(LAYOUT) -log $(1)/views/shift.log flow/views.tcl
+	sed -i '1{/generated-by/d}' $(1)/views/dcu.lef $(1)/views/dcu_*.lib $(1)/views/dcu_*.sdc
+	cp $(1)/final.v $(1)/views/dcu.v
+	for corner in SS TT FF; do cp $(1)/final.spef $(1)/views/dcu_$$$$corner.spef; done
+	cp $(1)/dcu.gds $(1)/views/dcu.gds
+endef
+$(eval $(call view_rules,$(BUILD_DIR),,$(LAYOUT_KIT_FILES)))
+$(eval $(call view_rules,$(ECO_DIR),$(ECO_KIT),$(KIT_FILES)))
 
-VIEW_FILES := dcu.lef dcu_slow.lib dcu_typical.lib dcu_fast.lib dcu_func.sdc dcu_shift.sdc
-views-commit: $(BUILD_DIR)/views/dcu.lef
-	cp $(addprefix $(BUILD_DIR)/views/,$(VIEW_FILES)) views/
+# Each grade's hand-off abstracts are committed under views/GRADE.
+HANDOFF_DIR := $(if $(filter 1350,$(GRADE)),$(ECO_DIR),$(BUILD_DIR))
+VIEW_FILES  := dcu.lef dcu_slow.lib dcu_typical.lib dcu_fast.lib dcu_func.sdc dcu_shift.sdc
+views-commit: $(HANDOFF_DIR)/views/dcu.lef
+	@mkdir -p views/$(GRADE)
+	cp $(addprefix $(HANDOFF_DIR)/views/,$(VIEW_FILES)) views/$(GRADE)/
 
 # TRUNK TRIAL
 # The planned trunk with the gates at its taps, built on the placement and taken through routing
@@ -246,7 +396,7 @@ trunk-trial: $(BUILD_DIR)/place.odb
 	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/cts.log flow/cts_trunk.tcl
 	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/route.log flow/route.tcl
 	BUILD_DIR=$(TRUNK_DIR) $(LAYOUT) -log $(TRUNK_DIR)/final.log flow/finish.tcl
-	$(call extract_layout,$(TRUNK_DIR)/final.def,$(KIT_DIR),$(TRUNK_DIR)/final.spef)
+	$(call extract_layout,$(TRUNK_DIR)/final.def,$(RCX_RULES),$(LAYER_RC),$(TRUNK_DIR)/final.spef)
 	$(MAKE) --no-print-directory check-skew check-power CHECK_DIR=$(TRUNK_DIR) CHECK_LAYOUT=
 
 # STAGE TIMING
@@ -270,17 +420,20 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/dcu.gds
-views: $(BUILD_DIR)/views/dcu.lef
+views: $(BUILD_DIR)/views/dcu.lef $(if $(filter 1350,$(GRADE)),$(ECO_DIR)/views/dcu.lef)
 layout: finish gds $(BUILD_DIR)/final.spef $(BUILD_DIR)/timing/summary.txt
 
 # CHECKS
 early: $(BUILD_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/dcu_1500.early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/$(GRADE_NAME).early
 
-# A check reads the layout in CHECK_DIR, the grade's layout unless named. It depends on that layout's
-# last stage, or on CHECK_LAYOUT where that is given (empty checks the files as they are).
-CHECK_DIR    ?= $(BUILD_DIR)
-CHECK_LAYOUT ?= $(CHECK_DIR)/final.odb
+# A check reads the layout in CHECK_DIR, the grade's layout unless named, with the extraction of
+# that layout's kit (CHECK_RULES, CHECK_LAYER_RC). It depends on that layout's last stage, or on
+# CHECK_LAYOUT where that is given (empty checks the files as they are).
+CHECK_DIR      ?= $(BUILD_DIR)
+CHECK_LAYOUT   ?= $(CHECK_DIR)/final.odb
+CHECK_RULES    ?= $(RCX_RULES)
+CHECK_LAYER_RC ?= $(LAYER_RC)
 export CHECK_DIR
 
 # The layout is checked as placed, and another one (the trunk trial's) also against it.
@@ -304,6 +457,15 @@ check-skew: $(CHECK_LAYOUT) $(if $(CHECK_LAYOUT),$(CHECK_DIR)/final.spef)
 
 check-cells: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_cells.py --def $(CHECK_DIR)/final.def
+
+# The 1.35 GHz grade's frozen layout leaves the ECO room: at least 20 ps of extracted setup slack
+# at SS and at most 24% SLVT (the plan's section "Late kit update").
+FROZEN_SETUP_MARGIN_PS := 20
+FROZEN_MAX_SLVT        := 24
+check-margins: $(if $(CHECK_LAYOUT),$(BUILD_DIR)/timing/summary.txt)
+	$(PYTHON) scripts/flow_timing.py --dir $(BUILD_DIR)/timing --title "Frozen layout margins" \
+	    --out $(BUILD_DIR)/timing/margins.txt --min-setup-ps $(FROZEN_SETUP_MARGIN_PS)
+	$(PYTHON) scripts/check_cells.py --def $(BUILD_DIR)/final.def --max-slvt $(FROZEN_MAX_SLVT)
 
 # The spares against the placement that made them.
 check-spares: $(CHECK_LAYOUT)
@@ -332,12 +494,13 @@ check-scan: $(CHECK_LAYOUT)
 check-power: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/sim_cells.py --out $(SIM_CELLS)
 	$(PYTHON) scripts/check_power_ratio.py --netlist $(CHECK_DIR)/final.v --def $(CHECK_DIR)/final.def \
+	    --rules $(CHECK_RULES) --layer-rc $(CHECK_LAYER_RC) --full-limit-mw $(FULL_LIMIT_MW) \
 	    --work $(CHECK_DIR)/power --threads 3
 
 # Power by clock branch, from the activity that check-power left.
 power-branches: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/power_branches
-	$(PYTHON) scripts/power_branches.py --def $(CHECK_DIR)/final.def --netlist $(CHECK_DIR)/final.v \
+	$(PYTHON) scripts/power_branches.py --def $(CHECK_DIR)/final.def --netlist $(CHECK_DIR)/final.v --layer-rc $(CHECK_LAYER_RC) \
 	    --power-dir $(CHECK_DIR)/power --work $(CHECK_DIR)/power_branches \
 	    --csv $(CHECK_DIR)/power_branches/power_branches.csv | tee $(CHECK_DIR)/power_branches/table.txt
 
@@ -367,6 +530,22 @@ for step in $(1); do \
         result=FAIL; failed=$$((failed + 1)); tail -n 30 $(2)/$$step.log; \
     fi; \
     echo "$$result $$step ($$(( $$(date +%s) - start )) s, log $(2)/$$step.log)"; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# A step "target@GRADE" is a make call at that grade.
+define run_stream
+@passed=0; failed=0; mkdir -p $(2); \
+for entry in $(1); do \
+    step=$${entry%@*}; grade=$${entry#*@}; name=$$step-$$grade; start=$$(date +%s); \
+    if $(MAKE) --no-print-directory GRADE=$$grade $$step > $(2)/$$name.log 2>&1; then \
+        result=PASS; passed=$$((passed + 1)); \
+    else \
+        result=FAIL; failed=$$((failed + 1)); tail -n 30 $(2)/$$name.log; \
+    fi; \
+    echo "$$result $$name ($$(( $$(date +%s) - start )) s, log $(2)/$$name.log)"; \
 done; \
 echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
@@ -424,7 +603,7 @@ lockstep:
 # RESET-ENTRY TESTS
 # The reset-entry bench must pass on the RTL and on the netlist at every seed.
 RESET_SEEDS := 1 2 3
-ENTRY_DIR   := $(BUILD_DIR)/entry
+ENTRY_DIR    = $(CHECK_DIR)/entry
 reset-entry:
 	@mkdir -p $(ENTRY_DIR)
 	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
@@ -468,29 +647,71 @@ column-check:
 	else tail -n 20 $(COLUMN_DIR)/run.log; echo "COLUMN CHECK FAIL: a_column_order did not fire on the short recurrence"; exit 1; fi
 
 # SIGN-OFF
-# Sign-off runs take most of the memory, so they are held to four jobs.
-SIGNOFF_CONFIG := signoff/dcu_1500.toml
-# The configuration's corners read the updated kit's extraction rules, so the kit comes first.
+# Each layout has its own sign-off configuration: signoff/dcu.toml for the 1.35 GHz grade's frozen
+# layout, signoff/dcu_eco.toml for its kit-update ECO and signoff/dcu_1500.toml for the 1.5 GHz
+# grade. A sign-off run takes most of the memory, so it is held to four jobs, and at most two run
+# side by side. SIGNOFF_ARGS can add --release or --record. The configurations' corners may read
+# the updated kit's extraction rules, so the kit comes first.
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT  ?= build/signoff
+signoff-layout: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(GRADE_NAME)
+
+signoff-eco: $(ECO_DIR)/dcu.gds $(ECO_DIR)/views/dcu.lef $(KIT_FILES)
+	signoff run signoff/dcu_eco.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dcu_eco
+
+# CI
+# The function checks run once, on the 1.35 GHz grade's configuration, since both grades share
+# the RTL. The layout checks run on the layout of the grade that CI builds.
 ci-function: $(KIT_FILES)
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(PYTHON) scripts/grade_design.py --period-ns 0.6666 --out designs/dcu_1500.json --check
+	signoff run signoff/dcu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: $(BUILD_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD_DIR)/place.def --out build/signoff/ci-early-$(GRADE)
 
 ci-layout: $(BUILD_DIR)/final.odb $(BUILD_DIR)/dcu.gds
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only placement,macros,grid,routing,slack,constrained,sdc,exceptions \
-	    --out build/signoff/ci-layout
+	    --out build/signoff/ci-layout-$(GRADE)
+
+ci-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/dcu.gds
+	signoff run signoff/dcu_eco.toml -j 4 --only placement,macros,grid,routing,slack,constrained,sdc,exceptions,frozen \
+	    --out build/signoff/ci-eco
+
+# CI builds both grades side by side at full size, the ECO after the frozen layout, in three
+# streams: the 1.35 GHz grade and its ECO, the 1.5 GHz grade, and the function checks.
+CI_STREAM_1350     := layout@1350 eco@1350 ci-eco@1350 equivalence-eco@1350 check-floorplan-eco@1350 check-cells-eco@1350 \
+                      ci-early@1350 ci-layout@1350 check-floorplan@1350 check-margins@1350
+CI_STREAM_1500     := layout@1500 ci-early@1500 check-floorplan@1500 ci-layout@1500 equivalence@1500 check-cells@1500 \
+                      check-spares@1500 check-pins@1500
+CI_STREAM_FUNCTION := ci-function@1350 xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350
+
+ci-stream-1350:
+	$(call run_stream,$(CI_STREAM_1350),build/ci)
+
+ci-stream-1500:
+	$(call run_stream,$(CI_STREAM_1500),build/ci)
+
+ci-stream-function:
+	$(call run_stream,$(CI_STREAM_FUNCTION),build/ci)
 
 ci:
-	$(call run_steps,ci-function layout ci-early check-floorplan ci-layout equivalence check-cells check-spares check-pins \
-	    xcheck gate-idle lockstep reset-entry column-check,build/ci)
+	$(call run_steps,kit,build/ci)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 3 -k ci-stream-1350 ci-stream-1500 ci-stream-function 2>&1 | tee build/ci/streams.log \
+	    || status=1; \
+	echo "CI: $$(grep -c '^PASS ' build/ci/streams.log) steps passed, $$(grep -c '^FAIL ' build/ci/streams.log) failed"; \
+	exit $$status
 
-# The grade's layout is signed off with every own check. SIGNOFF_ARGS can add --release or --record.
-SIGNOFF_ARGS ?=
-signoff-1500: $(BUILD_DIR)/dcu.gds $(BUILD_DIR)/views/dcu.lef $(KIT_FILES)
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/dcu_1500
-
-OWN_CHECKS := check-floorplan check-skew check-cells check-spares check-pins check-scan check-power power-branches equivalence
+# OWN CHECKS
+# Each layout's own checks. CHECK_NAME names its sign-off run, for the agreement of timing.
+CHECK_NAME ?= $(GRADE_NAME)
+LAYOUT_CHECKS := check-floorplan check-skew check-cells check-spares check-pins check-scan check-power power-branches \
+                 equivalence reset-entry-netlist crosstalk
+ECO_CHECKS    := $(addsuffix -eco,$(LAYOUT_CHECKS) agreement path-compare)
+$(ECO_CHECKS): %-eco:
+	$(MAKE) --no-print-directory $* GRADE=1350 CHECK_DIR=$(ECO_DIR) CHECK_NAME=dcu_eco CHECK_RULES=$(UPDATED_RULES) \
+	    CHECK_LAYER_RC=$(UPDATED_RC)
 
 # The flow's own timing of the layout is held to the sign-off's, mode by mode and corner by corner,
 # and endpoint by endpoint between registers and memories. Paths from and to ports are listed
@@ -501,11 +722,11 @@ SIGNOFF_OUT  ?= build/signoff
 # where the first fails; the target fails after the last.
 agreement:
 	@status=0; \
-	rm -f $(BUILD_DIR)/timing/endpoint_gaps.tsv; \
-	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/dcu_1500/report.json --flow $(BUILD_DIR)/timing \
-	    --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/agreement.txt || status=1; \
-	$(PYTHON) scripts/endpoint_gaps.py --flow $(BUILD_DIR)/timing --signoff $(SIGNOFF_OUT)/dcu_1500/timing \
-	    --worst $(BUILD_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(BUILD_DIR)/timing/endpoint_gaps.txt \
+	rm -f $(CHECK_DIR)/timing/endpoint_gaps.tsv; \
+	$(PYTHON) scripts/timing_agreement.py --report $(SIGNOFF_OUT)/$(CHECK_NAME)/report.json --flow $(CHECK_DIR)/timing \
+	    --limit-ps $(AGREEMENT_PS) | tee $(CHECK_DIR)/timing/agreement.txt || status=1; \
+	$(PYTHON) scripts/endpoint_gaps.py --flow $(CHECK_DIR)/timing --signoff $(SIGNOFF_OUT)/$(CHECK_NAME)/timing \
+	    --worst $(CHECK_DIR)/timing/endpoint_gaps.tsv --limit-ps $(AGREEMENT_PS) | tee $(CHECK_DIR)/timing/endpoint_gaps.txt \
 	    || status=1; \
 	exit $$status
 
@@ -519,21 +740,21 @@ agreement:
 COMPARE_DIR := build/compare
 PATH_ENDPOINTS_EXTRA ?=
 path-compare:
-	@out=$(COMPARE_DIR)/dcu_1500; rm -rf $$out; mkdir -p $$out; \
-	script=$(SIGNOFF_OUT)/dcu_1500/timing/func/SS/sta.tcl; \
-	for file in $(BUILD_DIR)/timing/func_SS/endpoints.tsv $(BUILD_DIR)/timing/endpoint_gaps.tsv $$script; do \
+	@out=$(COMPARE_DIR)/$(CHECK_NAME); rm -rf $$out; mkdir -p $$out; \
+	script=$(SIGNOFF_OUT)/$(CHECK_NAME)/timing/func/SS/sta.tcl; \
+	for file in $(CHECK_DIR)/timing/func_SS/endpoints.tsv $(CHECK_DIR)/timing/endpoint_gaps.tsv $$script; do \
 	    test -s $$file || { echo "PATH COMPARE FAIL: $$file is missing"; exit 1; }; done; \
-	{ awk -F'\t' '$$1 == "setup" { print "setup", $$3; exit }' $(BUILD_DIR)/timing/func_SS/endpoints.tsv; \
+	{ awk -F'\t' '$$1 == "setup" { print "setup", $$3; exit }' $(CHECK_DIR)/timing/func_SS/endpoints.tsv; \
 	  awk -F'\t' '$$1 == "func" && $$2 == "SS" && $$3 == "hold" && $$4 == "inside" { print "hold", $$6; exit }' \
-	      $(BUILD_DIR)/timing/endpoint_gaps.tsv; \
+	      $(CHECK_DIR)/timing/endpoint_gaps.tsv; \
 	  awk -F'\t' '$$1 == "func" && $$2 == "SS" && $$4 == "ports" { print $$3, $$6; exit }' \
-	      $(BUILD_DIR)/timing/endpoint_gaps.tsv; \
+	      $(CHECK_DIR)/timing/endpoint_gaps.tsv; \
 	  if [ -n "$(PATH_ENDPOINTS_EXTRA)" ]; then cat $(PATH_ENDPOINTS_EXTRA); fi; } > $$out/endpoints.txt; \
 	test $$(wc -l < $$out/endpoints.txt) -ge 3 || { echo "PATH COMPARE FAIL: fewer than three endpoints"; exit 1; }; \
 	for joint in 1 0; do \
 	    reading=$$([ $$joint = 1 ] && echo joint || echo apart); \
 	    PATH_SESSION=flow PATH_OUT=$$out/$$reading PATH_ENDPOINTS=$$out/endpoints.txt TIME_JOINT_INPUTS=$$joint \
-	        TIME_DB=$(BUILD_DIR)/final.odb TIME_SPEF=$(BUILD_DIR)/final.spef TIME_SDC=constraints/dcu_func.sdc TIME_CORNER=SS \
+	        TIME_DB=$(CHECK_DIR)/final.odb TIME_SPEF=$(CHECK_DIR)/final.spef TIME_SDC=constraints/dcu_func.sdc TIME_CORNER=SS \
 	        $(LAYOUT) scripts/path_report.tcl > $$out/$$reading.log 2>&1 & \
 	done; \
 	PATH_SESSION=signoff PATH_OUT=$$out/signoff PATH_ENDPOINTS=$$out/endpoints.txt PATH_SIGNOFF_SCRIPT=$$script \
@@ -554,13 +775,13 @@ path-compare:
 # every coupling capacitance of its SPEF counted twice at the slow corner (setup) and left out at
 # the fast corner (hold), one mode and corner a session. The coupling of the net groups that carry
 # a routing rule comes from the SPEF.
-XTALK_DIR := build/crosstalk
-crosstalk: $(BUILD_DIR)/timing/summary.txt
+XTALK_DIR = build/crosstalk/$(CHECK_NAME)
+crosstalk: $(CHECK_DIR)/timing/summary.txt
 	@for run in SS:2 FF:0; do \
 	    IFS=: read corner factor <<< "$$run"; \
 	    for mode in func shift; do \
 	        out=$(XTALK_DIR)/$${mode}_$$corner; rm -rf $$out; mkdir -p $$out; \
-	        TIME_DB=$(BUILD_DIR)/final.odb TIME_SPEF=$(BUILD_DIR)/final.spef TIME_SDC=constraints/dcu_$$mode.sdc \
+	        TIME_DB=$(CHECK_DIR)/final.odb TIME_SPEF=$(CHECK_DIR)/final.spef TIME_SDC=constraints/dcu_$$mode.sdc \
 	            TIME_CORNER=$$corner TIME_OUT=$$out TIME_COUPLING=$$factor \
 	            $(LAYOUT) scripts/time_corner.tcl > $$out/session.log 2>&1 & \
 	    done; \
@@ -570,12 +791,45 @@ crosstalk: $(BUILD_DIR)/timing/summary.txt
 	            || { tail -n 5 $(XTALK_DIR)/$${mode}_$$corner/session.log; exit 1; }; \
 	    done; \
 	done
-	$(PYTHON) scripts/crosstalk_bound.py --bound $(XTALK_DIR) --layout $(BUILD_DIR) --rules $(BUILD_DIR)/reports/route_rules.txt \
+	$(PYTHON) scripts/crosstalk_bound.py --bound $(XTALK_DIR) --layout $(CHECK_DIR) --rules $(BUILD_DIR)/reports/route_rules.txt \
 	    --report-only | tee $(XTALK_DIR)/summary.txt
 
+# WHOLE RUN
+# make signoff builds the three layouts, two grades side by side, then signs each off with every
+# own check. Three streams run at once after the layouts: the 1.5 GHz grade's sign-off and then
+# the ECO's, the frozen layout's sign-off and the agreement of timing, and the own checks. Each
+# step is a make call with a log of its own, and the run fails on any failed step.
+GRADE_STEPS_1350 := layout stage-timing track-use eco eco-timing views
+GRADE_STEPS_1500 := layout stage-timing track-use views
+layouts-1350 layouts-1500: layouts-%:
+	$(MAKE) --no-print-directory GRADE=$* $(GRADE_STEPS_$*)
+
+layouts:
+	$(MAKE) --no-print-directory -j 2 layouts-1350 layouts-1500
+
+STREAM_SIGNOFF_A := signoff-layout@1500 signoff-eco@1350 agreement@1500 agreement-eco@1350 path-compare@1500 path-compare-eco@1350
+STREAM_SIGNOFF_B := signoff-layout@1350 agreement@1350 path-compare@1350
+STREAM_CHECKS    := $(addsuffix @1500,$(LAYOUT_CHECKS)) check-margins@1350 $(addsuffix @1350,$(LAYOUT_CHECKS)) \
+                    $(addsuffix @1350,$(addsuffix -eco,$(LAYOUT_CHECKS))) \
+                    xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350
+
+
+stream-signoff-a:
+	$(call run_stream,$(STREAM_SIGNOFF_A),build/steps)
+
+stream-signoff-b:
+	$(call run_stream,$(STREAM_SIGNOFF_B),build/steps)
+
+stream-checks:
+	$(call run_stream,$(STREAM_CHECKS),build/steps)
+
 signoff:
-	$(call run_steps,layout stage-timing track-use views kit signoff-1500 agreement path-compare crosstalk \
-	    $(OWN_CHECKS) xcheck gate-idle lockstep reset-entry reset-entry-netlist column-check,build/steps)
+	$(call run_steps,kit layouts,build/steps)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 3 -k stream-signoff-a stream-signoff-b stream-checks 2>&1 | tee build/steps/streams.log \
+	    || status=1; \
+	echo "steps: $$(grep -c '^PASS ' build/steps/streams.log) passed, $$(grep -c '^FAIL ' build/steps/streams.log) failed after the layouts"; \
+	exit $$status
 
 # PICTURE
 IMAGE_PNG ?= runs/layout.png
@@ -587,4 +841,4 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(if $(filter 1350,$(GRADE)),$(ECO_DIR))

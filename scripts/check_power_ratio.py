@@ -163,10 +163,10 @@ foreach vt {{RVT LVT SLVT}} {{
 read_def {def_file}
 set ::clock_tree_built 1
 read_sdc {sdc}
-source $platform/setRC.tcl
+source {layer_rc}
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file {rules}
 write_spef {spef}
 read_spef {spef}
 {windows}
@@ -220,6 +220,8 @@ def main():
     parser.add_argument("--limit", type=float, default=15.0, help="idle power limit, in percent of full load")
     parser.add_argument("--idle-limit-mw", type=float, default=1.0, help="idle power limit, in mW")
     parser.add_argument("--full-limit-mw", type=float, default=61.4, help="full-load power limit, in mW")
+    parser.add_argument("--rules", required=True, help="extraction rules of the layout's kit")
+    parser.add_argument("--layer-rc", required=True, help="layer RC file of the layout's kit")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
@@ -291,6 +293,7 @@ def main():
             macro_lefs="\n".join(f"read_lef $platform/lef/{macro}.lef" for macro in macros),
             macro_libs="\n".join(f"read_liberty $platform/lib/NLDM/{macro}.lib" for macro in macros),
             def_file=args.def_file, sdc=args.sdc, spef=os.path.join(args.work, "typical.spef"),
+            rules=args.rules, layer_rc=args.layer_rc,
             windows="\n".join(WINDOW_TCL.format(window=window, scope=args.scope, saif=pin_files[window])
                               for window in WINDOWS))
         script = os.path.join(args.work, "power.tcl")

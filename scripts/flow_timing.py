@@ -59,6 +59,8 @@ def main():
     parser.add_argument("--title", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report-only", action="store_true", help="lists misses without failing")
+    parser.add_argument("--min-setup-ps", type=float, default=0.0,
+                        help="setup slack that func SS must keep, such as the frozen layout's margin for an ECO")
     args = parser.parse_args()
 
     rows = []
@@ -69,6 +71,8 @@ def main():
             rows.append((mode, corner, figures))
             if figures["setup_wns"] < 0 or figures["hold_wns"] < 0:
                 misses.append(f"{mode} {corner} setup {figures['setup_wns']:+.2f} hold {figures['hold_wns']:+.2f} ps")
+            elif mode == "func" and corner == "SS" and figures["setup_wns"] < args.min_setup_ps:
+                misses.append(f"func SS setup {figures['setup_wns']:+.2f} ps, under the margin of {args.min_setup_ps:g} ps")
             violators = figures["slew_violators"] + figures["cap_violators"] + figures["fanout_violators"]
             if violators > 0:
                 misses.append(f"{mode} {corner} {violators:.0f} slew, capacitance or fanout violators")

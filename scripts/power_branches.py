@@ -42,7 +42,7 @@ foreach vt {{RVT LVT SLVT}} {{
 read_def {def_file}
 set ::clock_tree_built 1
 read_sdc {sdc}
-source $platform/setRC.tcl
+source {layer_rc}
 read_spef {spef}
 report_parasitic_annotation
 
@@ -306,6 +306,7 @@ def main():
     parser.add_argument("--scope", default="dcu_power_tb/bench/dut", help="the design's instance in the activity files")
     parser.add_argument("--work", default="build/dcu/power_branches", help="folder for the script, log and cell groups")
     parser.add_argument("--csv", help="write the groups of both windows to this file")
+    parser.add_argument("--layer-rc", required=True, help="layer RC file of the layout's kit")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
@@ -337,7 +338,7 @@ def main():
             macro_lefs="\n".join(f"read_lef $platform/lef/{macro}.lef" for macro in macros),
             macro_libs="\n".join(f"read_liberty $platform/lib/NLDM/{macro}.lib" for macro in macros),
             def_file=os.path.abspath(args.def_file), sdc=os.path.abspath(args.sdc), spef=os.path.abspath(spef),
-            classes=classes_file,
+            classes=classes_file, layer_rc=os.path.abspath(args.layer_rc),
             windows="\n".join(WINDOW_TCL.format(window=window, scope=args.scope, saif=os.path.abspath(activity[window]))
                               for window in WINDOWS))
         script = os.path.abspath(os.path.join(args.work, "power_branches.tcl"))

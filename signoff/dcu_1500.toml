@@ -1,11 +1,12 @@
-include = "signoff/dcu_1500.limits.toml"
-design = "design.json"
+include = ["signoff/dcu_1500.limits.toml", "signoff/dcu_common.toml"]
+design = "designs/dcu_1500.json"
 patience = 3
 
+# The 1.5 GHz grade, built on the updated kit from synthesis on.
 [files]
-synth = "build/dcu/dcu.v"
-def = "build/dcu/final.def"
-gds = "build/dcu/dcu.gds"
+synth = "build/dcu_1500/dcu.v"
+def = "build/dcu_1500/final.def"
+gds = "build/dcu_1500/dcu.gds"
 
 # CORNERS
 # The grade is built on the updated kit, whose extraction rules hold one model for every corner.
@@ -25,54 +26,16 @@ role = "fast"
 rcx = "build/kit/rcx_patterns.rules"
 
 # MODES
+# The constraints take the grade's clk_core period from CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/dcu_func.sdc"]
+vars = { CORE_PERIOD_PS = "666.6" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dcu_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-
-# PORTS
-# The sideband outputs leave from registers like the stream outputs and get
-# their budget. Every scan port has 1.0 ns outside the block in both modes,
-# and in shift mode the other ports keep their functional budgets.
-[[timing.port]]
-name = "sb_*"
-modes = ["func"]
-output_ns = [0.0, 0.335]
-
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.335]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+vars = { CORE_PERIOD_PS = "666.6" }
 
 # IDLE BENCH
 # The wake-up sets run through a bench of their own around the locked one, since the locked bench
@@ -99,74 +62,44 @@ workload = "test=workload,period_ns=0.6666"
 from_ns = "frame_start_ns"
 to_ns = "frame_end_ns"
 
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_tel_n", "u_reset_core.tree2", "u_reset_tel.tree2"]
-modes = ["func"]
-reason = "the reset ports enter each domain through a two-flop synchronizer, and each domain's internal reset enters the other domain the same way to clear that side of the telemetry FIFO"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_tel_n", "u_reset_core.tree2", "u_reset_tel.tree2"]
-modes = ["shift"]
-reason = "shift mode times scan_en as data, so the reset synchronizers' functional inputs are searched as in functional mode; there is no test-mode bypass, and the crossings are those of functional mode"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_telemetry.write_gray", "u_telemetry.read_gray"]
-reason = "Gray-coded pointers of the telemetry FIFO, one bit changing per word"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_telemetry.fifo"]
-to = ["u_telemetry.word"]
-reason = "a FIFO word is read only once the synchronized write pointer shows it written, and is not written again until the synchronized read pointer shows it read"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["tel_data[29]", "tel_data[30]", "tel_data[31]"]
-reason = "bits 31:29 of the telemetry word are reserved and ignored by the specification"
-
 # FAULTS
 # Each fault damages one built file of the layout, or one line of a copy of the RTL, and one of our
 # own checks must fail on it. The layout checks then run on the files as they are (CHECK_LAYOUT
 # empty), so nothing is rebuilt.
 [[fault]]
 name = "pin_moved"
-build = "python3 tests/faults/plant.py move_pin build/dcu"
-command = "make check-pins CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py move_pin build/dcu_1500"
+command = "make check-pins GRADE=1500 CHECK_LAYOUT="
 says = "PINS FAIL"
-needs = ["build/dcu/final.def", "build/dcu/views/dcu.lef", "build/dcu/release_2.1.lef"]
+needs = ["build/dcu_1500/final.def", "build/dcu_1500/views/dcu.lef", "build/dcu_1500/release_2.1.lef"]
 
 [[fault]]
 name = "memory_turned"
-build = "python3 tests/faults/plant.py turn_memory build/dcu"
-command = "make check-floorplan CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py turn_memory build/dcu_1500"
+command = "make check-floorplan GRADE=1500 CHECK_LAYOUT="
 says = "FAIL memory rows"
-needs = ["build/dcu/place.def", "build/dcu/final.def"]
+needs = ["build/dcu_1500/place.def", "build/dcu_1500/final.def"]
 
 [[fault]]
 name = "clock_leaf_loaded"
-build = "python3 tests/faults/plant.py slow_clock_leaf build/dcu"
-command = "make check-skew CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py slow_clock_leaf build/dcu_1500"
+command = "make check-skew GRADE=1500 CHECK_LAYOUT="
 says = "SKEW FAIL"
-needs = ["build/dcu/final.def", "build/dcu/final.spef"]
+needs = ["build/dcu_1500/final.def", "build/dcu_1500/final.spef"]
 
 [[fault]]
 name = "banned_master"
-build = "python3 tests/faults/plant.py banned_master build/dcu"
-command = "make check-cells CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py banned_master build/dcu_1500"
+command = "make check-cells GRADE=1500 CHECK_LAYOUT="
 says = "CELLS FAIL"
-needs = ["build/dcu/final.def"]
+needs = ["build/dcu_1500/final.def"]
 
 [[fault]]
 name = "timing_miss"
-build = "python3 tests/faults/plant.py timing_miss build/dcu"
-command = "python3 scripts/flow_timing.py --dir build/dcu/timing --title planted --out build/dcu/timing/planted.txt"
+build = "python3 tests/faults/plant.py timing_miss build/dcu_1500"
+command = "python3 scripts/flow_timing.py --dir build/dcu_1500/timing --title planted --out build/dcu_1500/timing/planted.txt"
 says = "TIMING FAIL"
-needs = ["build/dcu/timing/func_SS/summary.txt", "build/dcu/timing/func_TT/summary.txt", "build/dcu/timing/func_FF/summary.txt", "build/dcu/timing/shift_SS/summary.txt", "build/dcu/timing/shift_TT/summary.txt", "build/dcu/timing/shift_FF/summary.txt"]
+needs = ["build/dcu_1500/timing/func_SS/summary.txt", "build/dcu_1500/timing/func_TT/summary.txt", "build/dcu_1500/timing/func_FF/summary.txt", "build/dcu_1500/timing/shift_SS/summary.txt", "build/dcu_1500/timing/shift_TT/summary.txt", "build/dcu_1500/timing/shift_FF/summary.txt"]
 
 [[fault]]
 name = "kit_figure"
@@ -176,25 +109,25 @@ says = "KIT UPDATE FAIL"
 
 [[fault]]
 name = "spare_output"
-build = "python3 tests/faults/plant.py spare_output build/dcu"
-command = "make check-spares CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py spare_output build/dcu_1500"
+command = "make check-spares GRADE=1500 CHECK_LAYOUT="
 says = "SPARES FAIL"
-needs = ["build/dcu/final.def", "build/dcu/reports/spares.txt"]
+needs = ["build/dcu_1500/final.def", "build/dcu_1500/reports/spares.txt"]
 
 [[fault]]
 name = "clock_gates_open"
-build = "python3 tests/faults/plant.py gates_open build/dcu"
-command = "make check-power CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py gates_open build/dcu_1500"
+command = "make check-power GRADE=1500 CHECK_LAYOUT="
 says = "POWER RATIO FAIL"
-needs = ["build/dcu/final.v", "build/dcu/final.def"]
+needs = ["build/dcu_1500/final.v", "build/dcu_1500/final.def"]
 release = true
 
 [[fault]]
 name = "scan_enable_cut"
-build = "python3 tests/faults/plant.py scan_enable_cut build/dcu"
-command = "make check-scan CHECK_LAYOUT="
+build = "python3 tests/faults/plant.py scan_enable_cut build/dcu_1500"
+command = "make check-scan GRADE=1500 CHECK_LAYOUT="
 says = "SCAN FAIL"
-needs = ["build/dcu/final.v"]
+needs = ["build/dcu_1500/final.v"]
 release = true
 
 # The reset-entry fix reverted in the RTL must fail the reset-entry bench, which our own target
@@ -202,7 +135,7 @@ release = true
 [[fault]]
 name = "revert_reset_entry"
 patch = "tests/faults/revert_reset_entry.patch"
-command = "make reset-entry"
+command = "make reset-entry GRADE=1500"
 says = "RESET ENTRY FAIL: the RTL fails"
 
 # The lockstep with release 2.1's hand-off must fail on a one-cycle change of a port that the
@@ -210,19 +143,19 @@ says = "RESET ENTRY FAIL: the RTL fails"
 [[fault]]
 name = "early_sb_error"
 patch = "tests/faults/early_sb_error.patch"
-command = "make lockstep"
+command = "make lockstep GRADE=1500"
 says = "LOCKSTEP FAIL"
 
 # VIEWS
-# The grade's abstracts, committed under views/ by make views-commit.
+# The grade's hand-off abstracts, committed under views/1500 by make views-commit.
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/dcu/views/*.lef"
+committed = "views/1500/*.lef"
+built = "build/dcu_1500/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/dcu/views/*.lib"
+committed = "views/1500/*.lib"
+built = "build/dcu_1500/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/dcu/views/*.sdc"
+committed = "views/1500/*.sdc"
+built = "build/dcu_1500/views/*.sdc"

@@ -82,6 +82,13 @@ def timing_miss(layout):
     edit(f"{layout}/timing/func_FF/summary.txt", change)
 
 
+def margin_short(layout):
+    # The slow corner's functional setup slack read as 15 ps, under the frozen layout's margin.
+    def change(text):
+        return re.sub(r"^setup_wns \S+$", "setup_wns 15.00", text, count=1, flags=re.M)
+    edit(f"{layout}/timing/func_SS/summary.txt", change)
+
+
 def kit_figure(kit):
     # One M4 coupling figure of the updated extraction rules scaled by 1.05 instead of 1.10.
     def change(text):
@@ -103,6 +110,7 @@ FAULTS = {
     "spare_output": spare_output,
     "kit_figure": kit_figure,
     "timing_miss": timing_miss,
+    "margin_short": margin_short,
 }
 
 parser = argparse.ArgumentParser()
