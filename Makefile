@@ -77,7 +77,7 @@ FORCE:
         eco eco-timing signoff signoff-layout signoff-eco agreement path-compare crosstalk early check-floorplan check-skew \
         check-cells check-spares check-pins track-use check-scan check-power power-branches xcheck equivalence gate-idle \
         lockstep reset-entry reset-entry-netlist column-check check-margins ci ci-function ci-early ci-layout ci-eco layouts layouts-1350 \
-        layouts-1500 stream-signoff-a stream-signoff-b stream-checks ci-stream-1350 ci-stream-1500 ci-stream-function designs image versions clean $(ECO_CHECKS)
+        layouts-1500 stream-signoff-a stream-signoff-b stream-checks ci-stream-1350 ci-stream-1500 ci-stream-function ci-layouts designs image versions clean $(ECO_CHECKS)
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
@@ -680,11 +680,15 @@ ci-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/dcu.gds
 
 # CI builds both grades side by side at full size, the ECO after the frozen layout, in three
 # streams: the 1.35 GHz grade and its ECO, the 1.5 GHz grade, and the function checks.
-CI_STREAM_1350     := layout@1350 eco@1350 ci-eco@1350 equivalence-eco@1350 check-floorplan-eco@1350 check-cells-eco@1350 \
-                      ci-early@1350 ci-layout@1350 check-floorplan@1350 check-margins@1350
+CI_STREAM_1350     := layout@1350 eco@1350 ci-early@1350 check-floorplan@1350 check-margins@1350 ci-layouts@1350 \
+                      equivalence-eco@1350 check-floorplan-eco@1350 check-cells-eco@1350
 CI_STREAM_1500     := layout@1500 ci-early@1500 check-floorplan@1500 ci-layout@1500 equivalence@1500 check-cells@1500 \
                       check-spares@1500 check-pins@1500
 CI_STREAM_FUNCTION := ci-function@1350 xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350
+
+# The 1.35 GHz grade's two layouts are checked by the sign-off side by side.
+ci-layouts:
+	$(MAKE) --no-print-directory -j 2 ci-layout ci-eco
 
 ci-stream-1350:
 	$(call run_stream,$(CI_STREAM_1350),build/ci)
@@ -832,7 +836,7 @@ signoff:
 	exit $$status
 
 # PICTURE
-IMAGE_PNG ?= runs/layout.png
+IMAGE_PNG ?= runs/layout_$(GRADE).png
 image: $(CHECK_LAYOUT)
 	IMAGE_DEF=$(CHECK_DIR)/final.def IMAGE_PNG=$(IMAGE_PNG) IMAGE_WIDTH=640 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
