@@ -430,7 +430,11 @@ early: $(BUILD_DIR)/place.odb
 # A check reads the layout in CHECK_DIR, the grade's layout unless named, with the extraction of
 # that layout's kit (CHECK_RULES, CHECK_LAYER_RC). It depends on that layout's last stage, or on
 # CHECK_LAYOUT where that is given (empty checks the files as they are).
-CHECK_DIR      ?= $(BUILD_DIR)
+# CHECK_DIR is exported for the checks' scripts, so a value that a make call of another grade left
+# in the environment is not taken.
+ifneq ($(origin CHECK_DIR),command line)
+CHECK_DIR      := $(BUILD_DIR)
+endif
 CHECK_LAYOUT   ?= $(CHECK_DIR)/final.odb
 CHECK_RULES    ?= $(RCX_RULES)
 CHECK_LAYER_RC ?= $(LAYER_RC)
