@@ -865,3 +865,103 @@ flow.
      - 0
      - 70,408 cells, 26.4% SLVT; IR 2.55%
      - README (section Status)
+   * - grade-31a
+     - release 3.1 flow, GRADE=1500, first rule for the crosstalk-bound hold pads
+     - final, extracted
+     - -3.81
+     - -5.27
+     - +26.96
+     - 
+     - 0
+     - 
+     - two_grades.rst
+   * - grade-31
+     - GRADE=1500, pads sized by their SS cost (commit d094380)
+     - final, extracted; 37 pads, 11 bound endpoints left
+     - +12.85
+     - 0
+     - +5.29
+     - 
+     - 0
+     - 70,444 cells, 26.4% SLVT
+     - two_grades.rst
+   * - frozen-31
+     - GRADE=1350 on the installed kit (commit d094380)
+     - final, extracted; 29 bound pads
+     - +21.38
+     - 0
+     - +8.08
+     - 
+     - 0
+     - 68,670 cells, 17.8% SLVT
+     - two_grades.rst
+   * - eco-31a
+     - kit-update ECO on frozen-31, default area price
+     - ECO; no cell changed, 123 nets left without wires
+     - -0.18
+     - 
+     - +10.53
+     - 
+     - 
+     - 
+     - two_grades.rst
+   * - eco-31b
+     - the ECO with period priced higher
+     - ECO FAIL: 29 widened cells moved
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - two_grades.rst
+   * - eco-31
+     - the ECO with buffers and Vt swaps only (commit 00c0d52)
+     - ECO; 5 Vt swaps, 0 moved, 0 removed, 16 nets routed again
+     - +12.26
+     - 0
+     - +10.53
+     - 
+     - 0
+     - 68,670 cells, 17.8% SLVT
+     - two_grades.rst
+   * - ptrial
+     - power recovery on grade-31's routed layout, setup margins 20 and 0 ps
+     - no cell changed
+     - +12.83
+     - 
+     - +5.92
+     - 
+     - 
+     - 
+     - two_grades.rst
+   * - signoff-31-record
+     - frozen-31, --record (bench, size, placement, routing, power, slack, sdc, exceptions, constrained, goals)
+     - 10 groups passed; 19 figures recorded
+     - +21.47
+     - 0
+     - +7.36
+     - 
+     - 
+     - 68,670 cells
+     - two_grades.rst
+   * - signoff-31-eco-record
+     - eco-31, --record, the same groups and frozen
+     - 11 groups passed, frozen 7 of 7; 19 figures recorded
+     - +12.43
+     - 0
+     - +10.91
+     - 
+     - 
+     - 68,670 cells
+     - two_grades.rst
+   * - signoff-31-1500-record
+     - grade-31, --record, the same groups as frozen-31's
+     - 10 groups passed; 19 figures recorded
+     - +12.98
+     - 0
+     - +5.95
+     - 
+     - 
+     - 70,444 cells
+     - two_grades.rst

@@ -1,0 +1,174 @@
+Releases
+========
+
+A release of the DCU is a commit of this repository together with the
+sign-off runs that judged its layouts. Releases 1.0 to 2.1 are the 1.35 GHz
+grade and release 3.0 the 1.5 GHz grade (section "Grades"). Every release
+keeps the die of release 1.0 (554.364 x 420.120 um) and its function at the
+ports, apart from the reset-entry fix that release 2.1 brought in. The
+verdicts below are those that the README of each release recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - declared at
+     - grade
+     - hand-off layout
+     - release sign-off
+     - rebuilt from
+   * - 1.0
+     - 647c1bb, 2026-12-25
+     - 1.35 GHz, 740.7 ps
+     - eco-1, the kit-update ECO on final-3
+     - signoff-3-release SIGNOFF PASS (31 checks), signoff-eco-1-release SIGNOFF PASS (32 checks), no make signoff count recorded
+     - not recorded (the layouts were built by the scripts of 253ae06, and no rebuild from a clean checkout of 647c1bb is recorded)
+   * - 1.1
+     - a480221, 2026-12-26
+     - 1.35 GHz, 740.7 ps
+     - eco-2 on final-4, no cell changed
+     - signoff-4 SIGNOFF PASS (31 checks), signoff-eco-2 SIGNOFF FAIL (30 checks passed, frozen check and two goals open), make signoff 20 of 22 steps
+     - a480221 for the layouts, with the sign-off configuration of 33dd545
+   * - 1.2
+     - f6d94a6, 2026-12-26
+     - 1.35 GHz, 740.7 ps
+     - eco-3 on final-5
+     - signoff-5 SIGNOFF PASS (31 checks), signoff-eco-3 SIGNOFF PASS (32 checks), make signoff 23 of 23 steps
+     - f6d94a6
+   * - 2.0
+     - 0db0ce4, 2026-12-26
+     - 1.35 GHz, 740.7 ps
+     - eco-5 on final-7
+     - signoff-7 SIGNOFF PASS (31 checks), signoff-eco-5 SIGNOFF PASS (32 checks), make signoff 25 of 27 steps
+     - 0db0ce4
+   * - 2.1
+     - a97eba2, 2026-12-26
+     - 1.35 GHz, 740.7 ps
+     - reset-1, the reset-entry ECO on eco-6 and final-8
+     - signoff-8 SIGNOFF PASS (31 checks), signoff-eco-6 SIGNOFF PASS (32 checks), signoff-reset-1 SIGNOFF FAIL on one item, then signoff-reset-2 SIGNOFF PASS (32 checks), make signoff 38 of 40 steps
+     - cd38423
+   * - 3.0
+     - 10f2f30, 2026-12-27
+     - 1.5 GHz, 666.6 ps
+     - grade-12
+     - signoff-30 SIGNOFF PASS (31 checks, 11 of 11 faults, 21 of 21 recorded figures), make signoff 23 of 24 steps
+     - 10f2f30
+   * - 3.1
+     - 
+     - both grades from one checkout; see the README
+     - 
+     - 
+     - 
+
+Grades
+------
+
+A grade fixes the clk_core period at the slow corner and the kit that the
+layout is built on. The 1.35 GHz grade (740.7 ps) is closed on the
+installed kit and reaches the late kit update by an ECO on the frozen routed
+layout. Its last release, 2.1, adds the reset-entry fix as a second ECO and
+rebuilds from cd38423. The 1.5 GHz grade (666.6 ps) takes the updated kit
+from synthesis on and carries the reset-entry fix in its RTL. Its release
+3.0 rebuilds from 10f2f30. Either grade is rebuilt by ``make signoff
+SIGNOFF_ARGS="--release"`` on a clean checkout of its commit with an empty
+build folder.
+
+Release 2.1 was declared at commit a97eba2, but its hand-off passed sign-off
+only with the configuration of cd38423, which was pulled into the release
+folder during the run. A clean checkout of cd38423 with an empty build
+folder then rebuilt the three layouts of release 2.1 (frozen, kit-update ECO
+and reset-entry ECO) byte for byte, DEFs and netlists alike (run
+r21-rebuild, by ``make layout eco reset-eco``). The sign-offs were not
+run again on that folder. The verdicts of cd38423 on those layouts
+are signoff-8, signoff-eco-6 and signoff-reset-2, so cd38423 rebuilds
+release 2.1 with every sign-off passing and make agreement as its listed
+miss. Releases 1.1 to 2.0 rebuild from their own commits, as the table
+gives them.
+
+Release 1.0
+-----------
+
+The first release hardens the RTL frozen at 6f2c1f3 on the installed kit
+(run final-3) and applies the late kit update as an ECO (run eco-1), each
+with its own sign-off configuration. The recorded runs signoff-3 and
+signoff-eco-1 gave SIGNOFF PASS with 30 and 31 checks. The release runs
+planted the scan-shift and idle-power faults as well and kept every figure
+within 2% of the record. The ECO added 114 hold cells (frozen check of
+signoff-eco-1). Crosstalk was analysed neither by the sign-off nor by us.
+
+Release 1.1
+-----------
+
+* Every layout is extracted with OpenRCX and the vias' resistance and timed
+  one mode and corner a session.
+* The ECO repairs only what that timing shows under its margins, and at
+  the updated RC it changed no cell.
+* Shift mode times scan_en as data, and the flow repairs its hold.
+
+The ECO layout equals the frozen one, and the sign-off's frozen check stops
+on an unchanged layout. signoff-eco-2 therefore ended SIGNOFF FAIL on the
+frozen check and its two goals, listed as tool rows, with ``make
+check-frozen`` standing in. On the ECO layout the flow and the sign-off
+differed by 5.44 ps at func SS against the bound of 2 ps (make agreement,
+eco-2 against signoff-eco-2).
+
+Release 1.2
+-----------
+
+* The flow's timer reads a gate whose inputs carry one signal as the
+  sign-off does. That was the cause of the agreement miss of release 1.1.
+* ``make crosstalk`` bounds crosstalk from the extraction. The ECO pads the
+  11 input-stage hold endpoints that go negative under the bound (eco-3).
+* The frozen check now runs on the ECO layout and passes, and
+  signoff/pending is empty.
+
+The release runs used commit e360a77, which adds only the recorded
+figures. Each caught its seven faults and kept the 21 recorded figures
+within 2%.
+
+Release 2.0
+-----------
+
+* The west, centre and east clock branches are gated in idle, from the RTL
+  frozen again at cf3f3cd. Idle power fell from 2.81 mW (final-5) to
+  0.733 mW (final-7), both by check-power.
+* ``make lockstep`` runs release 1.2's RTL beside the design, and ``make
+  gate-idle`` and ``make power-branches`` are added.
+* The net between each port and its buffer is held, and the ECO moves no
+  cell.
+
+make signoff failed at make agreement on its listed miss, and make
+path-compare then found no endpoint lists. Commit 2b7375a mends that.
+
+Release 2.1
+-----------
+
+* 483 spare cells and 105 tie cells in 21 clusters are placed in the frozen
+  layout (final-8).
+* The reset-entry fix is a metal-only ECO on spares (reset-1), so that no
+  beat completes its handshake at the first edge that samples the reset.
+* The reset-entry bench, the fault that reverts the fix and a lockstep of
+  release 2.0 beside the patched RTL are added.
+
+signoff-reset-1 failed because the fault revert_reset_entry named the
+sign-off's bench check, which runs the extra bench only for coverage and
+mutants and not at a release. Commit cd38423 points the fault at our own
+target, and signoff-reset-2 passed on the same build. The two failed steps
+of make signoff were that sign-off and make agreement on its listed miss.
+
+Release 3.0
+-----------
+
+* clk_core runs at 666.6 ps, with the telemetry crossings bounded by that
+  period.
+* The updated kit is used from synthesis on, and its banned masters are
+  don't-use throughout, so no kit-update ECO is needed.
+* The reset-entry fix is in the RTL, and ``make lockstep`` holds it to
+  release 2.1's hand-off on 22 runs.
+* The output queue and the distribution stage were changed for timing, and
+  each lane has a column-order assertion.
+* ``make check-pins`` holds outline and pins to release 2.1's abstract.
+
+make signoff missed only make agreement, on the miss listed in
+signoff/pending. The skew aim of 35 ps at SS is missed (42.0 ps on grade-12
+by the skew check), while the limit of 60 ps is met at every corner.
