@@ -914,7 +914,10 @@ tree's first register (tree1), which the synchronizer already holds. It is
 made as a functional ECO on the kit-updated database, in metal only, and
 that database becomes the hand-off. The frozen RTL stays as it is. The RTL
 change is a patch in eco/ (reset_entry.patch) that make applies to a copy,
-and the ECO's testbench lives in eco/tb/.
+and the ECO's testbench lives in eco/tb/. This was release 2.1, which
+rebuilds from commit cd38423. From release 3.0 the fix is in rtl/, so release
+3.1 does not rebuild this ECO, and the reset-entry bench in eco/tb/ runs on
+the RTL and on every routed netlist.
 
 Synthesis folds rst into the ready register's next-state cone, where it
 reaches one gate pin. The patch replaces rst by (rst | rst_next) at that pin
