@@ -402,7 +402,7 @@ trunk-trial: $(BUILD_DIR)/place.odb
 # STAGE TIMING
 # The worst func setup path of each class at SS after placement and after the tree, on the
 # stage's own parasitic estimate.
-stage-timing: $(BUILD_DIR)/place.odb $(BUILD_DIR)/cts.odb
+stage-timing: $(BUILD_DIR)/place.odb $(BUILD_DIR)/cts.odb $(BUILD_DIR)/route_timing/summary.txt $(BUILD_DIR)/timing/summary.txt
 	@mkdir -p $(BUILD_DIR)/stages
 	STAGE_DB=$(BUILD_DIR)/place.odb STAGE_OUT=$(BUILD_DIR)/stages/place $(LAYOUT) scripts/stage_timing.tcl \
 	    > $(BUILD_DIR)/stages/place.log 2>&1 || { tail -n 5 $(BUILD_DIR)/stages/place.log; exit 1; }
@@ -544,7 +544,7 @@ define run_stream
 @passed=0; failed=0; mkdir -p $(2); \
 for entry in $(1); do \
     step=$${entry%@*}; grade=$${entry#*@}; name=$$step-$$grade; start=$$(date +%s); \
-    if $(MAKE) --no-print-directory GRADE=$$grade $$step > $(2)/$$name.log 2>&1; then \
+    if $(MAKE) -j1 --no-print-directory GRADE=$$grade $$step > $(2)/$$name.log 2>&1; then \
         result=PASS; passed=$$((passed + 1)); \
     else \
         result=FAIL; failed=$$((failed + 1)); tail -n 30 $(2)/$$name.log; \
@@ -809,8 +809,9 @@ crosstalk: $(CHECK_DIR)/timing/summary.txt
 # step is a make call with a log of its own, and the run fails on any failed step.
 GRADE_STEPS_1350 := layout stage-timing track-use eco eco-timing views
 GRADE_STEPS_1500 := layout stage-timing track-use views
+# A grade's steps run one after the other, since make -j would start them side by side.
 layouts-1350 layouts-1500: layouts-%:
-	$(MAKE) --no-print-directory GRADE=$* $(GRADE_STEPS_$*)
+	for step in $(GRADE_STEPS_$*); do $(MAKE) -j1 --no-print-directory GRADE=$* $$step || exit 1; done
 
 layouts:
 	$(MAKE) --no-print-directory -j 2 layouts-1350 layouts-1500
