@@ -3,7 +3,7 @@ Releases
 
 A release of the DCU is a commit of this repository together with the
 sign-off runs that judged its layouts. Releases 1.0 to 2.1 are the 1.35 GHz
-grade and release 3.0 the 1.5 GHz grade (section "Grades"). Every release
+grade, release 3.0 the 1.5 GHz grade and release 3.1 both (section "Grades"). Every release
 keeps the die of release 1.0 (554.364 x 420.120 um) and its function at the
 ports, apart from the reset-entry fix that release 2.1 brought in. The
 verdicts below are those that the README of each release recorded.
@@ -54,11 +54,11 @@ verdicts below are those that the README of each release recorded.
      - signoff-30 SIGNOFF PASS (31 checks, 11 of 11 faults, 21 of 21 recorded figures), make signoff 23 of 24 steps
      - 10f2f30
    * - 3.1
-     - 
-     - both grades from one checkout; see the README
-     - 
-     - 
-     - 
+     - 85756e4, 2026-12-27
+     - 1.35 GHz, 740.7 ps, and 1.5 GHz, 666.6 ps
+     - eco-31 on frozen-31, and grade-31
+     - signoff-31 SIGNOFF PASS (30 checks), signoff-31-eco SIGNOFF PASS (32 checks), signoff-31-1500 SIGNOFF FAIL (faults, 10 of 11, on the listed full-load miss), make signoff 56 of 61 steps
+     - 85756e4
 
 Grades
 ------
@@ -172,3 +172,26 @@ Release 3.0
 make signoff missed only make agreement, on the miss listed in
 signoff/pending. The skew aim of 35 ps at SS is missed (42.0 ps on grade-12
 by the skew check), while the limit of 60 ps is met at every corner.
+
+Release 3.1
+-----------
+
+* Both grades build and sign off from one checkout with one flow, the grade
+  being a make variable (section "Two grades" of the plan). The 1.35 GHz
+  grade is a new tape-out of the current RTL: a frozen layout on the
+  installed kit (frozen-31) with the margins for the ECO, and the kit-update
+  ECO on its routed database (eco-31), which swapped five threshold voltages
+  and moved or removed no cell. The 1.5 GHz grade (grade-31) is release
+  3.0's with the hold side of the crosstalk bound padded in its last stage.
+* The power check extracts every layout with its own kit's rules. At the
+  updated rules the 1.5 GHz grade reads 61.74 mW at full load, over the
+  plan's 61.4 mW; release 3.0's 60.61 mW was read with the installed rules.
+* make signoff builds the three layouts and runs the three sign-offs and
+  every own check in parallel streams; CI routes both grades and the ECO.
+
+The release run on a clean checkout of 85756e4 rebuilt the three layouts
+byte for byte. signoff-31 and signoff-31-eco gave SIGNOFF PASS, the ECO's
+frozen check passing on all seven items. signoff-31-1500 failed on one
+fault, whose own check fails on the clean layout for the full-load miss, so
+the 1.5 GHz grade is not signed off at 3.1. make signoff missed that power
+check and make agreement on each layout, all listed in signoff/pending.

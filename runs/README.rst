@@ -965,3 +965,53 @@ flow.
      - 
      - 70,444 cells
      - two_grades.rst
+   * - release-31a
+     - clean checkout of d54e572, make signoff --release
+     - stopped: the stage timing ran before the layout under make -j 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README (section Status)
+   * - release-31b
+     - clean checkout of 85756e4, make signoff --release, with a CI run beside it
+     - stopped: the system ended two tools of the sign-offs for memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README (section Status)
+   * - signoff-31
+     - clean checkout of 85756e4, make signoff --release, frozen-31
+     - SIGNOFF PASS, 30 checks, 11 of 11 faults, 21 of 21 figures; layout byte for byte frozen-31
+     - +21.47
+     - 0
+     - +7.36
+     - 
+     - 0
+     - 68,670 cells; IR 2.32%
+     - README (section Status)
+   * - signoff-31-eco
+     - the same run, eco-31
+     - SIGNOFF PASS, 32 checks, frozen 7 of 7, 9 of 9 faults, 21 of 21 figures
+     - +12.43
+     - 0
+     - +10.91
+     - 
+     - 0
+     - 68,670 cells; IR 2.32%
+     - README (section Status)
+   * - signoff-31-1500
+     - the same run, grade-31
+     - SIGNOFF FAIL: faults 10 of 11 (clock_gates_open's check fails on the clean layout, full-load miss); 30 checks passed
+     - +12.98
+     - 0
+     - +5.95
+     - 
+     - 0
+     - 70,444 cells; IR 2.55%
+     - README (section Status)

@@ -179,8 +179,15 @@ load (limit 55.2 mW). The 1.5 GHz grade draws 0.966 mW idle and 61.74 mW at
 full load, over the plan's 61.4 mW; release 3.0's 60.61 mW on grade-12 was
 read with the installed kit's rules, as was release 2.1's 52.60 mW on which
 the limit rests. The layout tool's power recovery on the routed layout,
-tried at setup margins of 20 ps and of 0 ps (trial ptrial), took back every
-step and changed no cell. The miss is listed in signoff/pending.
+tried at setup margins of 20, 5 and 0 ps and with the tool's vectorless
+power pricing (trial ptrial), took back every step and changed no cell:
+
+.. code-block:: text
+
+       final |       0 |       0 |        0 |      0 |     0 |    +0.0% |   12.836 |        0.0 |      0 | g_lane\[4\].u_lane.g_bank\[3\].u_bank.u_ram/addr_in[3]
+
+The miss is listed in signoff/pending. Placement priced by the workload's
+power was not tried.
 
 Checks
 ------
@@ -190,3 +197,52 @@ read the 1.5 GHz grade's files for the 1.35 GHz checks: CHECK_DIR was
 exported by the first make call and taken from the environment by the next
 (check-scan failed on the other grade's chain order). CHECK_DIR is now taken
 from the command line only, and the 1.35 GHz checks were run again.
+
+Release run
+-----------
+
+A clean checkout of 85756e4 with an empty build folder rebuilt the three
+layouts byte for byte (make signoff, 12,307 s). Lines of its three sign-offs:
+
+signoff-31 (signoff/dcu.toml):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lvs          7 of 7 items passed, 395 s
+   PASS  slack        36 of 36 items passed, 790 s
+   PASS  power        4 of 4 items passed, 1434 s
+   PASS  ir           2 of 2 items passed, 2081 s
+   PASS  drc          3 of 3 items passed, 5219 s
+   PASS  faults       11 of 11 items passed, 621 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+signoff-31-eco (signoff/dcu_eco.toml):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 242 s
+   PASS  slack        36 of 36 items passed, 434 s
+   PASS  lvs          7 of 7 items passed, 507 s
+   PASS  power        4 of 4 items passed, 1649 s
+   PASS  ir           2 of 2 items passed, 2082 s
+   PASS  drc          3 of 3 items passed, 4849 s
+   PASS  faults       9 of 9 items passed, 572 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dcu_eco: 32 passed; not applicable: antenna, levels
+
+signoff-31-1500 (signoff/dcu_1500.toml):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lvs          7 of 7 items passed, 427 s
+   PASS  slack        36 of 36 items passed, 473 s
+   PASS  power        4 of 4 items passed, 1770 s
+   PASS  ir           2 of 2 items passed, 2294 s
+   PASS  drc          3 of 3 items passed, 5234 s
+   ERROR faults       10 of 11 items passed, 501 s
+           error clock_gates_open: the command fails without the fault: make[3]: *** [Makefile:500: check-power] Error 1; see build/signoff/dc
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL dcu_1500 (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
