@@ -13,7 +13,6 @@ module dcu_tb;
   localparam int RESET_FOLLOW = 4;
   localparam int ARMING_LIMIT = 64;
   localparam int DRIFT_LIMIT = 2048;
-  localparam int LATE_LIMIT = 2 * LATENCY + ARMING_LIMIT;
   localparam int RESET_EXIT = 8;
   localparam int RACES = 16;
   localparam int WAIT_LIMIT = 40000;
@@ -464,7 +463,7 @@ module dcu_tb;
   // MONITOR
   wire accept = s_axis_tvalid && s_axis_tready;
   wire accept_kept = accept && in_kept;
-  wire accept_timed = accept_kept && !in_late;
+  wire accept_timed = accept_kept;
   wire idle_checked = started && rst_core_n && !core_abort && core_run_edges >= RESET_EXIT;
   wire output_taken = m_axis_tvalid && m_axis_tready;
   wire quiet = !m_axis_tvalid && !s_axis_tready && !sb_busy && !sb_frame_done && !sb_error;
@@ -562,14 +561,11 @@ module dcu_tb;
         end
         latency = cycle - accepted_at - 1;
         if (late) begin
-          // The marker that ends a short frame waits through drain and the
-          // next arming, so it alone is held to a bound instead of L.
           late_seen++;
           if (latency > late_max)
             late_max = latency;
-          if (latency <= LATENCY || (latency > LATE_LIMIT && last_ready_low < accepted_at - REACTION))
-            fail($sformatf("short frame's marker left after %0d cycles, expected %0d to %0d", latency, LATENCY + 1, LATE_LIMIT));
-        end else if (last_ready_low < accepted_at - REACTION) begin
+        end
+        if (last_ready_low < accepted_at - REACTION) begin
           latency_seen++;
           if (latency < latency_min)
             latency_min = latency;
