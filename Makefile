@@ -569,11 +569,14 @@ gate-idle:
 # LOCKSTEP
 # Release 2.1's hand-off (commit a97eba2 with its reset-entry patch) runs beside the RTL on every
 # locked-bench and wake-up run and on the reset-entry bench, and every output port must be equal
-# at every edge of both clocks. LOCKSTEP_RTL and LOCKSTEP_DIR can point it at a changed copy.
+# at every edge of both clocks. The design's two later port changes, the stop flag and the start
+# marker inside a frame, are carried into the reference as patches, so that they are the only
+# differences allowed. LOCKSTEP_RTL and LOCKSTEP_DIR can point it at a changed copy.
 LOCKSTEP_DIR         ?= $(BUILD_DIR)/lockstep
 LOCKSTEP_RTL         ?= $(RTL_FILES)
 LOCKSTEP_COMMIT      := a97eba2
 LOCKSTEP_PATCH       := eco/reset_entry.patch
+LOCKSTEP_CHANGES     := tests/lockstep/sink_stop.patch tests/lockstep/short_frame_restart.patch
 LOCKSTEP_RUNS        := workload:1 stalls:1 stalls:2 stalls:3 config:1 malformed:1 reset_core:1 reset_tel:1 \
                         reset_both:1 reset_both:2 reset_both:3 telemetry:1 idle_beat:1 idle_tel:1 idle_tel:2 idle_tel:3 \
                         idle_reset:1 idle_reset:2 idle_config:1
@@ -582,7 +585,8 @@ LOCKSTEP_ENTRY_SEEDS := 1 2 3
 lockstep:
 	@rm -rf $(LOCKSTEP_DIR)/r21 $(LOCKSTEP_DIR)/r30 $(LOCKSTEP_DIR)/*.log
 	@mkdir -p $(LOCKSTEP_DIR)
-	$(PYTHON) scripts/reference_rtl.py $(LOCKSTEP_DIR)/r21 --commit $(LOCKSTEP_COMMIT) --patch $(LOCKSTEP_PATCH) --suffix r21
+	$(PYTHON) scripts/reference_rtl.py $(LOCKSTEP_DIR)/r21 --commit $(LOCKSTEP_COMMIT) --patch $(LOCKSTEP_PATCH) \
+	    $(addprefix --change ,$(LOCKSTEP_CHANGES)) --suffix r21
 	$(PYTHON) scripts/reference_rtl.py $(LOCKSTEP_DIR)/r30 --worktree --files $(LOCKSTEP_RTL) --suffix r30
 	printf '%s\n' $(LOCKSTEP_RTL) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
 	    tb/dcu_tb.sv tb/dcu_lockstep_compare.sv tb/dcu_lockstep_tb.sv > $(LOCKSTEP_DIR)/files.f

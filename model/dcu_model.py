@@ -264,10 +264,12 @@ class Dcu:
                 self.flag(E_PACKET_BREAK)
             self.packet = None
         if tuser == START:
+            # A marker inside a frame opens the next frame on the same arming.
             if self.in_frame:
                 self.flag(E_SHORT_FRAME)
-                self.in_frame = False
-            self.arm()
+                self.frame_beat = 0
+            else:
+                self.arm()
             return self.pixel_beat(tlast, data)
         if tuser == PIXEL:
             if self.in_frame:

@@ -137,6 +137,7 @@ module dcu
   logic        stop;
   logic        seq_idle;
   logic        seq_ready;
+  logic        seq_resumed;
   logic        start_waiting;
   logic        frame_begin;
   logic        frame_last;
@@ -161,6 +162,7 @@ module dcu
     .stop          (stop),
     .seq_idle      (seq_idle),
     .seq_ready     (seq_ready),
+    .seq_resumed   (seq_resumed),
     .start_waiting (start_waiting),
     .frame_begin   (frame_begin),
     .frame_last    (frame_last),
@@ -397,6 +399,7 @@ module dcu
     .frame_short          (frame_short),
     .seq_idle             (seq_idle),
     .seq_ready            (seq_ready),
+    .seq_resumed          (seq_resumed),
     .error_flag           (error_flag),
     .error_code           (error_code),
     .lane_clock_on        (lane_clock_on),

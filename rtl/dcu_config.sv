@@ -16,6 +16,7 @@ module dcu_config
   input  logic                frame_short,
   output logic                seq_idle,
   output logic                seq_ready,
+  output logic                seq_resumed,
   input  logic                error_flag,
   input  logic [7:0]          error_code,
 
@@ -77,18 +78,19 @@ module dcu_config
     S_READY,
     S_FRAME,
     S_DRAIN,
-    S_DRIFT
+    S_DRIFT,
+    S_RESUME
   } state_t;
 
   localparam logic [5:0] ARM_BASIS = 6'd2;    // basis unit starts
   localparam logic [5:0] ARM_FILL  = 6'd12;   // lanes start filling
   localparam logic [5:0] ARM_END   = 6'd31;   // queues full
   localparam logic [5:0] DRAIN_END = 6'd15;   // last statistics written
+  localparam logic [5:0] RESUME_END = 6'd15;  // queues full again after a restart
 
   state_t     state;
   state_t     state_next;
   logic [5:0] phase;
-  logic       short_frame;
   logic       drift_en;
   logic       enter_arming;
   logic       frame_complete;
@@ -99,12 +101,18 @@ module dcu_config
       S_IDLE:   if (start_waiting)     state_next = S_ARMING;
       S_ARMING: if (phase == ARM_END)  state_next = S_READY;
       S_READY:  if (frame_begin)       state_next = S_FRAME;
-      S_FRAME:  if (frame_last | frame_short) state_next = S_DRAIN;
+      S_FRAME: begin
+        if (frame_last)
+          state_next = S_DRAIN;
+        else if (frame_short)
+          state_next = S_RESUME;
+      end
       S_DRAIN: begin
         if (phase == DRAIN_END)
-          state_next = short_frame ? S_ARMING : drift_en ? S_DRIFT : S_IDLE;
+          state_next = drift_en ? S_DRIFT : S_IDLE;
       end
       S_DRIFT:  if (drift_done)        state_next = S_IDLE;
+      S_RESUME: if (phase == RESUME_END) state_next = S_FRAME;
       default:                         state_next = S_IDLE;
     endcase
   end
@@ -115,17 +123,14 @@ module dcu_config
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state       <= S_IDLE;
-      phase       <= '0;
-      short_frame <= 1'b0;
+      state <= S_IDLE;
+      phase <= '0;
     end else begin
       state <= state_next;
       if (state_next != state)
         phase <= '0;
       else if (state != S_IDLE)
         phase <= phase + 6'd1;
-      if (state == S_FRAME)
-        short_frame <= frame_short;
     end
   end
 
@@ -134,7 +139,8 @@ module dcu_config
   assign shutter_consume = enter_arming;
 
   assign seq_idle  = (state == S_IDLE);
-  assign seq_ready = (state == S_READY);
+  assign seq_ready   = (state == S_READY);
+  assign seq_resumed = (state == S_RESUME) & (phase == RESUME_END);
 
   // Unit controls
   logic memory_window;
@@ -157,7 +163,7 @@ module dcu_config
       basis_start     <= (state == S_ARMING) & (phase == ARM_BASIS - 6'd1);
       fill_start      <= (state == S_ARMING) & (phase == ARM_FILL - 6'd1);
       fill_enable     <= ((state_next == S_ARMING) & (phase >= ARM_FILL))
-                       | (state_next == S_READY) | (state_next == S_FRAME);
+                       | (state_next == S_READY) | (state_next == S_FRAME) | (state_next == S_RESUME);
       drift_start     <= (state == S_DRAIN) & (state_next == S_DRIFT);
       sb_busy         <= (state_next != S_IDLE);
       sb_frame_done   <= frame_complete;

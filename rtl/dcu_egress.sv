@@ -132,13 +132,15 @@ module dcu_egress
   end
 
   // STOP
-  // Any edge with m_axis_tready low sets it, and only an empty output path
-  // clears it, which bounds the beats in flight to what the queue holds.
+  // A beat held on m_axis sets it, and only an empty output path clears it,
+  // which bounds the beats in flight to what the queue holds. The queue holds
+  // beats only while m_axis_tvalid is high, so an empty output never stops
+  // the input, and a sink may wait for m_axis_tvalid before it raises ready.
   always_ff @(posedge clk_always) begin
     if (rst)
       stop <= 1'b0;
     else
-      stop <= ~m_axis_tready | (stop & (from_queue | m_axis_tvalid));
+      stop <= (~m_axis_tready & m_axis_tvalid) | (stop & (from_queue | m_axis_tvalid));
   end
 
   // CLOCK REQUEST

@@ -18,6 +18,7 @@ module dcu_ingress
   input  logic         stop,            // output stage backlog
   input  logic         seq_idle,        // sequencer at idle
   input  logic         seq_ready,       // lanes armed, start beat may pass
+  input  logic         seq_resumed,     // lanes filled again after a restart
   output logic         start_waiting,   // start marker presented outside a frame
   output logic         frame_begin,
   output logic         frame_last,
@@ -43,10 +44,10 @@ module dcu_ingress
   logic frame_open_next;
   logic hold;
   logic hold_next;
-  logic release_start;
   logic begin_now;
   logic last_now;
   logic short_now;
+  logic restart_now;
   logic [5:0] entry_count;
   logic [7:0] row_count;
   logic       count_last;
@@ -55,13 +56,15 @@ module dcu_ingress
   assign accept        = s_axis_tvalid & tready;
   assign port_start    = (s_axis_tuser == 2'b01);
   assign port_pixel    = (s_axis_tuser == 2'b00);
-  assign release_start = hold & seq_ready;
-  assign begin_now     = (accept & ~frame_open & port_start) | release_start;
+  assign begin_now     = accept & ~frame_open & port_start;
   assign last_now      = accept & frame_open & port_pixel & count_last;
   assign short_now     = accept & frame_open & port_start;
+  assign restart_now   = begin_now | short_now;
 
-  assign frame_open_next = begin_now | (frame_open & ~last_now & ~short_now);
-  assign hold_next       = short_now | (hold & ~release_start);
+  // A start marker inside a frame is beat 0 of the next frame at once. The
+  // input then waits while the lanes fill their queues again.
+  assign frame_open_next = begin_now | (frame_open & ~last_now);
+  assign hold_next       = short_now | (hold & ~seq_resumed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,8 +118,8 @@ module dcu_ingress
 
   // Pixel position within the frame
   always_ff @(posedge clk) begin
-    if (rst | begin_now) begin
-      entry_count <= begin_now ? 6'd1 : 6'd0;
+    if (rst | restart_now) begin
+      entry_count <= restart_now ? 6'd1 : 6'd0;
       row_count   <= '0;
       count_last  <= 1'b0;
     end else if (accept & frame_open & port_pixel) begin
@@ -164,7 +167,7 @@ module dcu_ingress
     if (rst)
       in_valid <= 1'b0;
     else
-      in_valid <= accept | release_start;
+      in_valid <= accept;
   end
 
   always_ff @(posedge clk) begin
@@ -174,17 +177,12 @@ module dcu_ingress
       in_last   <= s_axis_tlast;
       in_framed <= frame_open;
       in_short  <= frame_open & port_start;
-      in_pixel  <= frame_open ? port_pixel : port_start;
-      in_entry  <= frame_open ? entry_count : 6'd0;
-      in_row    <= (~frame_open | (row_count == 8'd0))        ? ROW_FIRST
+      in_pixel  <= port_start | (frame_open & port_pixel);
+      in_entry  <= (frame_open & port_pixel) ? entry_count : 6'd0;
+      in_row    <= (frame_open & port_start)                  ? ROW_RESTART
+                 : (~frame_open | (row_count == 8'd0))        ? ROW_FIRST
                  : (row_count < 8'(BLIND_ROWS))               ? ROW_BLIND
                  :                                              ROW_SCENE;
-    end else if (release_start) begin
-      in_framed <= 1'b0;
-      in_short  <= 1'b0;
-      in_pixel  <= 1'b1;
-      in_entry  <= 6'd0;
-      in_row    <= ROW_FIRST;
     end
   end
 
@@ -245,6 +243,7 @@ module dcu_ingress
     error_event_code = ERR_STRAY_BEAT;
     if (in_valid) begin
       if (in_short) begin
+        pass             = 1'b1;
         error_event      = 1'b1;
         error_event_code = in_packet ? ERR_PACKET_BREAK : ERR_SHORT_FRAME;
       end else if (in_pixel) begin

@@ -96,6 +96,8 @@ module dcu_lane
   // take the pixels of the same beat.
   logic        issue;
   logic        pop;
+  logic        restart;                        // beat 0 of a frame opened inside a frame
+  logic        first_pending;                  // index 0 not yet out of the filler
   logic [3:0]  pending;                        // issued and not yet consumed
   logic [13:0] next_index;
   logic [5:0]  next_entry;
@@ -109,15 +111,18 @@ module dcu_lane
   logic [2:0]  queue_read_pointer;
   logic [3:0]  queue_count;
 
-  assign pop   = pixel_valid;
-  assign issue = fill_enable & ~fill_start & ((pending - {3'd0, pop}) < 4'(DEPTH))
-               & (next_index < 14'(BEATS_PER_FRAME));
+  assign pop     = pixel_valid;
+  assign restart = pop & (row == ROW_RESTART);
+  assign issue   = fill_enable & ~fill_start & ~restart & ((pending - {3'd0, pop}) < 4'(DEPTH))
+                 & (next_index < 14'(BEATS_PER_FRAME));
 
+  // A restart beat takes the offsets of index 0 kept from the fill, and the
+  // queue then fills again from index 1 with the same terms.
   always_ff @(posedge clk) begin
-    if (rst | fill_start) begin
+    if (rst | fill_start | restart) begin
       pending    <= '0;
-      next_index <= '0;
-      next_entry <= '0;
+      next_index <= restart ? 14'd1 : 14'd0;
+      next_entry <= restart ? 6'd1 : 6'd0;
       f0_valid   <= 1'b0;
       f1_valid   <= 1'b0;
       f2_valid   <= 1'b0;
@@ -142,9 +147,16 @@ module dcu_lane
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst | fill_start)
+      first_pending <= 1'b1;
+    else if (f3_valid)
+      first_pending <= 1'b0;
+  end
+
   // QUEUE POINTERS
   always_ff @(posedge clk) begin
-    if (rst | fill_start) begin
+    if (rst | fill_start | restart) begin
       queue_write_pointer <= '0;
       queue_read_pointer  <= '0;
       queue_count         <= '0;
@@ -324,6 +336,17 @@ module dcu_lane
       end
     end
 
+    // Index 0
+    logic signed [17:0] first_offset;
+    logic signed [18:0] first_offset_r;
+
+    always_ff @(posedge clk) begin
+      if (f3_valid & first_pending) begin
+        first_offset   <= offset;
+        first_offset_r <= offset_r;
+      end
+    end
+
     // Subtract
     logic               s1_valid;
     logic signed [18:0] s1_u;
@@ -344,11 +367,13 @@ module dcu_lane
 
     always_ff @(posedge clk) begin
       if (pop) begin
-        s1_u     <= $signed({3'd0, x}) - $signed({head_offset[17], head_offset});
-        s1_y     <= $signed({3'd0, x}) - head_offset_r;
+        s1_u     <= restart ? $signed({3'd0, x}) - $signed({first_offset[17], first_offset})
+                            : $signed({3'd0, x}) - $signed({head_offset[17], head_offset});
+        s1_y     <= restart ? $signed({3'd0, x}) - first_offset_r
+                            : $signed({3'd0, x}) - head_offset_r;
         s1_stats <= head_stats;
         s1_entry <= entry;
-        s1_row   <= row;
+        s1_row   <= restart ? ROW_FIRST : row;
       end
     end
 
@@ -527,8 +552,12 @@ module dcu_lane
         s5_valid <= s4_valid;
     end
 
+    // A restart reads columns 1 onward again while the last frame's beats
+    // may still be on their way to the write stage. Row 0 takes only R from
+    // those reads, which the pixel path never writes, so the check starts
+    // over there as at a fill.
     always_ff @(posedge clk) begin
-      if (rst | fill_start) begin
+      if (rst | fill_start | restart) begin
         column_in_flight <= '0;
       end else begin
         if (s5_valid)
@@ -557,7 +586,7 @@ module dcu_lane
   end
 
   a_queue_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
-                                   ($past(reset_seen, 2) && pop) |-> (queue_count != 4'd0));
+                                   ($past(reset_seen, 2) && pop && !restart) |-> (queue_count != 4'd0));
   a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                    $past(reset_seen, 2) |-> (queue_count <= 4'(DEPTH)));
 

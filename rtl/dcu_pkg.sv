@@ -15,9 +15,10 @@ package dcu_pkg;
   localparam logic [1:0] KIND_DATA   = 2'd2;
 
   // ROW CLASSES
-  localparam logic [1:0] ROW_FIRST = 2'd0;   // row 0
-  localparam logic [1:0] ROW_BLIND = 2'd1;   // rows 1 to 3
-  localparam logic [1:0] ROW_SCENE = 2'd2;   // rows 4 to 255
+  localparam logic [1:0] ROW_FIRST   = 2'd0;   // row 0
+  localparam logic [1:0] ROW_BLIND   = 2'd1;   // rows 1 to 3
+  localparam logic [1:0] ROW_SCENE   = 2'd2;   // rows 4 to 255
+  localparam logic [1:0] ROW_RESTART = 2'd3;   // beat 0 of a frame opened inside a frame
 
   // OPCODES
   localparam logic [3:0] OP_REG_WRITE   = 4'd1;

@@ -81,6 +81,9 @@ def main():
     parser.add_argument("--patch", action="append", default=[], metavar="PATCH",
                         help="a patch of the same source (git show COMMIT:PATCH, or the file on disk with "
                              "--worktree), applied with patch -p1 and no fuzz before renaming; may be repeated")
+    parser.add_argument("--change", action="append", default=[], metavar="PATCH",
+                        help="a patch in the working tree that carries a later change of the design into the "
+                             "reference, applied after the --patch ones in the same way; may be repeated")
     parser.add_argument("--suffix", default="r12", help="inserted after dcu in every name")
     args = parser.parse_args()
 
@@ -130,15 +133,17 @@ def main():
 
     # PATCHES
     # Each patch comes from the same source as the RTL and must apply as it stands, or no copy is written.
+    # Changes come from the working tree and follow them.
     patched = []
-    for name in args.patch:
-        text = fetch(name)
+    for name, origin, read in [(n, source, fetch) for n in args.patch] + \
+                              [(n, "the working tree", read_file) for n in args.change]:
+        text = read(name)
         if text is None:
-            print(f"REFERENCE FAIL: patch {name} is missing in {source}")
+            print(f"REFERENCE FAIL: patch {name} is missing in {origin}")
             return 1
         reason = apply_patch(sources, name, text)
         if reason is not None:
-            print(f"REFERENCE FAIL: patch {name} of {source} does not apply: {reason}")
+            print(f"REFERENCE FAIL: patch {name} of {origin} does not apply: {reason}")
             return 1
         patched.append(f"{name} ({', '.join(patch_targets(text))})")
 
