@@ -73,6 +73,11 @@ LOCKSTEP_ENTRY_SIM = poppy sim -f $(LOCKSTEP_DIR)/r21/files.f -f $(LOCKSTEP_DIR)
                          --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3 \
                          --cache $(LOCKSTEP_DIR)/entry_cache
 
+# The sink bench runs the locked bench's sets with a sink that waits for m_axis_tvalid; the
+# recipe adds --seed N and the plusargs.
+SINK_SIM           = poppy sim -f $(SINK_DIR)/files.f --top dcu_sink_tb --timescale 1ns/1ps --threads 3 \
+                         --build-threads 3 --cache $(SINK_DIR)/cache
+
 # The reset-entry bench runs on the RTL and on the netlist with the kit's cell models.
 RESET_ENTRY_SIM    = poppy sim --top dcu_reset_entry_tb --timescale 1ns/1ps --threads 3 --build-threads 3
 RESET_ENTRY_GATES  = poppy sim -f $(SIM_CELLS)/cells.f models/fakeram7_2048x39.v models/fakeregfile_64x64.v -nospecify \
