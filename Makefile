@@ -76,7 +76,7 @@ FORCE:
 .PHONY: FORCE synth unit-cells kit trunk-trial stage-timing views-commit floorplan pdn place cts route finish gds views layout \
         eco eco-timing signoff signoff-layout signoff-eco agreement path-compare crosstalk early check-floorplan check-skew \
         check-cells check-spares check-pins track-use check-scan check-power power-branches xcheck equivalence gate-idle \
-        lockstep reset-entry reset-entry-netlist column-check check-margins ci ci-function ci-early ci-layout ci-eco layouts layouts-1350 \
+        lockstep reset-entry reset-entry-netlist column-check sink check-margins ci ci-function ci-early ci-layout ci-eco layouts layouts-1350 \
         layouts-1500 stream-signoff-a stream-signoff-b stream-checks ci-stream-1350 ci-stream-1500 ci-stream-function ci-layouts designs image versions clean $(ECO_CHECKS)
 
 # SYNTHESIS
@@ -608,6 +608,28 @@ lockstep:
 	if [ $$failed -ne 0 ]; then echo "LOCKSTEP FAIL: $$failed of $$runs runs failed"; exit 1; fi; \
 	echo "LOCKSTEP PASS: $$runs runs, every output port equal to release 2.1's hand-off at every clk_core and clk_tel edge"
 
+# SINK THAT WAITS FOR TVALID
+# The locked bench's sets run with a sink that raises m_axis_tready only while m_axis_tvalid is
+# high, at a drop rate in percent of those cycles (run TEST:SEED:DROP). Every run must complete and
+# pass the bench's checks and the sink bench's own.
+SINK_DIR  := $(BUILD_DIR)/sink
+SINK_RUNS := config:1:0 workload:1:0 malformed:1:0 config:1:20 stalls:1:20 malformed:1:20 reset_core:1:20 \
+             telemetry:1:20 idle_config:1:20
+sink:
+	@mkdir -p $(SINK_DIR)
+	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \
+	    tb/dcu_tb.sv tb/dcu_sink_tb.sv > $(SINK_DIR)/files.f
+	@failed=0; for run in $(SINK_RUNS); do \
+	    IFS=: read test seed drop <<< "$$run"; log=$(SINK_DIR)/$$test.$$seed.$$drop.log; \
+	    $(SINK_SIM) --seed $$seed +test=$$test +seed=$$seed +sink_drop=$$drop +period_ns=$(BENCH_PERIOD_NS) \
+	        > $$log 2>&1 || true; \
+	    if grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	        failed=$$((failed + 1)); echo "FAIL $$test seed $$seed drop $$drop%: $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	    else echo "PASS $$test seed $$seed drop $$drop%: $$(grep -m1 '^sink: drop' $$log)"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "SINK FAIL: $$failed of $(words $(SINK_RUNS)) runs failed"; exit 1; fi; \
+	echo "SINK PASS: $(words $(SINK_RUNS)) runs with a sink that waits for m_axis_tvalid"
+
 # RESET-ENTRY TESTS
 # The reset-entry bench must pass on the RTL and on the netlist at every seed.
 RESET_SEEDS := 1 2 3
@@ -692,7 +714,8 @@ CI_STREAM_1350     := layout@1350 eco@1350 ci-early@1350 check-floorplan@1350 ch
                       equivalence-eco@1350 check-floorplan-eco@1350 check-cells-eco@1350
 CI_STREAM_1500     := layout@1500 ci-early@1500 check-floorplan@1500 ci-layout@1500 equivalence@1500 check-cells@1500 \
                       check-spares@1500 check-pins@1500
-CI_STREAM_FUNCTION := ci-function@1350 xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350
+CI_STREAM_FUNCTION := ci-function@1350 xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350 \
+                      sink@1350
 
 # The 1.35 GHz grade's two layouts are checked by the sign-off side by side.
 ci-layouts:
@@ -824,7 +847,7 @@ STREAM_SIGNOFF_A := signoff-layout@1500 signoff-eco@1350 agreement@1500 agreemen
 STREAM_SIGNOFF_B := signoff-layout@1350 agreement@1350 path-compare@1350
 STREAM_CHECKS    := $(addsuffix @1500,$(LAYOUT_CHECKS)) check-margins@1350 $(addsuffix @1350,$(LAYOUT_CHECKS)) \
                     $(addsuffix @1350,$(addsuffix -eco,$(LAYOUT_CHECKS))) \
-                    xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350
+                    xcheck@1350 gate-idle@1350 lockstep@1350 reset-entry@1350 column-check@1350 sink@1350
 
 
 stream-signoff-a:

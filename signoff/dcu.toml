@@ -20,10 +20,12 @@ name = "shift"
 sdc = ["constraints/dcu_shift.sdc"]
 vars = { CORE_PERIOD_PS = "740.7" }
 
-# IDLE BENCH
+# EXTRA BENCHES
 # The wake-up sets run through a bench of their own around the locked one, since the locked bench
-# already has its twelve runs. The reset-entry bench runs as well; the sign-off counts both for
-# coverage and mutants, and make reset-entry runs the reset-entry bench on the RTL and the netlist.
+# already has its twelve runs, and so do three sets with a sink that waits for m_axis_tvalid. The
+# reset-entry bench runs as well. The sign-off counts all three for coverage and mutants; make
+# sink runs the sink bench on more sets, and make reset-entry the reset-entry bench on the RTL and
+# the netlist.
 [[extra_bench]]
 top = "dcu_wake_tb"
 files = ["tb/dcu_tb.sv", "tb/dcu_wake_tb.sv"]
@@ -31,6 +33,12 @@ plusargs = ["+test=idle_beat +starts=6 +period_ns=0.7407", "+test=idle_tel +seed
             "+test=idle_tel +seed=2 +period_ns=0.7407", "+test=idle_tel +seed=3 +period_ns=0.7407",
             "+test=idle_reset +seed=1 +starts=1 +period_ns=0.7407", "+test=idle_reset +seed=2 +starts=1 +period_ns=0.7407",
             "+test=idle_config +period_ns=0.7407"]
+
+[[extra_bench]]
+top = "dcu_sink_tb"
+files = ["tb/dcu_tb.sv", "tb/dcu_sink_tb.sv"]
+plusargs = ["+test=config +seed=1 +period_ns=0.7407", "+test=workload +seed=1 +period_ns=0.7407",
+            "+test=malformed +seed=1 +sink_drop=20 +period_ns=0.7407"]
 
 [[extra_bench]]
 top = "dcu_reset_entry_tb"
@@ -121,6 +129,14 @@ name = "revert_reset_entry"
 patch = "tests/faults/revert_reset_entry.patch"
 command = "make reset-entry GRADE=1350"
 says = "RESET ENTRY FAIL: the RTL fails"
+
+# The stop flag set by m_axis_tready alone again must fail the sink bench, which our own target
+# runs.
+[[fault]]
+name = "revert_sink_stop"
+patch = "tests/faults/revert_sink_stop.patch"
+command = "make sink GRADE=1350"
+says = "SINK FAIL"
 
 # The lockstep with release 2.1's hand-off must fail on a one-cycle change of a port that the
 # benches' own checks do not see.

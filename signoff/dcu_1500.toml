@@ -37,10 +37,12 @@ name = "shift"
 sdc = ["constraints/dcu_shift.sdc"]
 vars = { CORE_PERIOD_PS = "666.6" }
 
-# IDLE BENCH
+# EXTRA BENCHES
 # The wake-up sets run through a bench of their own around the locked one, since the locked bench
-# already has its twelve runs. The reset-entry bench runs as well; the sign-off counts both for
-# coverage and mutants, and make reset-entry runs the reset-entry bench on the RTL and the netlist.
+# already has its twelve runs, and so do three sets with a sink that waits for m_axis_tvalid. The
+# reset-entry bench runs as well. The sign-off counts all three for coverage and mutants; make
+# sink runs the sink bench on more sets, and make reset-entry the reset-entry bench on the RTL and
+# the netlist.
 [[extra_bench]]
 top = "dcu_wake_tb"
 files = ["tb/dcu_tb.sv", "tb/dcu_wake_tb.sv"]
@@ -48,6 +50,12 @@ plusargs = ["+test=idle_beat +starts=6 +period_ns=0.6666", "+test=idle_tel +seed
             "+test=idle_tel +seed=2 +period_ns=0.6666", "+test=idle_tel +seed=3 +period_ns=0.6666",
             "+test=idle_reset +seed=1 +starts=1 +period_ns=0.6666", "+test=idle_reset +seed=2 +starts=1 +period_ns=0.6666",
             "+test=idle_config +period_ns=0.6666"]
+
+[[extra_bench]]
+top = "dcu_sink_tb"
+files = ["tb/dcu_tb.sv", "tb/dcu_sink_tb.sv"]
+plusargs = ["+test=config +seed=1 +period_ns=0.6666", "+test=workload +seed=1 +period_ns=0.6666",
+            "+test=malformed +seed=1 +sink_drop=20 +period_ns=0.6666"]
 
 [[extra_bench]]
 top = "dcu_reset_entry_tb"
