@@ -96,7 +96,9 @@ module dcu_lane
   // take the pixels of the same beat.
   logic        issue;
   logic        pop;
-  logic        restart;                        // beat 0 of a frame opened inside a frame
+  logic        restart_row;                    // beat 0 of a frame opened inside a frame
+  logic        restart;
+  logic        restarted;                      // restart beat taken at the last edge
   logic        first_pending;                  // index 0 not yet out of the filler
   logic [3:0]  pending;                        // issued and not yet consumed
   logic [13:0] next_index;
@@ -112,17 +114,28 @@ module dcu_lane
   logic [3:0]  queue_count;
 
   assign pop     = pixel_valid;
-  assign restart = pop & (row == ROW_RESTART);
-  assign issue   = fill_enable & ~fill_start & ~restart & ((pending - {3'd0, pop}) < 4'(DEPTH))
-                 & (next_index < 14'(BEATS_PER_FRAME));
+  assign restart_row = (row == ROW_RESTART);
+  assign restart     = pop & restart_row;
+  assign issue       = fill_enable & ~fill_start & ((pending - {3'd0, pop}) < 4'(DEPTH))
+                     & (next_index < 14'(BEATS_PER_FRAME));
 
   // A restart beat takes the offsets of index 0 kept from the fill, and the
-  // queue then fills again from index 1 with the same terms.
+  // queue then fills again from index 1 with the same terms. The refill
+  // starts one edge after the restart beat, from a register, so that the
+  // valid flag's wide fanout stays out of the filler's controls; no beat
+  // follows the restart beat that closely.
   always_ff @(posedge clk) begin
-    if (rst | fill_start | restart) begin
+    if (rst)
+      restarted <= 1'b0;
+    else
+      restarted <= restart;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | fill_start | restarted) begin
       pending    <= '0;
-      next_index <= restart ? 14'd1 : 14'd0;
-      next_entry <= restart ? 6'd1 : 6'd0;
+      next_index <= restarted ? 14'd1 : 14'd0;
+      next_entry <= restarted ? 6'd1 : 6'd0;
       f0_valid   <= 1'b0;
       f1_valid   <= 1'b0;
       f2_valid   <= 1'b0;
@@ -156,7 +169,7 @@ module dcu_lane
 
   // QUEUE POINTERS
   always_ff @(posedge clk) begin
-    if (rst | fill_start | restart) begin
+    if (rst | fill_start | restarted) begin
       queue_write_pointer <= '0;
       queue_read_pointer  <= '0;
       queue_count         <= '0;
@@ -365,15 +378,21 @@ module dcu_lane
         s1_valid <= pop;
     end
 
+    // The select reads the row class alone, so that the valid flag's wide
+    // fanout stays off the subtractors.
+    logic signed [17:0] take_offset;
+    logic signed [18:0] take_offset_r;
+
+    assign take_offset   = restart_row ? first_offset   : head_offset;
+    assign take_offset_r = restart_row ? first_offset_r : head_offset_r;
+
     always_ff @(posedge clk) begin
       if (pop) begin
-        s1_u     <= restart ? $signed({3'd0, x}) - $signed({first_offset[17], first_offset})
-                            : $signed({3'd0, x}) - $signed({head_offset[17], head_offset});
-        s1_y     <= restart ? $signed({3'd0, x}) - first_offset_r
-                            : $signed({3'd0, x}) - head_offset_r;
+        s1_u     <= $signed({3'd0, x}) - $signed({take_offset[17], take_offset});
+        s1_y     <= $signed({3'd0, x}) - take_offset_r;
         s1_stats <= head_stats;
         s1_entry <= entry;
-        s1_row   <= restart ? ROW_FIRST : row;
+        s1_row   <= restart_row ? ROW_FIRST : row;
       end
     end
 
@@ -557,7 +576,7 @@ module dcu_lane
     // those reads, which the pixel path never writes, so the check starts
     // over there as at a fill.
     always_ff @(posedge clk) begin
-      if (rst | fill_start | restart) begin
+      if (rst | fill_start | restarted) begin
         column_in_flight <= '0;
       end else begin
         if (s5_valid)
@@ -589,5 +608,7 @@ module dcu_lane
                                    ($past(reset_seen, 2) && pop && !restart) |-> (queue_count != 4'd0));
   a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                    $past(reset_seen, 2) |-> (queue_count <= 4'(DEPTH)));
+  a_restart_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                     ($past(reset_seen, 2) && restarted) |-> !pop);
 
 endmodule
