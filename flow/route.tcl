@@ -78,6 +78,12 @@ repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 20 -setup_margin 20
 repair_shift_hold 20
 
+# SLVT back to LVT where setup slack is left, down to a share of 25% against the specification's
+# 28%, keeping 50 ps through each swapped cell: the repair's 20 ps and what extraction may read
+# worse than the global routes.
+source flow/vt_recovery.tcl
+recover_vt 25.0 50.0
+
 # A delay cell of the hold repair can drive four mask pins of a column table with a 470 ps edge
 # against the kit's 320 ps, so the electrical repair runs again after it.
 repair_design_with_test_inputs
