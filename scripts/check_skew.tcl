@@ -119,6 +119,26 @@ if {$counted != [llength $register_pins] + [llength $macro_pins]} {
     fail "the [llength $gates] gates' branches hold $counted clock pins, not [expr {[llength $register_pins] + [llength $macro_pins]}]"
 }
 
+# PORT REFERENCE
+# The port budgets count from the mean arrival, midway between the early and the late mean, of
+# each clock's register and memory clock pins; the integration notes give it with the insertion.
+proc arrival_mean {pins kind} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_${kind}_rise }]
+    return [list [expr {[::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set tel_pins [get_pins -of_objects [all_registers -clock clk_tel -edge_triggered] -filter "is_register_clock == 1"]
+if {[llength $tel_pins] == 0} {
+    fail "found no clk_tel register clock pins"
+}
+foreach name {clk_core clk_tel} pins [list [concat $register_pins $macro_pins] $tel_pins] {
+    lassign [arrival_mean $pins max] late_mean late_low late_high
+    lassign [arrival_mean $pins min] early_mean
+    puts [format "%s %s port reference: mean arrival %.1f ps over %d clock pins, late insertion %.1f to %.1f ps (mean %.1f), early mean %.1f ps" \
+        $corner $name [expr {($late_mean + $early_mean) / 2.0}] [llength $pins] $late_low $late_high $late_mean $early_mean]
+}
+
 set summary [format "%s skew %.1f ps over %d registers and %d macro clock pins, %s, limit %s ps" \
     $clock $worst [llength $register_pins] [llength $macro_pins] $corner $limit]
 if {$worst > $limit} {
