@@ -7,8 +7,9 @@ cases 15 to 17. The clock gating of release 2.0 was reviewed the same way,
 from the requirements and the revised plan alone, before its RTL (rows 39
 to 47), and so were the spare cells and the reset-entry ECO of release 2.1
 (rows 48 to 54, row 45 updated) and the 1.5 GHz speed grade of release 3.0
-(rows 55 to 61), and the two-grade build of release 3.1 (rows 62 to 71, row
-57 updated). Each row gives the failing case, its severity, the fix that
+(rows 55 to 61), the two-grade build of release 3.1 (rows 62 to 71, row
+57 updated) and the stream-port changes of release 3.2 (rows 72 to 79, row
+44 updated). Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=...``), and the
 state of each run is in the README.
@@ -282,8 +283,8 @@ its scan-enable finding is row 24.
    * - 44
      - A start marker inside a frame leaves about 50 cycles after its acceptance, against the fixed latency of 8, with m_axis_tready high (release 1.0 behaviour).
      - moderate
-     - Not changed, since release 2.0 keeps every port as in release 1.2. The marker of a short frame is an error case, specified in section "Frame sequencing"; every beat of a well-formed frame keeps L = 8. Listed in the README.
-     - test=malformed
+     - Fixed at release 3.2: the marker is at once beat 0 of the next frame, which runs on the arming of the frame that it ends, and leaves L cycles after its acceptance. Each lane keeps the offsets of index 0 from its fill for it and then fills its queue again from index 1 (section "Frame sequencing").
+     - test=malformed, test=stalls (the locked bench holds the marker to L = 8); make lockstep with the change carried into release 2.1
    * - 45
      - A beat can complete its handshake at the first edge of the internal reset, with ready registered from the state before the reset, and is then cleared (release 1.0 behaviour). It breaks the specification's rule that no port accepts a transfer while the logic behind it is in reset.
      - moderate
@@ -419,6 +420,46 @@ its scan-enable finding is row 24.
      - minor
      - Not changed: the repository is used as a full clone, as CI's checkout is; the README says that both targets need the history.
      - make check-pins and make lockstep in CI
+   * - 72
+     - Release 3.2 changes the RTL while the plan froze the 1.35 GHz grade at release 3.1 and allowed later RTL changes to reach it only as an ECO; the change needs about 300 registers, far beyond the spares (two flops a cluster).
+     - blocking
+     - Release 3.2 is a new tape-out of both grades: the 1.35 GHz grade is frozen again from the new RTL, its kit-update ECO runs again on it, and all three layouts are signed off again (section "Two grades").
+     - make signoff (three layouts, three sign-offs)
+   * - 73
+     - A marker right after a frame's first beat, or 100 beats into it, leaves columns marked in flight, so the column-order assertion fires when the refill reads entry 1 or 21.
+     - moderate
+     - A restart clears the marks as arming does. The refill's read of a column that the short frame has yet to write is harmless, since row 0 takes only R from it, which the pixel path never writes.
+     - test=malformed, test=stalls; make column-check (the assertion still fires on a short recurrence)
+   * - 74
+     - The lockstep with release 2.1 and the plan's port comparison must differ after a short-frame marker and where m_axis_tready is low with nothing to send.
+     - moderate
+     - Both changes are carried into release 2.1's RTL as patches for the lockstep (tests/lockstep), so they are the only differences allowed; without either patch the stall and short-frame runs fail.
+     - make lockstep (22 runs)
+   * - 75
+     - A frame opened by a marker inside a frame gets no filter step and no terms of its own, against the requirement that the basis unit filters the temperatures once per frame; a shutter word in the short frame makes the frame after the next one the shutter frame.
+     - moderate
+     - Kept and stated: the marker's offsets are needed four cycles after its acceptance, before an arming could form terms, so the new frame runs on the arming of the frame that it ends. A standby arming kept up to date during every frame would meet the rule but for the last cycles before the marker; it is not built. Listed in the README.
+     - test=malformed, test=stalls (the model runs the same rule, and the locked vector sets are unchanged by it)
+   * - 76
+     - A frame opened by a marker spans 10,257 cycles from its first to its last pixel beat (20,495 at 4 lanes), since the input waits 17 cycles while the lanes refill, against one pixel per lane per cycle.
+     - minor
+     - Stated as an exception in section "Frame sequencing"; a short frame is an error case. Keeping more entries of the fill would shorten the wait at some 1,800 registers; not done.
+     - test=malformed (frame time of the well-formed frames unchanged)
+   * - 77
+     - Texts contradicted the change: register writes "at the next frame", the wait states without RESUME, acceptance every cycle inside a frame, the stop register's reason in the always-on table, the kept entry without R, the 17 edges not derived.
+     - minor
+     - Texts corrected in sections "Frame sequencing", "Output stall and the stop loop" and "Clock gating in idle". The reset-entry bench does not enter a reset during RESUME (unchecked, listed).
+     - reading of the plan
+   * - 78
+     - The latency reads one cycle below the limit of 9, while counted from transfer to transfer a beat is taken 9 cycles after its acceptance.
+     - minor
+     - Both counts are stated: 8 register stages, taken 9 cycles after acceptance, which the locked bench counts as 8 cycles between the transfers and holds to 9.
+     - test=workload (latency_cycles)
+   * - 79
+     - A sink that raises m_axis_tready only after it sees m_axis_tvalid is served in bursts of 13 beats every 27 cycles, and every beat is then taken 10 cycles after its acceptance.
+     - minor
+     - The integration notes say that full rate and the fixed latency need m_axis_tready high before m_axis_tvalid rises.
+     - not run for this sink; make sink runs a sink that raises m_axis_tready in the cycles in which m_axis_tvalid is high (9 runs)
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every

@@ -18,9 +18,28 @@ packets and registers are in the interface notes.
 Both grades are drop-ins for release 2.1's hand-off: the outline, every
 pin's place, layer and shape, the pin order and the supply pins are those
 of release 2.1's abstract (release 3.0's LEF was byte for byte the same,
-and make check-pins compares each layout with it), and every port behaves
-cycle for cycle as in release 2.1's hand-off (make lockstep). What differs
-between the grades is the clock period, the clock's insertion at the
+and make check-pins compares each layout with it). Every port behaves
+cycle for cycle as in release 2.1's hand-off, except in two cases that
+release 3.2 changes:
+
+* A sink may hold m_axis_tready low until it sees m_axis_tvalid. Release
+  2.1 stopped the input at every edge with m_axis_tready low, even with
+  nothing to send, so such a sink hung; now only a beat held on m_axis
+  stops the input.
+* A start marker inside a frame leaves L = 8 cycles after its acceptance,
+  like every other beat, and opens the next frame on the arming of the
+  frame that it ends. Release 2.1 held it through a drain and a new arming,
+  and it left 58 cycles after its acceptance.
+
+A sink may wait for m_axis_tvalid, but full rate and the fixed latency need
+m_axis_tready high before m_axis_tvalid rises: a beat held on m_axis stops
+the input until the output path is empty.
+
+make lockstep runs release 2.1's hand-off beside the design with exactly
+these two changes carried into it as patches (tests/lockstep), and every
+output port is equal at every edge.
+
+What differs between the grades is the clock period, the clock's insertion at the
 ports, the power, and the reset's minimum length in ns, which stays 64
 clk_core cycles (47.4 ns at 740.7 ps, 42.7 ns at 666.6 ps).
 
@@ -88,41 +107,63 @@ registers, midway between the early and the late arrival, as in the
 specification. The parent balances its registers at the block's ports
 against that mean arrival.
 
-The figures below are from the OpenRCX extraction of release 3.0's
-1.5 GHz layout (run grade-12), one session per corner (``make
-check-skew``), over the 17,728 clk_core register clock pins (the spare
-flops included) and the 56 memory clock pins, and over the 165 clk_tel
-registers. Insertion is the late arrival from the clock pin with the 5%
-derate, skew the worse of the late and early spreads. The same figures of
-each grade's release 3.1 hand-off layout, the 1.35 GHz grade's ECO layout
-included, are given in the README's table for that grade.
+The figures below are from the OpenRCX extraction of each grade's release
+3.2 hand-off layout, the 1.35 GHz grade's ECO layout (run eco-32) and the
+1.5 GHz layout (run grade-32), one session per corner (``make check-skew``,
+its port reference lines), over the 18,031 clk_core register clock pins
+(the spare flops included) and the 56 memory clock pins, and over the 165
+clk_tel registers. Insertion is the late arrival at the clock pin, skew
+the worse of the late and early spreads.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - slow (SS)
-     - typical (TT)
-     - fast (FF)
+     - 1.35 GHz, SS
+     - TT
+     - FF
+     - 1.5 GHz, SS
+     - TT
+     - FF
    * - clk_core mean arrival (port reference)
-     - 380.4 ps
-     - 290.6 ps
-     - 239.8 ps
+     - 375.0 ps
+     - 286.3 ps
+     - 236.1 ps
+     - 419.1 ps
+     - 315.1 ps
+     - 256.0 ps
    * - clk_core insertion, late
-     - 394.1 to 436.1 ps
-     - 302.6 to 332.3 ps
-     - 246.4 to 275.9 ps
+     - 392.5 to 429.7 ps
+     - 299.7 to 328.4 ps
+     - 245.8 to 270.7 ps
+     - 436.1 to 470.8 ps
+     - 327.7 to 354.5 ps
+     - 265.5 to 288.6 ps
    * - clk_core skew
-     - 42.0 ps
-     - 29.7 ps
-     - 29.5 ps
-   * - clk_tel mean arrival, insertion
-     - 209.1 ps, 221.9 to 226.1 ps
-     - 158.7 ps, 168.0 to 171.1 ps
-     - 130.1 ps, 137.4 to 140.0 ps
+     - 37.2 ps
+     - 28.7 ps
+     - 24.9 ps
+     - 34.7 ps
+     - 26.8 ps
+     - 23.1 ps
+   * - clk_tel mean arrival
+     - 166.6 ps
+     - 125.9 ps
+     - 102.8 ps
+     - 181.8 ps
+     - 137.4 ps
+     - 111.9 ps
+   * - clk_tel insertion, late
+     - 178.5 to 181.4 ps
+     - 134.4 to 136.8 ps
+     - 109.2 to 111.5 ps
+     - 191.6 to 197.9 ps
+     - 144.5 to 149.4 ps
+     - 117.3 to 121.6 ps
 
 Release 2.1's hand-off had a mean arrival of 394.4 ps at SS, so a parent
-balanced for it sees the clock of grade-12 14.0 ps earlier at the slow corner.
+balanced for it sees the clock of the 1.35 GHz hand-off 19.4 ps earlier and
+that of the 1.5 GHz layout 24.7 ps later at the slow corner.
 The block gates the clock of most registers between frames, which the
 parent cannot see at the ports.
 

@@ -102,7 +102,7 @@ Ports
      - out
      - 1
      - clk_core
-     - arming, frame, drain or drift update in progress
+     - arming, frame, drain or drift update in progress: registered high at the edge that enters ARMING, one edge after the start beat is inspected, and registered low at the edge that registers the sb_frame_done pulse; after a short frame it stays high through RESUME into the next frame
    * - sb_frame_done
      - out
      - 1
@@ -224,6 +224,9 @@ Every accepted beat that is not dropped gives exactly one output beat, with
 the input beat's TUSER and TLAST, L = 8 cycles after its acceptance when the
 output is ready (the fixed-latency rule of the specification, with the
 reaction time R = 4). Output beats leave in the order of their input beats.
+Only a beat held on m_axis (m_axis_tvalid high and m_axis_tready low at an
+edge) stops the input, so a sink may hold m_axis_tready low until it sees
+m_axis_tvalid.
 
 Pixel output
 ------------
@@ -326,7 +329,9 @@ Registers
 
 Registers are 32 bits wide, addressed by word. A register write takes effect
 at the next arming: each frame uses a snapshot of the registers taken at its
-arming, and its drift update uses the same snapshot. A read returns the
+arming, and its drift update uses the same snapshot. A frame that a start
+marker opens inside another frame has no arming of its own and uses the
+snapshot of the frame that it ends. A read returns the
 value last written.
 
 .. list-table::
@@ -455,7 +460,9 @@ later may or may not be. A word with bit 28 set sets the sticky shutter flag,
 which the next arming consumes, so that frame becomes a shutter frame. The
 flag is cleared at the edge that takes the snapshot, and a shutter word that
 arrives at that edge stays pending for the following frame. Host table
-writes do not change the calibration-valid flag.
+writes do not change the calibration-valid flag. A register read shows a
+word in TEMPS and STATUS[3] if the word was captured at least 40 clk_core
+cycles before the read's header beat was accepted.
 
 Outcomes where requests meet
 ----------------------------
@@ -469,10 +476,10 @@ Outcomes where requests meet
      - accepted between pixel beats; register writes take effect at the next frame; responses leave in stream order between the pixel beats
    * - store or table access inside a frame
      - accepted, REFUSED, nothing written, sb_error
-   * - any beat during arming, drain or the drift update
+   * - any beat during arming, drain, the drift update or RESUME
      - waits (s_axis_tready low) until the state is IDLE or FRAME; then handled as at that state
    * - start of frame while busy
-     - in FRAME: the marker is accepted, the running frame ends as SHORT_FRAME without drift update, and the marker becomes beat 0 of the next frame after a new arming (its own latency is longer than L); in ARMING, DRAIN or DRIFT: waits
+     - in FRAME: the marker is accepted, the running frame ends as SHORT_FRAME without drift update, and the marker is at once beat 0 of the next frame and leaves L cycles after its acceptance; that frame runs on the arming of the frame that it ends (the same snapshot, terms and shutter state, no filter step, the shutter flag left pending); s_axis_tready is low at the 17 edges after the marker's acceptance (RESUME); in ARMING, DRAIN or DRIFT: waits
    * - frame shorter than 10,240 beats
      - ended by the next start marker as above; beats already accepted are corrected and leave normally
    * - frame longer than 10,240 beats
@@ -492,9 +499,9 @@ Outcomes where requests meet
    * - telemetry at full rate
      - no word lost; the newest word is kept
    * - telemetry during either reset
-     - dropped; words captured later are kept normally
+     - dropped, and so may be words captured within 4 clk_tel cycles after rst_core_n rises; words captured later are kept
    * - rst_core_n alone in mid-frame
-     - every clk_core control output is 0 from at most 6 cycles after the port falls; registers, calibration valid, the filter seed, the shutter flag and the FIFO return to reset; SRAM contents are kept, except a word whose write was in flight; the clk_tel side of the FIFO is also cleared
+     - every clk_core control output is 0 from at most 6 cycles after the port falls; registers, calibration valid, the filter seed, the shutter flag and the FIFO return to reset; SRAM contents are kept, except that a store or table word written by a beat that the reset drops holds its old or its new value, and a drift update cut by the reset leaves each residual and each calibration slot old or new; the clk_tel side of the FIFO is also cleared
    * - rst_tel_n alone
      - the FIFO on both sides and the sticky shutter flag are cleared; the newest temperatures are kept; frames go on
    * - first access after a reset

@@ -117,7 +117,9 @@ its table.
 At 4 lanes, lane ``k`` takes pixels ``2k`` and ``2k+1`` of a beat, using
 the banks and table that lanes ``2k`` and ``2k+1`` own at 8 lanes, with one
 five-way select for each pixel. The input accepts a beat every other cycle,
-so a frame takes 20,480 cycles. As built, each of the two pixels has a full
+so a frame's 10,240 pixel beats take 20,480 cycles of the input, accepted
+exactly two cycles apart while the source keeps up, 20,479 cycles from the
+first to the last, both counted. As built, each of the two pixels has a full
 slot of its own (coefficient read, polynomial, correction and statistics),
 so the 4-lane build has the same arithmetic as the 8-lane one and is no
 smaller: it synthesizes to 51,761 cells. A lane that shares one slot over
@@ -297,13 +299,14 @@ beats at 8 lanes (80 at 4), and the run-ahead distance plus the statistics
 depth stays below that, so the next read of a column always sees its last
 write.
 
-A beat that is accepted at clock edge 0 is valid on m_axis at edge L = 8:
+A beat that is accepted at clock edge 0 is loaded into the output register
+at edge L = 8:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - register
+     - register loaded
      - unit
    * - 0
      - input register (acceptance)
@@ -333,7 +336,11 @@ A beat that is accepted at clock edge 0 is valid on m_axis at edge L = 8:
      - output register (m_axis valid)
      - egress
 
-L is 8, one cycle below the specification's limit of 9. Configuration beats
+L is 8 register stages. Counted from the input transfer to the output
+transfer, a beat is taken 9 cycles after its acceptance at the earliest,
+which is the specification's limit with no cycle to spare; the locked
+bench counts the cycles between the two transfers (8) and holds them to
+at most 9. Configuration beats
 travel the same stages, so a response beat also leaves exactly L cycles
 after its request beat.
 
@@ -341,24 +348,32 @@ Output stall and the stop loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline itself never stalls. The output stage has an output register
-and a queue of 16 beats behind it. s_axis_tready is registered, and the
-output stage's stop signal reaches it through two registers, so the loop's
-reaction time is R = 4 cycles: after an edge at which m_axis_tready is low,
+and a queue of 16 beats behind it. The stop signal is set at an edge at
+which a beat is held on m_axis (m_axis_tvalid high, m_axis_tready low), and
+cleared once the queue and the output register are empty. s_axis_tready is
+registered, and the stop signal reaches it through two registers, so the
+loop's reaction time is R = 4 cycles: after an edge at which a beat is held,
 s_axis_tready is low from at most four edges later, and it stays low until
 the queue and the output register are empty. At most L + R = 12 beats are
-then in flight, which the 16-beat queue holds.
+then in flight, which the 16-beat queue holds. The queue holds beats only
+while m_axis_tvalid is high, so m_axis_tready has no effect while
+m_axis_tvalid is low, and a sink may wait for m_axis_tvalid before it
+raises m_axis_tready.
 
-The fixed-latency rule: a beat accepted at edge ``a`` is valid on m_axis
-from edge ``a + 8`` and is taken at that edge's successor if m_axis_tready
-was high at every edge from ``a - 4`` to ``a + 8``. With m_axis_tready always
-high a frame streams at one beat a cycle, 10,240 cycles from its first to its
-last pixel beat, both counted.
+The fixed-latency rule, with an output's value "at" an edge being the one
+that edge samples: a beat accepted at edge ``a`` is loaded into the output
+register at edge ``a + 8``, so m_axis_tvalid is high at edge ``a + 9`` if
+m_axis_tready was high at every edge from ``a - 4`` to ``a + 8``, and the
+beat is taken there if m_axis_tready is high. With m_axis_tready always
+high a frame streams at one beat a cycle, 10,240 cycles from its first to
+its last pixel beat, both counted.
 
 Frame sequencing
 ~~~~~~~~~~~~~~~~
 
 The configuration unit runs the sequence IDLE, ARMING, FRAME, DRAIN, DRIFT,
-IDLE. sb_busy is high in ARMING, FRAME, DRAIN and DRIFT.
+IDLE, with RESUME between two frames that a start marker separates (below).
+sb_busy is high in every state but IDLE.
 
 * IDLE. s_axis_tready is low while no beat is presented. A presented beat is
   inspected before it is accepted, one cycle after it is first presented. A start of frame (TUSER = 01) starts
@@ -370,7 +385,7 @@ IDLE. sb_busy is high in ARMING, FRAME, DRAIN and DRIFT.
   s_axis_tready rise to accept the start beat. Arming takes at most 64
   cycles and lies outside the frame's count.
 * FRAME. Pixel beats and configuration packets are accepted. Register writes
-  take effect at the next frame. Store and table accesses are refused with
+  take effect at the next arming. Store and table accesses are refused with
   an error response. The frame ends with its 10,240th pixel beat.
 * DRAIN. The last beats pass the lanes and their statistics are written.
 * DRIFT. The drift estimator updates every column, one table read a cycle.
@@ -379,23 +394,53 @@ IDLE. sb_busy is high in ARMING, FRAME, DRAIN and DRIFT.
   is left at once, and sb_frame_done pulses at the end of DRAIN.
 
 A start marker (TUSER = 01) inside a frame, before the 10,240th pixel beat,
-ends the frame as a short frame. s_axis_tready is registered and high at full
-rate inside a frame, so the marker is accepted. The error SHORT_FRAME is
-flagged, the drift update is skipped and no sb_frame_done pulse is given.
-The marker is held in the input register through DRAIN and a new ARMING and
-then enters the pipeline as beat 0 of the next frame, so this one beat leaves
-later than L (about 50 cycles). Every other beat keeps L. A pixel beat after
-the 10,240th is a stray beat (long frame).
+ends the frame as a short frame and is at once beat 0 of the next frame.
+s_axis_tready is registered and high inside a frame, so the marker is
+accepted. The error SHORT_FRAME is flagged, the drift update is skipped and
+no sb_frame_done pulse is given. The marker passes the pipeline like every
+other beat and leaves L cycles after its acceptance.
 
-Every beat waits while the state is ARMING, DRAIN or DRIFT. The wait applies
+The marker's offsets are needed at the lanes four cycles after its
+acceptance, long before an arming could form new terms, and a register
+write accepted one cycle before the marker could not reach them at all. The
+new frame therefore runs on the arming of the frame that it ends: the same
+register snapshot, terms and shutter state, so that a frame's snapshot and
+terms always come from one arming. No filter step, snapshot or shutter
+consumption takes place, and a register write or a shutter word in the
+short frame takes effect at the next arming after it. This departs from
+the specification's rule that the basis unit filters the temperatures once
+per frame: a frame opened by a marker has no filter step of its own. A
+standby arming, with terms and a restart offset per lane kept up to date
+from the newest registers and telemetry during every frame, would meet the
+rule for all but the writes and words of the last cycles before the
+marker; it is not built.
+
+The input stage marks the marker with the row class RESTART. Each lane
+keeps the two offsets of index 0 from its fill (without and with the
+column residual R, which no pixel beat changes), takes them for the
+marker, writes the marker's column word back as row 0, and fills its queue
+again from index 1 with the same terms. The refill starts one edge after
+the marker enters the subtract stage (a + 5 for a marker accepted at edge
+a), from a register, and the first new entry reaches the head register
+five edges later; an assertion checks that no beat enters a lane in the
+edge after a restart beat. The sequencer waits in RESUME for 16 cycles, so that the queues are
+full again: s_axis_tready is low at the 17 edges after the marker's
+acceptance, and beat 1 of the new frame is accepted at edge a + 18 at the
+earliest. That frame therefore spans 10,257 cycles from its first to its
+last pixel beat at 8 lanes (20,495 at 4 lanes), against 10,240 for a frame
+that starts from IDLE. A pixel beat after the 10,240th is a stray beat
+(long frame).
+
+Every beat waits while the state is ARMING, DRAIN, DRIFT or RESUME. The wait applies
 to every beat there, because a beat waiting at the port hides all that
 follow it, and it always ends, because arming, drain and the drift update
 run for a bounded time.
 
 Outside a frame s_axis_tready rises in the cycle after a beat is presented
 and falls after each acceptance, so beats between frames (configuration
-packets) are accepted at most every second cycle. Inside a frame beats are
-accepted every cycle.
+packets) are accepted at most every second cycle. Inside a frame beats of
+every kind, configuration beats included, are accepted every cycle at 8
+lanes and every second cycle at 4 lanes, except during RESUME.
 
 Memories
 --------
@@ -461,7 +506,7 @@ and written into a four-entry asynchronous FIFO with Gray pointers and
 two-flop synchronizers. The clk_core reader pops a word in the cycle after
 the synchronized write pointer shows it, and keeps the newest temperatures
 and a sticky shutter flag. The synchronizers run on the always-on branch,
-and the reader behind the centre gate (section "Clock gating in idle").
+and the reader on its own gate (section "Clock gating in idle").
 
 Each domain's internal reset is also synchronized into the other domain and
 clears that side of the FIFO there, so a reset of one domain alone leaves the
@@ -603,8 +648,9 @@ west, centre and east gates were always enabled, and their 4,470 registers
 drew 2.01 mW of the 2.81 mW of idle power at TT. From release 2.0 the three
 gates share one enable, ``unit_clock_on``, which is low whenever no register
 behind them would change at the next edge. The telemetry reader has its own
-gate, so that a word arriving in idle wakes only its 70 registers. Every
-port then behaves cycle for cycle as in release 1.2. The sideband outputs
+gate, so that a word arriving in idle wakes only its 70 registers. The
+gating shows at no port: every port behaves cycle for cycle as with the
+clocks running. The sideband outputs
 come from registers behind the centre and west gates, which hold them while
 the clock is stopped, since none of them changes in idle.
 
@@ -633,7 +679,7 @@ The always-on gate carries the registers that must run in idle:
      - sees a start of frame presented outside a frame
    * - stop and its relay (2)
      - ``dcu_egress``, ``dcu_ingress``
-     - follow m_axis_tready in every cycle, and s_axis_tready obeys them
+     - follow m_axis_tready and m_axis_tvalid in every cycle, also while the output stage's clock is stopped, and s_axis_tready obeys them
 
 ``unit_clock_on`` depends on register outputs only, with no port and no
 latch in its cone. Each unit gives the OR of its own terms, some of which
@@ -662,9 +708,10 @@ arming clears its shutter flag. The sequencer's phase counter holds at IDLE,
 where release 1.2 let it count without using it. No other register below
 the gates changes at an edge where their terms are low, so the enables are
 exact, and they open from the state that the previous edge left. We check
-that by simulating release 1.2 and this design side by side on every vector
-set and comparing every port at every edge. The cases that cross the idle
-boundary:
+that by simulating release 2.1's hand-off and this design side by side on
+every vector set and comparing every port at every edge (make lockstep),
+with the two later port changes of release 3.2 carried into the reference
+as patches. The cases that cross the idle boundary:
 
 * A beat first presented before edge n. The ready register sees it at n, as
   in release 1.2, and ready high enables the gates, so the gated registers
@@ -781,6 +828,10 @@ its ECO and the 1.5 GHz layout). Every gate but the always-on one is off
 then. Release 2.1's ECOs were held by the 1% rule, under which full-load
 power could rise by at most 1% over release 1.2's 52.53 mW. The rule does
 not carry over to release 3.1. SLVT cells are at most 28% of all cells.
+The repairs size every cell together and leave SLVT on paths with slack to
+spare, so the route stage swaps SLVT cells back to their LVT twins (same
+footprint), from the most setup slack down, until at most 25% are SLVT,
+keeping 50 ps of setup slack through each swapped cell (flow/vt_recovery.tcl).
 Static IR drop is at most 3% per rail with 1.5 mW per 2048x39 macro and
 0.5 mW per 64x64 macro.
 
@@ -987,7 +1038,9 @@ Speed grade of 1.5 GHz
 Release 3.0 is the same block closed at 666.6 ps (1.5 GHz) at SS in
 functional mode. Its function is that of release 2.1's hand-off, the frozen
 RTL with the reset-entry fix, which release 3.0 folds into rtl/. Every port
-behaves cycle for cycle as in release 2.1, and the outline (554.364 x
+behaves cycle for cycle as in release 2.1, except in the two cases that
+release 3.2 changes (sections "Output stall and the stop loop" and "Frame
+sequencing"), and the outline (554.364 x
 420.120 um), the pins, their layers and their order are those of release
 2.1's abstract, so the chip's integration does not change. Every other
 limit is the 1.35 GHz grade's (signoff/dcu_1500.limits.toml), except the
@@ -1116,9 +1169,12 @@ RTL changes
   the last write of that column: a column read ahead for a pixel is marked
   in flight until the pixel passes the write stage (written or, in a scene
   row whose edge gate is closed, not), and a read of a column in flight
-  fails. The marks are cleared by the internal reset and when arming
-  flushes the queue, and the filler issues no read past index 10,239, so a
-  frame cut short or a reset in mid-frame leaves no mark behind.
+  fails. The marks are cleared by the internal reset, when arming flushes
+  the queue and when a restart beat refills it, and the filler issues no
+  read past index 10,239, so a frame cut short or a reset in mid-frame
+  leaves no mark behind. After a restart the refill may read a column that
+  a beat of the short frame has yet to write. Row 0 takes only R from that
+  read, and the pixel path never writes R, so the clearing hides no fault.
 - The run-ahead stays as in release 2.1. The queue holds 8 entries, so a
   column is read at most 8 pixels ahead of its pixel, and the pixel's word
   is written back 5 cycles after the pixel enters the lane (subtract,
@@ -1330,8 +1386,15 @@ frozen layout and the cell check; equivalence of the ECO netlist and of the
 1.5 GHz netlist; the frozen layout's margins; and the function checks once.
 
 From release 3.1 the 1.35 GHz grade is a new tape-out of the current RTL,
-frozen at this release, and its frozen database is the one that make builds
-in the same run as its ECO. A later change of a shared script or of the RTL
-reshapes both grades, so after a release such a change to the 1.35 GHz
-grade is made as an ECO on its frozen database. Release 2.1's frozen design
-and its two ECOs rebuild from commit cd38423.
+frozen at each release, and its frozen database is the one that make builds
+in the same run as its ECO. Release 3.2 changes the RTL at the stream
+ports (sections "Output stall and the stop loop" and "Frame sequencing"),
+so it is a new tape-out of both grades: the 1.35 GHz grade is frozen again
+from the new RTL, its kit-update ECO runs again on that frozen database,
+and all three layouts are signed off again. The change needs some 300
+registers in the lanes, far more than the spare cells hold (two flops a
+cluster), so it could not be made as an ECO. Between releases a change of
+a shared script or of the RTL reshapes both grades, so such a change to the
+1.35 GHz grade is made as an ECO on its frozen database. Release 3.1's
+layouts rebuild from commit 85756e4, and release 2.1's frozen design and
+its two ECOs from commit cd38423.
