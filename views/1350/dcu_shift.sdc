@@ -14,742 +14,742 @@ create_clock -name clk_tel -period 4000.0000 [get_ports {clk_tel}]
 set_clock_uncertainty -setup 150.0000 clk_tel
 set_clock_uncertainty -hold 8.0000 clk_tel
 set_propagated_clock [get_clocks {clk_tel}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[0]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[1]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[20]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[21]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[22]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[23]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[24]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[25]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[26]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[27]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[28]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[29]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[30]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[100]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[101]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[102]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[103]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[104]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[105]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[106]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[107]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[108]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[109]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[110]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[111]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[112]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[113]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[114]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[115]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[116]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[117]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[118]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[119]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[120]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[121]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[122]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[123]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[124]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[125]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[126]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[127]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[32]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[33]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[34]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[35]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[36]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[37]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[38]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[39]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[40]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[41]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[42]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[43]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[44]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[45]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[46]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[47]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[48]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[49]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[50]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[51]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[52]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[53]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[54]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[55]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[56]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[57]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[58]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[59]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[60]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[61]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[62]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[63]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[64]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[65]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[66]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[67]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[68]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[69]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[70]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[71]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[72]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[73]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[74]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[75]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[76]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[77]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[78]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[79]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[80]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[81]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[82]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[83]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[84]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[85]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[86]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[87]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[88]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[89]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[90]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[91]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[92]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[93]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[94]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[95]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[96]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[97]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[98]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[99]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[0]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[1]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {sb_busy}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {sb_busy}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {sb_error}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {sb_error}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {sb_frame_done}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {sb_frame_done}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[20]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[21]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[22]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[23]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[24]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[25]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[26]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[27]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[28]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[29]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[30]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][0]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[2].u_lane.g_slot[0].f2_coef[10]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[0]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[1]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[20]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[21]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[22]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[23]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[24]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[25]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[26]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[27]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[28]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[29]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[30]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[100]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[101]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[102]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[103]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[104]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[105]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[106]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[107]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[108]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[109]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[110]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[111]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[112]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[113]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[114]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[115]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[116]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[117]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[118]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[119]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[120]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[121]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[122]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[123]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[124]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[125]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[126]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[127]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[32]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[33]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[34]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[35]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[36]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[37]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[38]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[39]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[40]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[41]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[42]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[43]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[44]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[45]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[46]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[47]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[48]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[49]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[50]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[51]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[52]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[53]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[54]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[55]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[56]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[57]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[58]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[59]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[60]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[61]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[62]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[63]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[64]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[65]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[66]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[67]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[68]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[69]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[70]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[71]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[72]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[73]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[74]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[75]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[76]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[77]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[78]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[79]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[80]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[81]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[82]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[83]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[84]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[85]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[86]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[87]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[88]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[89]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[90]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[91]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[92]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[93]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[94]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[95]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[96]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[97]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[98]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[99]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[0]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[1]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {sb_busy}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {sb_busy}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {sb_error}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {sb_error}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {sb_frame_done}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {sb_frame_done}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[20]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[21]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[22]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[23]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[24]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[25]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[26]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[27]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[28]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[29]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[30]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[2][0]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {g_lane[0].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.f0_entry[1]$_DFFE_PP_}]\
@@ -775,6 +775,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[0].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[0].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[0].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[0].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -1023,6 +1024,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].g_left_previous.previous_left[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].g_left_previous.previous_left[10]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].g_left_previous.previous_left[11]$_DFFE_PP_}]\
@@ -1899,7 +1937,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -1993,7 +2031,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -2086,7 +2124,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -2174,7 +2212,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -2231,7 +2269,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[0].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -2263,6 +2301,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.t1[11]$_DFFE_PP_}]\
@@ -2330,6 +2369,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[1].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[1].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[1].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[1].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -2578,6 +2618,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -3438,7 +3515,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -3532,7 +3609,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -3625,7 +3702,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -3713,7 +3790,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -3770,7 +3847,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[1].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -3802,6 +3879,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.t1[11]$_DFFE_PP_}]\
@@ -3869,6 +3947,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[2].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[2].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[2].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[2].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -4117,6 +4196,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -4977,7 +5093,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -5071,7 +5187,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -5164,7 +5280,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -5252,7 +5368,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -5309,7 +5425,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[2].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -5341,6 +5457,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.t1[11]$_DFFE_PP_}]\
@@ -5408,6 +5525,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[3].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[3].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[3].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[3].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -5656,6 +5774,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -6516,7 +6671,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -6610,7 +6765,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -6703,7 +6858,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -6791,7 +6946,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -6848,7 +7003,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[3].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -6880,6 +7035,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.t1[11]$_DFFE_PP_}]\
@@ -6947,6 +7103,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[4].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[4].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[4].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[4].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -7195,6 +7352,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -8055,7 +8249,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -8149,7 +8343,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -8242,7 +8436,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -8330,7 +8524,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -8387,7 +8581,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[4].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -8419,6 +8613,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.t1[11]$_DFFE_PP_}]\
@@ -8486,6 +8681,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[5].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[5].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[5].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[5].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -8734,6 +8930,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -9594,7 +9827,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -9688,7 +9921,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -9781,7 +10014,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -9869,7 +10102,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -9926,7 +10159,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[5].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -9958,6 +10191,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.t1[11]$_DFFE_PP_}]\
@@ -10025,6 +10259,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[6].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[6].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[6].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[6].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -10273,6 +10508,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -11133,7 +11405,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -11227,7 +11499,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -11320,7 +11592,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -11408,7 +11680,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -11465,7 +11737,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[6].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -11497,6 +11769,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.t1[11]$_DFFE_PP_}]\
@@ -11564,6 +11837,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[7].u_lane.f2_valid$_DFF_P_}]\
            [get_cells {g_lane[7].u_lane.f3_valid$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_bank[0].u_bank.u_ram}]\
            [get_cells {g_lane[7].u_lane.g_bank[1].u_bank.u_ram}]\
            [get_cells {g_lane[7].u_lane.g_bank[2].u_bank.u_ram}]\
@@ -11812,6 +12086,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -12672,7 +12983,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].s1_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s1_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s1_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].s1_valid$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].s1_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s1_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s1_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s1_y[11]$_DFFE_PP_}]\
@@ -12766,7 +13077,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].s2_u[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s2_u[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s2_u[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].s2_valid$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].s2_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s2_y[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s2_y[10]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s2_y[11]$_DFFE_PP_}]\
@@ -12859,7 +13170,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].s3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].s3_valid$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].s3_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s4_b[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s4_b[10]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s4_b[11]$_DFFE_PP_}]\
@@ -12947,7 +13258,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].s4_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s4_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s4_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].s4_valid$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].s4_valid$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s5_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s5_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s5_entry[2]$_DFFE_PP_}]\
@@ -13004,7 +13315,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].s5_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s5_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].s5_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].s5_write$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].s5_write$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.g_table[0].u_table.u_ram}]\
            [get_cells {g_lane[7].u_lane.next_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.next_entry[1]$_DFFE_PP_}]\
@@ -13036,6 +13347,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.queue_write_pointer[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.queue_write_pointer[1]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.queue_write_pointer[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.restarted$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.t1[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.t1[10]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.t1[11]$_DFFE_PP_}]\
@@ -13128,8 +13440,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_align.data[1][1]$_DFFE_PP_}]\
            [get_cells {u_align.data[1][2]$_DFFE_PP_}]\
            [get_cells {u_align.data[1][3]$_DFFE_PP_}]\
-           [get_cells {u_align.valid[0]$_DFF_P_}]\
-           [get_cells {u_align.valid[1]$_DFF_P_}]\
+           [get_cells {u_align.valid[0]$_SDFF_PP0_}]\
+           [get_cells {u_align.valid[1]$_SDFF_PP0_}]\
            [get_cells {u_basis.error_die[0]$_DFFE_PP_}]\
            [get_cells {u_basis.error_die[10]$_DFFE_PP_}]\
            [get_cells {u_basis.error_die[11]$_DFFE_PP_}]\
@@ -13495,9 +13807,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config.access[251]$_DFFE_PP_}]\
            [get_cells {u_config.access[252]$_DFFE_PP_}]\
            [get_cells {u_config.access[253]$_DFFE_PP_}]\
-           [get_cells {u_config.access[254]$_DFF_P_}]\
-           [get_cells {u_config.access[255]$_DFF_P_}]\
-           [get_cells {u_config.access[256]$_DFF_P_}]\
+           [get_cells {u_config.access[254]$_SDFF_PP0_}]\
+           [get_cells {u_config.access[255]$_SDFF_PP0_}]\
+           [get_cells {u_config.access[256]$_SDFF_PP0_}]\
            [get_cells {u_config.access[25]$_DFFE_PP_}]\
            [get_cells {u_config.access[26]$_DFFE_PP_}]\
            [get_cells {u_config.access[27]$_DFFE_PP_}]\
@@ -14154,9 +14466,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config.resp_slots[2][6]$_DFFE_PP_}]\
            [get_cells {u_config.resp_slots[2][7]$_DFFE_PP_}]\
            [get_cells {u_config.resp_slots[2][8]$_DFFE_PP_}]\
-           [get_cells {u_config.resp_valid[0]$_DFF_P_}]\
-           [get_cells {u_config.resp_valid[1]$_DFF_P_}]\
-           [get_cells {u_config.resp_valid[2]$_DFF_P_}]\
+           [get_cells {u_config.resp_valid[0]$_SDFF_PP0_}]\
+           [get_cells {u_config.resp_valid[1]$_SDFF_PP0_}]\
+           [get_cells {u_config.resp_valid[2]$_SDFF_PP0_}]\
            [get_cells {u_config.response_data[0]$_DFFE_PP_}]\
            [get_cells {u_config.response_data[100]$_DFFE_PP_}]\
            [get_cells {u_config.response_data[101]$_DFFE_PP_}]\
@@ -14285,10 +14597,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config.response_data[98]$_DFFE_PP_}]\
            [get_cells {u_config.response_data[99]$_DFFE_PP_}]\
            [get_cells {u_config.response_data[9]$_DFFE_PP_}]\
-           [get_cells {u_config.response_valid$_DFF_P_}]\
+           [get_cells {u_config.response_valid$_SDFF_PP0_}]\
            [get_cells {u_config.sb_busy$_DFF_P_}]\
            [get_cells {u_config.sb_frame_done$_DFF_P_}]\
-           [get_cells {u_config.short_frame$_DFFE_PP_}]\
            [get_cells {u_config.shutter_frame$_DFFE_PP_}]\
            [get_cells {u_config.snap_blend_en$_DFFE_PP_}]\
            [get_cells {u_config.snap_blind_level[0]$_DFFE_PP_}]\
@@ -14740,17 +15051,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_dist.data[1][98]$_DFFE_PP_}]\
            [get_cells {u_dist.data[1][99]$_DFFE_PP_}]\
            [get_cells {u_dist.data[1][9]$_DFFE_PP_}]\
-           [get_cells {u_dist.last_load[0]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[1]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[2]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[3]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[4]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[5]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[6]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[7]$_DFF_P_}]\
-           [get_cells {u_dist.last_load[8]$_DFF_P_}]\
-           [get_cells {u_dist.valid[0]$_DFF_P_}]\
-           [get_cells {u_dist.valid[1]$_DFF_P_}]\
+           [get_cells {u_dist.last_load[0]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[1]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[2]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[3]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[4]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[5]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[6]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[7]$_SDFF_PP0_}]\
+           [get_cells {u_dist.last_load[8]$_SDFF_PP0_}]\
+           [get_cells {u_dist.valid[0]$_SDFF_PP0_}]\
+           [get_cells {u_dist.valid[1]$_SDFF_PP0_}]\
            [get_cells {u_drift.busy_last$_DFF_P_}]\
            [get_cells {u_drift.c1_a[0]$_DFFE_PP_}]\
            [get_cells {u_drift.c1_a[10]$_DFFE_PP_}]\
@@ -17850,7 +18161,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_egress.relay_data[98]$_DFFE_PP_}]\
            [get_cells {u_egress.relay_data[99]$_DFFE_PP_}]\
            [get_cells {u_egress.relay_data[9]$_DFFE_PP_}]\
-           [get_cells {u_egress.relay_valid$_DFF_P_}]\
+           [get_cells {u_egress.relay_valid$_SDFF_PP0_}]\
            [get_cells {u_egress.stop$_DFF_P_}]\
            [get_cells {u_egress.write_pointer[0]$_DFF_P_}]\
            [get_cells {u_egress.write_pointer[1]$_DFF_P_}]\
@@ -18118,8 +18429,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_gather.data[1][98]$_DFFE_PP_}]\
            [get_cells {u_gather.data[1][99]$_DFFE_PP_}]\
            [get_cells {u_gather.data[1][9]$_DFFE_PP_}]\
-           [get_cells {u_gather.valid[0]$_DFF_P_}]\
-           [get_cells {u_gather.valid[1]$_DFF_P_}]\
+           [get_cells {u_gather.valid[0]$_SDFF_PP0_}]\
+           [get_cells {u_gather.valid[1]$_SDFF_PP0_}]\
            [get_cells {u_ingress.count_last$_DFFE_PP_}]\
            [get_cells {u_ingress.decode_beat[0]$_DFFE_PP_}]\
            [get_cells {u_ingress.decode_beat[100]$_DFFE_PP_}]\
@@ -18268,7 +18579,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ingress.decode_beat[98]$_DFFE_PP_}]\
            [get_cells {u_ingress.decode_beat[99]$_DFFE_PP_}]\
            [get_cells {u_ingress.decode_beat[9]$_DFFE_PP_}]\
-           [get_cells {u_ingress.decode_valid$_DFF_P_}]\
+           [get_cells {u_ingress.decode_valid$_SDFF_PP0_}]\
            [get_cells {u_ingress.entry_count[0]$_DFFE_PP_}]\
            [get_cells {u_ingress.entry_count[1]$_DFFE_PP_}]\
            [get_cells {u_ingress.entry_count[2]$_DFFE_PP_}]\
@@ -18284,7 +18595,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ingress.error_code[6]$_DFFE_PP_}]\
            [get_cells {u_ingress.error_code[7]$_DFFE_PP_}]\
            [get_cells {u_ingress.error_flag$_DFFE_PP_}]\
-           [get_cells {u_ingress.frame_begin$_DFF_P_}]\
+           [get_cells {u_ingress.frame_begin$_SDFF_PP0_}]\
            [get_cells {u_ingress.frame_last$_SDFF_PP0_}]\
            [get_cells {u_ingress.frame_open$_DFF_P_}]\
            [get_cells {u_ingress.frame_short$_SDFF_PP0_}]\
@@ -18432,7 +18743,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_ingress.in_short$_DFFE_PP_}]\
            [get_cells {u_ingress.in_user[0]$_DFFE_PP_}]\
            [get_cells {u_ingress.in_user[1]$_DFFE_PP_}]\
-           [get_cells {u_ingress.in_valid$_DFF_P_}]\
+           [get_cells {u_ingress.in_valid$_SDFF_PP0_}]\
            [get_cells {u_ingress.packet_op[0]$_DFFE_PP_}]\
            [get_cells {u_ingress.packet_op[1]$_DFFE_PP_}]\
            [get_cells {u_ingress.packet_op[2]$_DFFE_PP_}]\
