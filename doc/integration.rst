@@ -110,7 +110,7 @@ against that mean arrival.
 The figures below are from the OpenRCX extraction of each grade's release
 3.2 hand-off layout, the 1.35 GHz grade's ECO layout (run eco-32) and the
 1.5 GHz layout (run grade-32), one session per corner (``make check-skew``,
-its port reference lines), over the 18,031 clk_core register clock pins
+its port reference lines), over the 18,039 clk_core register clock pins
 (the spare flops included) and the 56 memory clock pins, and over the 165
 clk_tel registers. Insertion is the late arrival at the clock pin, skew
 the worse of the late and early spreads.
@@ -126,44 +126,44 @@ the worse of the late and early spreads.
      - TT
      - FF
    * - clk_core mean arrival (port reference)
-     - 375.0 ps
-     - 286.3 ps
-     - 236.1 ps
-     - 419.1 ps
-     - 315.1 ps
-     - 256.0 ps
+     - 412.3 ps
+     - 312.3 ps
+     - 255.9 ps
+     - 379.2 ps
+     - 287.6 ps
+     - 235.6 ps
    * - clk_core insertion, late
-     - 392.5 to 429.7 ps
-     - 299.7 to 328.4 ps
-     - 245.8 to 270.7 ps
-     - 436.1 to 470.8 ps
-     - 327.7 to 354.5 ps
-     - 265.5 to 288.6 ps
+     - 431.3 to 465.6 ps
+     - 325.0 to 352.9 ps
+     - 261.4 to 289.0 ps
+     - 394.6 to 430.0 ps
+     - 298.6 to 324.0 ps
+     - 244.1 to 263.9 ps
    * - clk_core skew
-     - 37.2 ps
-     - 28.7 ps
-     - 24.9 ps
-     - 34.7 ps
-     - 26.8 ps
-     - 23.1 ps
+     - 35.9 ps
+     - 27.9 ps
+     - 27.6 ps
+     - 36.1 ps
+     - 26.0 ps
+     - 20.6 ps
    * - clk_tel mean arrival
-     - 166.6 ps
-     - 125.9 ps
-     - 102.8 ps
-     - 181.8 ps
-     - 137.4 ps
-     - 111.9 ps
+     - 162.8 ps
+     - 124.1 ps
+     - 102.4 ps
+     - 162.8 ps
+     - 124.2 ps
+     - 102.2 ps
    * - clk_tel insertion, late
-     - 178.5 to 181.4 ps
-     - 134.4 to 136.8 ps
-     - 109.2 to 111.5 ps
-     - 191.6 to 197.9 ps
-     - 144.5 to 149.4 ps
-     - 117.3 to 121.6 ps
+     - 174.4 to 178.5 ps
+     - 132.9 to 135.8 ps
+     - 109.2 to 111.8 ps
+     - 173.5 to 178.0 ps
+     - 132.1 to 135.7 ps
+     - 108.4 to 112.0 ps
 
 Release 2.1's hand-off had a mean arrival of 394.4 ps at SS, so a parent
-balanced for it sees the clock of the 1.35 GHz hand-off 19.4 ps earlier and
-that of the 1.5 GHz layout 24.7 ps later at the slow corner.
+balanced for it sees the clock of the 1.35 GHz hand-off 17.9 ps later and
+that of the 1.5 GHz layout 15.2 ps earlier at the slow corner.
 The block gates the clock of most registers between frames, which the
 parent cannot see at the ports.
 
