@@ -423,8 +423,8 @@ again from index 1 with the same terms. The refill starts one edge after
 the marker enters the subtract stage (a + 5 for a marker accepted at edge
 a), from a register, and the first new entry reaches the head register
 five edges later; an assertion checks that no beat enters a lane in the
-edge after a restart beat. The sequencer waits in RESUME for 16 cycles, so that the queues are
-full again: s_axis_tready is low at the 17 edges after the marker's
+edge after a restart beat. The sequencer waits in RESUME for 16 cycles,
+so that the queues are full again: s_axis_tready is low at the 17 edges after the marker's
 acceptance, and beat 1 of the new frame is accepted at edge a + 18 at the
 earliest. That frame therefore spans 10,257 cycles from its first to its
 last pixel beat at 8 lanes (20,495 at 4 lanes), against 10,240 for a frame
@@ -433,8 +433,8 @@ that starts from IDLE. A pixel beat after the 10,240th is a stray beat
 
 Every beat waits while the state is ARMING, DRAIN, DRIFT or RESUME. The wait applies
 to every beat there, because a beat waiting at the port hides all that
-follow it, and it always ends, because arming, drain and the drift update
-run for a bounded time.
+follow it, and it always ends, because arming, drain, the drift update and
+RESUME run for a bounded time.
 
 Outside a frame s_axis_tready rises in the cycle after a beat is presented
 and falls after each acceptance, so beats between frames (configuration
@@ -1381,9 +1381,12 @@ frozen layout. On the frozen layout and on the 1.5 GHz layout it runs the
 early sign-off on the placement, the floorplan and scan check and the
 sign-off's layout checks (placement, macros, grid, routing, slack,
 constrained endpoints, constraints and exceptions); on the ECO layout the
-same layout checks with the frozen check, the floorplan check against the
-frozen layout and the cell check; equivalence of the ECO netlist and of the
-1.5 GHz netlist; the frozen layout's margins; and the function checks once.
+same layout checks, the floorplan check against the frozen layout and the
+cell check; equivalence of the ECO netlist and of the 1.5 GHz netlist; the
+frozen layout's margins; and the function checks once. The sign-off's
+frozen check stops on an ECO that changed no cell, as release 3.2's did,
+so CI leaves it to the release sign-off, where it is listed, and the
+floorplan check against the frozen layout stands in.
 
 From release 3.1 the 1.35 GHz grade is a new tape-out of the current RTL,
 frozen at each release, and its frozen database is the one that make builds
@@ -1391,7 +1394,9 @@ in the same run as its ECO. Release 3.2 changes the RTL at the stream
 ports (sections "Output stall and the stop loop" and "Frame sequencing"),
 so it is a new tape-out of both grades: the 1.35 GHz grade is frozen again
 from the new RTL, its kit-update ECO runs again on that frozen database,
-and all three layouts are signed off again. The change needs some 300
+and all three layouts are signed off again. At the updated rules no
+endpoint of the new frozen layout falls under the ECO's margins, so the
+ECO changes no cell. The change needs some 300
 registers in the lanes, far more than the spare cells hold (two flops a
 cluster), so it could not be made as an ECO. Between releases a change of
 a shared script or of the RTL reshapes both grades, so such a change to the
