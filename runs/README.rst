@@ -1015,3 +1015,93 @@ flow.
      - 0
      - 70,444 cells; IR 2.55%
      - README (section Status)
+   * - grade-31r
+     - release 3.1 (51661c7), rebuilt on this machine
+     - final, timing
+     - +12.85
+     - 0
+     - +5.29
+     - 
+     - 
+     - 70,444 cells, 26.4% SLVT, full load 61.74 mW
+     - stream_ports.rst
+   * - frozen-32a
+     - 31c27b3: the stop flag and the start marker mended
+     - final, timing
+     - +31.70
+     - 0
+     - +4.04
+     - 
+     - 
+     - 69,671 cells, 21.4% SLVT
+     - stream_ports.rst
+   * - eco-32a
+     - the kit-update ECO on frozen-32a
+     - no cell changed
+     - +26.41
+     - 0
+     - +7.09
+     - 
+     - 
+     - 69,671 cells
+     - stream_ports.rst
+   * - grade-32a
+     - 31c27b3
+     - final, timing
+     - +21.36
+     - 0
+     - +10.48
+     - 
+     - 
+     - 70,994 cells, 32.3% SLVT, full load 64.26 mW
+     - stream_ports.rst
+   * - grade-32c
+     - the restart select by row class alone (not committed)
+     - final, timing
+     - +14.33
+     - 0
+     - +4.50
+     - 
+     - 
+     - 72,324 cells, 29.2% SLVT
+     - stream_ports.rst
+   * - grade-32d
+     - 60af0f8: the refill started from a register
+     - final, timing
+     - +19.84
+     - 0
+     - +6.88
+     - 
+     - 
+     - 72,166 cells, 30.8% SLVT
+     - stream_ports.rst
+   * - frozen-32
+     - 60af0f8 and d623665 (the same layout)
+     - final, timing
+     - +46.63
+     - 0
+     - +8.05
+     - 
+     - 0
+     - 69,534 cells, 18.8% SLVT, full load 53.83 mW
+     - stream_ports.rst
+   * - eco-32
+     - the kit-update ECO on frozen-32
+     - no cell changed
+     - +33.04
+     - 0
+     - +9.43
+     - 
+     - 
+     - 69,534 cells, full load 54.86 mW
+     - stream_ports.rst
+   * - grade-32
+     - d623665: SLVT swapped back to LVT down to 25% in the route stage
+     - final, timing
+     - +24.24
+     - 0
+     - +4.56
+     - 
+     - 0
+     - 72,176 cells, 25.0% SLVT, full load 63.66 mW
+     - stream_ports.rst
