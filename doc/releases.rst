@@ -3,9 +3,10 @@ Releases
 
 A release of the DCU is a commit of this repository together with the
 sign-off runs that judged its layouts. Releases 1.0 to 2.1 are the 1.35 GHz
-grade, release 3.0 the 1.5 GHz grade and release 3.1 both (section "Grades"). Every release
+grade, release 3.0 the 1.5 GHz grade and releases 3.1 and 3.2 both (section "Grades"). Every release
 keeps the die of release 1.0 (554.364 x 420.120 um) and its function at the
-ports, apart from the reset-entry fix that release 2.1 brought in. The
+ports, apart from the reset-entry fix that release 2.1 brought in and the two
+stream-port changes of release 3.2. The
 verdicts below are those that the README of each release recorded.
 
 .. list-table::
@@ -59,6 +60,12 @@ verdicts below are those that the README of each release recorded.
      - eco-31 on frozen-31, and grade-31
      - signoff-31 SIGNOFF PASS (30 checks), signoff-31-eco SIGNOFF PASS (32 checks), signoff-31-1500 SIGNOFF FAIL (faults, 10 of 11, on the listed full-load miss), make signoff 56 of 61 steps
      - 85756e4
+   * - 3.2
+     - 04b8e3b, 2026-12-27
+     - 1.35 GHz, 740.7 ps, and 1.5 GHz, 666.6 ps
+     - eco-32 on frozen-32, and grade-32
+     - signoff-32 SIGNOFF PASS (30 checks, 12 of 12 faults), signoff-32-eco SIGNOFF FAIL (the frozen check and its goals, which cannot judge an ECO that changed no cell; 30 checks passed), signoff-32a-1500 SIGNOFF FAIL (faults on the listed full-load miss, and the record before its renewal)
+     - 04b8e3b
 
 Grades
 ------
@@ -66,10 +73,11 @@ Grades
 A grade fixes the clk_core period at the slow corner and the kit that the
 layout is built on. The 1.35 GHz grade (740.7 ps) is closed on the
 installed kit and reaches the late kit update by an ECO on the frozen routed
-layout. Its last release, 2.1, adds the reset-entry fix as a second ECO and
-rebuilds from cd38423. The 1.5 GHz grade (666.6 ps) takes the updated kit
-from synthesis on and carries the reset-entry fix in its RTL. Its release
-3.0 rebuilds from 10f2f30. Either grade is rebuilt by ``make signoff
+layout. Release 2.1, its last release on its own, adds the reset-entry fix
+as a second ECO and rebuilds from cd38423. The 1.5 GHz grade (666.6 ps)
+takes the updated kit from synthesis on and carries the reset-entry fix in
+its RTL; its release 3.0 rebuilds from 10f2f30. From release 3.1 both
+grades build from one checkout. A release is rebuilt by ``make signoff
 SIGNOFF_ARGS="--release"`` on a clean checkout of its commit with an empty
 build folder.
 
@@ -195,3 +203,28 @@ frozen check passing on all seven items. signoff-31-1500 failed on one
 fault, whose own check fails on the clean layout for the full-load miss, so
 the 1.5 GHz grade is not signed off at 3.1. make signoff missed that power
 check and make agreement on each layout, all listed in signoff/pending.
+
+Release 3.2
+-----------
+
+* Two faults at the stream ports are mended in the RTL. Only a beat held on
+  m_axis stops the input, so a sink that waits for m_axis_tvalid no longer
+  hangs the block. A start marker inside a frame is beat 0 of the next frame
+  at once and leaves 8 cycles after its acceptance; that frame runs on the
+  arming of the frame that it ends.
+* The locked bench holds that marker to the fixed latency, and a new bench
+  runs the vector sets with a sink that waits for m_axis_tvalid. The lockstep
+  with release 2.1's hand-off carries exactly the two changes as patches.
+* Both grades are a new tape-out: the 1.35 GHz grade is frozen again from the
+  new RTL (frozen-32), its kit-update ECO runs again and changes no cell
+  (eco-32), and the 1.5 GHz grade is built again (grade-32). The route stage
+  swaps SLVT cells back to LVT down to 25%, since the 1.5 GHz layout's
+  repairs had left 30.8%.
+
+The sign-offs ran in the development build folder, which the content
+stamps tie to the committed files; no clean-checkout release run was made
+at 3.2. signoff-32 passed. The ECO layout equals the frozen one, and the
+sign-off's frozen check cannot judge that (signoff/pending,
+dcu_eco:frozen). The 1.5 GHz grade is not signed off, as at 3.1, and its
+full load rose from 61.74 to 63.66 mW.
+

@@ -1105,3 +1105,73 @@ flow.
      - 0
      - 72,176 cells, 25.0% SLVT, full load 63.66 mW
      - stream_ports.rst
+   * - signoff-32a
+     - frozen-32, --release
+     - SIGNOFF FAIL on the record alone (figures moved); 29 checks passed
+     - +46.64
+     - 0
+     - +7.93
+     - 
+     - 0
+     - 69,534 cells; IR 2.32%
+     - stream_ports.rst
+   * - signoff-32a-1500
+     - grade-32, --release
+     - SIGNOFF FAIL: faults (clock_gates_open on the listed full-load miss) and the record; 29 checks passed
+     - +24.47
+     - 0
+     - +5.81
+     - 
+     - 0
+     - 72,176 cells; IR 2.56%
+     - stream_ports.rst
+   * - signoff-32-record, signoff-32-1500-record, signoff-32-eco-record
+     - the three layouts, --record (bench, size, placement, routing, power, slack, sdc, exceptions, constrained, goals)
+     - figures recorded; the ECO's frozen check and its goals stop (ECO layout equal to the frozen one)
+     - +46.64, +24.47, +33.04
+     - 0
+     - +7.93, +5.81, +9.19
+     - 
+     - 
+     - 
+     - stream_ports.rst
+   * - ci-32a
+     - CI at 04b8e3b in a fresh clone, beside signoff-32
+     - 30 of 31 steps; ci-layout of the 1.5 GHz grade lost a routing-check process to the system's memory limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - README (section Status)
+   * - signoff-32
+     - frozen-32, --release, on the renewed record
+     - SIGNOFF PASS, 30 checks, 12 of 12 faults, 21 of 21 figures
+     - +46.64
+     - 0
+     - +7.93
+     - 
+     - 0
+     - 69,534 cells; IR 2.32%
+     - README (section Status)
+   * - ci-layout-1500
+     - the 1.5 GHz grade's CI step alone, at 04b8e3b, beside signoff-32-eco
+     - SIGNOFF PARTIAL, 8 of 8 groups passed
+     - +24.47
+     - 0
+     - +5.81
+     - 
+     - 
+     - 
+     - README (section Status)
+   * - signoff-32-eco
+     - eco-32, --release, on the renewed record
+     - SIGNOFF FAIL: the frozen check and its goals stop on a layout equal to the frozen one; 30 checks passed, 9 of 9 faults, 21 of 21 figures
+     - +33.04
+     - 0
+     - +9.19
+     - 
+     - 0
+     - 69,534 cells; IR 2.32%
+     - README (section Status)

@@ -215,4 +215,15 @@ A sign-off of the ECO started at the default grade rebuilt the ECO on the
 other than 1.35 GHz, and the ECO built again at 1.35 GHz gave the
 committed views byte for byte.
 
-The release sign-offs of frozen-32 and eco-32 followed on the renewed record.
+The release sign-offs of frozen-32 and eco-32 followed on the renewed
+record:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL dcu_eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, levels
+
+CI at 04b8e3b, run with signoff-32 beside it, passed 30 of 31 steps; the
+system ended one routing-check process of the 1.5 GHz grade's ci-layout
+for memory ("openroad exited with -9"). That step, run again beside one
+sign-off, passed.
