@@ -588,7 +588,7 @@ LOCKSTEP_PATCH       := eco/reset_entry.patch
 LOCKSTEP_CHANGES     := tests/lockstep/sink_stop.patch tests/lockstep/short_frame_restart.patch
 LOCKSTEP_RUNS        := workload:1 stalls:1 stalls:2 stalls:3 config:1 malformed:1 reset_core:1 reset_tel:1 \
                         reset_both:1 reset_both:2 reset_both:3 telemetry:1 idle_beat:1 idle_tel:1 idle_tel:2 idle_tel:3 \
-                        idle_reset:1 idle_reset:2 idle_config:1
+                        idle_reset:1 idle_reset:2 idle_config:1 restart:1
 LOCKSTEP_ENTRY_SEEDS := 1 2 3
 
 lockstep:
@@ -623,7 +623,7 @@ lockstep:
 # pass the bench's checks and the sink bench's own.
 SINK_DIR  := $(BUILD_DIR)/sink
 SINK_RUNS := config:1:0 workload:1:0 malformed:1:0 config:1:20 stalls:1:20 malformed:1:20 reset_core:1:20 \
-             telemetry:1:20 idle_config:1:20
+             telemetry:1:20 idle_config:1:20 restart:1:20
 sink:
 	@mkdir -p $(SINK_DIR)
 	printf '%s\n' $(RTL_FILES) models/fakeram7_2048x39.v models/fakeregfile_64x64.v '$(XCHECK_LIBRARY)' \

@@ -264,12 +264,13 @@ class Dcu:
                 self.flag(E_PACKET_BREAK)
             self.packet = None
         if tuser == START:
-            # A marker inside a frame opens the next frame on the same arming.
+            # A marker inside a frame ends it and arms the next frame at once.
+            carried = False
             if self.in_frame:
                 self.flag(E_SHORT_FRAME)
-                self.frame_beat = 0
-            else:
-                self.arm()
+                carried = self.shutter_frame
+            self.arm()
+            self.shutter_frame = self.shutter_frame or carried
             return self.pixel_beat(tlast, data)
         if tuser == PIXEL:
             if self.in_frame:

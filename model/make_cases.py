@@ -1352,9 +1352,75 @@ def run_idle_config(coef, raws, table):
     return s
 
 
+def run_restart(coef, raws, table):
+    """Start markers inside frames, after the temperatures, registers and
+    shutter flag have changed inside the frame that each marker ends. Each
+    change comes at least 2,000 beats ahead of the marker."""
+    s = Scenario("restart", coef, raws)
+    s.hashed = True
+    s.reg_write(m.DIE_REF, 3000)
+    s.reg_write(m.HOUSING_REF, 2800)
+    s.reg_write(m.FILTER, 0)
+    s.reg_write(m.CTRL, 7)
+    s.gap(RESET_SETTLE)
+    s.tel(tel_word(3000, 2800))
+    s.tel_sync()
+    s.table_write(0, table)
+    s.store_load()
+
+    # frame A arms on T1 = T3 = 0 and meets new temperatures at beat 200;
+    # the marker at beat 3000 opens frame B on T1 400, T2 156, T3 -300
+    s.frame(0, 0, 200)
+    s.tel(tel_word(3400, 2500))
+    s.tel_sync()
+    s.frame(0, 200, 2800)
+    s.frame(0, 0, m.FRAME_BEATS)
+    s.drain()
+    for address in (m.TERMS_A, m.TERMS_B, m.TEMPS, m.STATUS):
+        s.reg_read(address)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.check()
+
+    # frame C takes a shutter word and register writes; frame D, opened by
+    # a marker, is the shutter frame on the new registers, meets new
+    # temperatures and is itself ended by the marker of frame E
+    s.frame(1, 0, 1000)
+    s.tel(tel_word(3300, 2600, shutter=True))
+    s.tel_sync()
+    s.reg_read(m.STATUS)
+    s.reg_write(m.FILTER, 0x21)
+    s.reg_write(m.DIE_REF, 3100)
+    s.reg_write(m.EDGE_THR, 0x20)
+    s.reg_write(m.GAINS, 3 | (5 << 4) | (2 << 8) | (4 << 12))
+    s.frame(1, 1000, 2000)
+    s.frame(0, 0, 400)
+    s.reg_read(m.STATUS)
+    s.reg_read(m.TERMS_A)
+    s.tel(tel_word(3500, 2400))
+    s.tel_sync()
+    s.reg_write(m.HOUSING_REF, 2700)
+    s.frame(0, 400, 2100)
+    s.frame(1, 0, m.FRAME_BEATS)
+    s.drain()
+    for address in (m.TERMS_A, m.TERMS_B, m.STATUS):
+        s.reg_read(address)
+    s.table_read(0, m.TABLE_ENTRIES)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.check()
+
+    # a full frame after the drift update arms as usual
+    s.frame(0)
+    s.drain()
+    for address in (m.TERMS_A, m.TERMS_B, m.STATUS):
+        s.reg_read(address)
+    s.check()
+    s.end()
+    return s
+
+
 RUNS = (run_workload, run_stalls, run_config, run_malformed, run_reset_core,
         run_reset_tel, run_reset_both, run_telemetry, run_idle_beat, run_idle_tel,
-        run_idle_reset, run_idle_config)
+        run_idle_reset, run_idle_config, run_restart)
 
 
 # OUTPUT FILES

@@ -222,27 +222,37 @@ module dcu
 
   // BASIS UNIT
   logic               basis_start;
+  logic               basis_lookahead;
+  logic               basis_commit;
   logic signed [11:0] term1;
   logic        [10:0] term2;
   logic signed [11:0] term3;
+  logic signed [11:0] frame_term1;
+  logic        [10:0] frame_term2;
+  logic signed [11:0] frame_term3;
   logic        [13:0] temp_die;
   logic        [13:0] temp_housing;
-  logic        [13:0] snap_die_ref;
-  logic        [13:0] snap_housing_ref;
-  logic        [6:0]  snap_filter;
+  logic        [13:0] reg_die_ref;
+  logic        [13:0] reg_housing_ref;
+  logic        [6:0]  reg_filter;
 
   dcu_basis u_basis (
     .clk          (clk_basis),
     .rst          (rst_core),
     .start        (basis_start),
+    .lookahead    (basis_lookahead),
+    .commit       (basis_commit),
     .temp_die     (temp_die),
     .temp_housing (temp_housing),
-    .die_ref      (snap_die_ref),
-    .housing_ref  (snap_housing_ref),
-    .filter       (snap_filter),
+    .die_ref      (reg_die_ref),
+    .housing_ref  (reg_housing_ref),
+    .filter       (reg_filter),
     .term1        (term1),
     .term2        (term2),
-    .term3        (term3)
+    .term3        (term3),
+    .frame_term1  (frame_term1),
+    .frame_term2  (frame_term2),
+    .frame_term3  (frame_term3)
   );
 
   // TELEMETRY
@@ -292,25 +302,26 @@ module dcu
       .LANES (LANES),
       .LANE  (k)
     ) u_lane (
-      .clk         (clk_lane),
-      .rst         (rst_core),
-      .test_mode   (test_mode),
-      .pixel_valid (pixel_valid),
-      .pixels      (lane_beat.data[k*PIX*16 +: PIX*16]),
-      .entry       (lane_beat.entry),
-      .row         (lane_beat.row),
-      .left_y      (left_y),
-      .y           (lane_y[k]),
-      .last_y      (lane_last_y[k]),
-      .fill_start  (fill_start),
-      .fill_enable (fill_enable),
-      .term1       (term1),
-      .term2       (term2),
-      .term3       (term3),
-      .edge_thr    (snap_edge_thr),
-      .access      (access),
-      .coef_word   (coef_word[k*PIX +: PIX]),
-      .col_word    (col_word[k*PIX +: PIX])
+      .clk              (clk_lane),
+      .rst              (rst_core),
+      .test_mode        (test_mode),
+      .pixel_valid      (pixel_valid),
+      .pixels           (lane_beat.data[k*PIX*16 +: PIX*16]),
+      .entry            (lane_beat.entry),
+      .row              (lane_beat.row),
+      .left_y           (left_y),
+      .y                (lane_y[k]),
+      .last_y           (lane_last_y[k]),
+      .fill_start       (fill_start),
+      .fill_enable      (fill_enable),
+      .restart_accepted (frame_short),
+      .term1            (term1),
+      .term2            (term2),
+      .term3            (term3),
+      .edge_thr         (snap_edge_thr),
+      .access           (access),
+      .coef_word        (coef_word[k*PIX +: PIX]),
+      .col_word         (col_word[k*PIX +: PIX])
     );
   end
 
@@ -406,23 +417,25 @@ module dcu
     .basis_clock_on       (basis_clock_on),
     .drift_clock_on       (drift_clock_on),
     .basis_start          (basis_start),
+    .basis_lookahead      (basis_lookahead),
+    .basis_commit         (basis_commit),
     .fill_start           (fill_start),
     .fill_enable          (fill_enable),
     .drift_start          (drift_start),
     .drift_done           (drift_done),
     .drift_calibrated     (drift_calibrated),
-    .term1                (term1),
-    .term2                (term2),
-    .term3                (term3),
+    .frame_term1          (frame_term1),
+    .frame_term2          (frame_term2),
+    .frame_term3          (frame_term3),
     .temp_die             (temp_die),
     .temp_housing         (temp_housing),
     .shutter_pending      (shutter_pending),
     .shutter_consume      (shutter_consume),
     .shutter_frame        (shutter_frame),
     .calibration_valid    (calibration_valid),
-    .snap_die_ref         (snap_die_ref),
-    .snap_housing_ref     (snap_housing_ref),
-    .snap_filter          (snap_filter),
+    .reg_die_ref          (reg_die_ref),
+    .reg_housing_ref      (reg_housing_ref),
+    .reg_filter           (reg_filter),
     .snap_edge_thr        (snap_edge_thr),
     .snap_scene_en        (snap_scene_en),
     .snap_blend_en        (snap_blend_en),

@@ -24,15 +24,17 @@ module dcu_config
   output logic                basis_clock_on,
   output logic                drift_clock_on,
   output logic                basis_start,
+  output logic                basis_lookahead,
+  output logic                basis_commit,
   output logic                fill_start,
   output logic                fill_enable,
   output logic                drift_start,
   input  logic                drift_done,
   input  logic                drift_calibrated,
 
-  input  logic signed [11:0]  term1,
-  input  logic        [10:0]  term2,
-  input  logic signed [11:0]  term3,
+  input  logic signed [11:0]  frame_term1,
+  input  logic        [10:0]  frame_term2,
+  input  logic signed [11:0]  frame_term3,
   input  logic        [13:0]  temp_die,
   input  logic        [13:0]  temp_housing,
   input  logic                shutter_pending,
@@ -40,9 +42,9 @@ module dcu_config
   output logic                shutter_frame,
   output logic                calibration_valid,
 
-  output logic [13:0]         snap_die_ref,
-  output logic [13:0]         snap_housing_ref,
-  output logic [6:0]          snap_filter,
+  output logic [13:0]         reg_die_ref,
+  output logic [13:0]         reg_housing_ref,
+  output logic [6:0]          reg_filter,
   output logic [7:0]          snap_edge_thr,
   output logic                snap_scene_en,
   output logic                snap_blend_en,
@@ -83,6 +85,7 @@ module dcu_config
   } state_t;
 
   localparam logic [5:0] ARM_BASIS = 6'd2;    // basis unit starts
+  localparam logic [5:0] ARM_COMMIT = 6'd10;  // terms published, filters step
   localparam logic [5:0] ARM_FILL  = 6'd12;   // lanes start filling
   localparam logic [5:0] ARM_END   = 6'd31;   // queues full
   localparam logic [5:0] DRAIN_END = 6'd15;   // last statistics written
@@ -93,6 +96,8 @@ module dcu_config
   logic [5:0] phase;
   logic       drift_en;
   logic       enter_arming;
+  logic       restart_arming;
+  logic       snapshot;
   logic       frame_complete;
 
   always_comb begin
@@ -118,6 +123,8 @@ module dcu_config
   end
 
   assign enter_arming   = (state_next == S_ARMING) & (state != S_ARMING);
+  assign restart_arming = (state == S_FRAME) & frame_short;
+  assign snapshot       = enter_arming | restart_arming;
   assign frame_complete = ((state == S_DRAIN) & (state_next == S_IDLE))
                         | ((state == S_DRIFT) & drift_done);
 
@@ -135,8 +142,16 @@ module dcu_config
   end
 
   // The flag is cleared at the same edge that samples it, so that a shutter
-  // word arriving at that edge stays pending for the next frame.
-  assign shutter_consume = enter_arming;
+  // word arriving at that edge stays pending for the next frame. A shutter
+  // frame cut short by a marker passes its shutter state on to the frame
+  // that the marker opens, since it got no drift update.
+  assign shutter_consume = snapshot;
+
+  // A start marker inside a frame commits the pass that the basis unit
+  // published by the marker's acceptance, which the lanes have also taken.
+  assign basis_commit    = restart_arming | ((state == S_ARMING) & (phase == ARM_COMMIT));
+  assign basis_lookahead = ((state == S_ARMING) & (phase > ARM_FILL))
+                         | (state == S_READY) | (state == S_FRAME) | (state == S_RESUME);
 
   assign seq_idle  = (state == S_IDLE);
   assign seq_ready   = (state == S_READY);
@@ -158,7 +173,8 @@ module dcu_config
       sb_frame_done   <= 1'b0;
     end else begin
       lane_clock_on   <= (state_next != S_IDLE) | memory_window;
-      basis_clock_on  <= (state_next == S_ARMING);
+      basis_clock_on  <= (state_next == S_ARMING) | (state_next == S_READY)
+                       | (state_next == S_FRAME) | (state_next == S_RESUME);
       drift_clock_on  <= (state_next == S_DRAIN) | (state_next == S_DRIFT);
       basis_start     <= (state == S_ARMING) & (phase == ARM_BASIS - 6'd1);
       fill_start      <= (state == S_ARMING) & (phase == ARM_FILL - 6'd1);
@@ -265,12 +281,17 @@ module dcu_config
       REG_EDGE_THR:    read_value = {24'd0, edge_thr};
       REG_BLIND_LEVEL: read_value = {16'd0, blind_level};
       REG_GAINS:       read_value = {15'd0, gains};
-      REG_TERMS_A:     read_value = {5'd0, term2, 4'd0, term1};
-      REG_TERMS_B:     read_value = {20'd0, term3};
+      REG_TERMS_A:     read_value = {5'd0, frame_term2, 4'd0, frame_term1};
+      REG_TERMS_B:     read_value = {20'd0, frame_term3};
       REG_TEMPS:       read_value = {2'd0, temp_housing, 2'd0, temp_die};
       default:         read_value = '0;
     endcase
   end
+
+  // The basis unit samples these at each pass.
+  assign reg_die_ref     = die_ref;
+  assign reg_housing_ref = housing_ref;
+  assign reg_filter      = {filter_housing, 1'b0, filter_die};
 
   // Snapshot at arming
   always_ff @(posedge clk) begin
@@ -278,24 +299,18 @@ module dcu_config
       drift_en         <= 1'b1;
       snap_scene_en    <= 1'b1;
       snap_blend_en    <= 1'b1;
-      snap_die_ref     <= '0;
-      snap_housing_ref <= '0;
-      snap_filter      <= 7'h33;
       snap_edge_thr    <= 8'h40;
       snap_blind_level <= '0;
       snap_gains       <= 17'h1F444;
       shutter_frame    <= 1'b0;
-    end else if (enter_arming) begin
+    end else if (snapshot) begin
       drift_en         <= ctrl[0];
       snap_scene_en    <= ctrl[1];
       snap_blend_en    <= ctrl[2];
-      snap_die_ref     <= die_ref;
-      snap_housing_ref <= housing_ref;
-      snap_filter      <= {filter_housing, 1'b0, filter_die};
       snap_edge_thr    <= edge_thr;
       snap_blind_level <= blind_level;
       snap_gains       <= gains;
-      shutter_frame    <= shutter_pending;
+      shutter_frame    <= shutter_pending | (restart_arming & shutter_frame);
     end
   end
 

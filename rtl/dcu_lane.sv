@@ -19,6 +19,7 @@ module dcu_lane
 
   input  logic                      fill_start,
   input  logic                      fill_enable,
+  input  logic                      restart_accepted,   // start marker inside a frame taken at the last edge
   input  logic signed [11:0]        term1,
   input  logic        [10:0]        term2,
   input  logic signed [11:0]        term3,
@@ -75,20 +76,36 @@ module dcu_lane
   end
 
   // FRAME CONSTANTS
-  // Local copies, taken when the fill starts, keep the wires from the basis
-  // unit out of the multiply and compare stages.
+  // Local copies keep the wires from the basis unit out of the multiply and
+  // compare stages. The terms are copied at the fill start, and at the edge
+  // after a start marker, when they hold the pass that the marker commits.
+  // The marker's notice crosses from the input stage straight into the
+  // enable, so that the product stage has the new terms at the second edge
+  // after the marker without a select in front of the multipliers.
+  logic               evaluate;                // index 0 in the product stage
   logic signed [11:0] t1;
   logic        [10:0] t2;
   logic signed [11:0] t3;
   logic        [7:0]  threshold;
 
   always_ff @(posedge clk) begin
-    if (fill_start) begin
-      t1        <= term1;
-      t2        <= term2;
-      t3        <= term3;
-      threshold <= edge_thr;
+    if (rst)
+      evaluate <= 1'b0;
+    else
+      evaluate <= restart_accepted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_start | restart_accepted) begin
+      t1 <= term1;
+      t2 <= term2;
+      t3 <= term3;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_start | evaluate)
+      threshold <= edge_thr;
   end
 
   // FILLER CONTROL
@@ -99,7 +116,8 @@ module dcu_lane
   logic        restart_row;                    // beat 0 of a frame opened inside a frame
   logic        restart;
   logic        restarted;                      // restart beat taken at the last edge
-  logic        first_pending;                  // index 0 not yet out of the filler
+  logic        first_pending;                  // index 0 not yet read by the fill
+  logic        f3_evaluated;
   logic [3:0]  pending;                        // issued and not yet consumed
   logic [13:0] next_index;
   logic [5:0]  next_entry;
@@ -119,11 +137,15 @@ module dcu_lane
   assign issue       = fill_enable & ~fill_start & ((pending - {3'd0, pop}) < 4'(DEPTH))
                      & (next_index < 14'(BEATS_PER_FRAME));
 
-  // A restart beat takes the offsets of index 0 kept from the fill, and the
-  // queue then fills again from index 1 with the same terms. The refill
-  // starts one edge after the restart beat, from a register, so that the
-  // valid flag's wide fanout stays out of the filler's controls; no beat
-  // follows the restart beat that closely.
+  // A restart beat reaches the subtract stage four edges after its
+  // acceptance, too early for the filler. The lane keeps the coefficient
+  // word and residual of index 0 from the fill instead, and the product and
+  // sum stages take them with the new terms at the second and third edges
+  // after the marker; the filler's own entry in those stages is discarded
+  // with the queue. The queue then fills again from index 1. The refill starts
+  // one edge after the restart beat, from a register, so that the valid
+  // flag's wide fanout stays out of the filler's controls; no beat follows
+  // the restart beat that closely.
   always_ff @(posedge clk) begin
     if (rst)
       restarted <= 1'b0;
@@ -163,8 +185,15 @@ module dcu_lane
   always_ff @(posedge clk) begin
     if (rst | fill_start)
       first_pending <= 1'b1;
-    else if (f3_valid)
+    else if (f2_valid)
       first_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      f3_evaluated <= 1'b0;
+    else
+      f3_evaluated <= evaluate;
   end
 
   // QUEUE POINTERS
@@ -235,6 +264,8 @@ module dcu_lane
     logic        f1_table_read;
     logic [2:0]  f1_select;
     logic [38:0] f2_coef;
+    logic [38:0] first_coef;                 // kept from the fill of index 0
+    logic [9:0]  first_r4;
     logic [63:0] f2_col;
 
     always_ff @(posedge clk) begin
@@ -254,8 +285,12 @@ module dcu_lane
         f1_select <= f0_index[13:11];
     end
 
+    // The marker's notice puts the kept word of index 0 into the product
+    // stage's input, so that the multipliers see no select.
     always_ff @(posedge clk) begin
-      if (f1_coef_read) begin
+      if (restart_accepted) begin
+        f2_coef <= first_coef;
+      end else if (f1_coef_read) begin
         case (f1_select)
           3'd0:    f2_coef <= bank_rdata[5*j+0];
           3'd1:    f2_coef <= bank_rdata[5*j+1];
@@ -273,6 +308,14 @@ module dcu_lane
 
     assign coef_word[j] = f2_coef;
     assign col_word[j]  = f2_col;
+
+    // Index 0
+    always_ff @(posedge clk) begin
+      if (f2_valid & first_pending) begin
+        first_coef <= f2_coef;
+        first_r4   <= f2_col[13:4];
+      end
+    end
 
     // Products
     logic signed [11:0] c0;
@@ -294,12 +337,12 @@ module dcu_lane
     assign t2_signed = {1'b0, t2};
 
     always_ff @(posedge clk) begin
-      if (f2_valid) begin
+      if (f2_valid | evaluate) begin
         f3_p1    <= c1 * t1;
         f3_p2    <= c2 * t2_signed;
         f3_p3    <= c3 * t3;
         f3_c0    <= c0;
-        f3_r4    <= f2_col[13:4];
+        f3_r4    <= evaluate ? first_r4 : f2_col[13:4];
         f3_stats <= f2_col[63:14];
       end
     end
@@ -349,12 +392,12 @@ module dcu_lane
       end
     end
 
-    // Index 0
+    // Offsets of the restart beat
     logic signed [17:0] first_offset;
     logic signed [18:0] first_offset_r;
 
     always_ff @(posedge clk) begin
-      if (f3_valid & first_pending) begin
+      if (f3_evaluated) begin
         first_offset   <= offset;
         first_offset_r <= offset_r;
       end

@@ -22,7 +22,7 @@ vars = { CORE_PERIOD_PS = "740.7" }
 
 # EXTRA BENCHES
 # The wake-up sets run through a bench of their own around the locked one, since the locked bench
-# already has its twelve runs, and so do three sets with a sink that waits for m_axis_tvalid. The
+# already has its thirteen runs, and so do three sets with a sink that waits for m_axis_tvalid. The
 # reset-entry bench runs as well. The sign-off counts all three for coverage and mutants; make
 # sink runs the sink bench on more sets, and make reset-entry the reset-entry bench on the RTL and
 # the netlist.
