@@ -1414,6 +1414,28 @@ def run_restart(coef, raws, table):
     for address in (m.TERMS_A, m.TERMS_B, m.STATUS):
         s.reg_read(address)
     s.check()
+
+    # the filter's low bits carry from one arming to the next: frame P arms
+    # with no filtering, and frames Q and R, each opened by a marker, step a
+    # filter of 1/8 towards a new die temperature; R's T1 depends on the
+    # lowest bit of the state that Q committed
+    s.reg_write(m.FILTER, 0)
+    s.tel(tel_word(3000, 2800))
+    s.tel_sync()
+    s.frame(0, 0, 300)
+    s.tel(tel_word(3017, 2800))
+    s.tel_sync()
+    s.reg_write(m.FILTER, 0x33)
+    s.frame(0, 300, 300)
+    s.frame(0, 0, 600)
+    s.reg_read(m.TERMS_A)
+    s.frame(0, 600, 200)
+    s.frame(0, 0, m.FRAME_BEATS)
+    s.drain()
+    for address in (m.TERMS_A, m.TERMS_B, m.STATUS):
+        s.reg_read(address)
+    s.reg_write(m.ERROR_CLEAR, 0)
+    s.check()
     s.end()
     return s
 

@@ -55,6 +55,7 @@ module dcu
   logic rst_tel;
   logic lane_clock_on;
   logic basis_clock_on;
+  logic basis_request;
   logic drift_clock_on;
   logic unit_clock_on;
   logic telemetry_request;
@@ -101,7 +102,7 @@ module dcu
 
   dcu_icg u_icg_basis (
     .clk         (clk_core),
-    .enable      (basis_clock_on | rst_core),
+    .enable      (basis_clock_on | basis_request | rst_core),
     .test_enable (scan_en),
     .gated_clk   (clk_basis)
   );
@@ -237,22 +238,23 @@ module dcu
   logic        [6:0]  reg_filter;
 
   dcu_basis u_basis (
-    .clk          (clk_basis),
-    .rst          (rst_core),
-    .start        (basis_start),
-    .lookahead    (basis_lookahead),
-    .commit       (basis_commit),
-    .temp_die     (temp_die),
-    .temp_housing (temp_housing),
-    .die_ref      (reg_die_ref),
-    .housing_ref  (reg_housing_ref),
-    .filter       (reg_filter),
-    .term1        (term1),
-    .term2        (term2),
-    .term3        (term3),
-    .frame_term1  (frame_term1),
-    .frame_term2  (frame_term2),
-    .frame_term3  (frame_term3)
+    .clk           (clk_basis),
+    .rst           (rst_core),
+    .start         (basis_start),
+    .lookahead     (basis_lookahead),
+    .commit        (basis_commit),
+    .temp_die      (temp_die),
+    .temp_housing  (temp_housing),
+    .die_ref       (reg_die_ref),
+    .housing_ref   (reg_housing_ref),
+    .filter        (reg_filter),
+    .term1         (term1),
+    .term2         (term2),
+    .term3         (term3),
+    .frame_term1   (frame_term1),
+    .frame_term2   (frame_term2),
+    .frame_term3   (frame_term3),
+    .clock_request (basis_request)
   );
 
   // TELEMETRY

@@ -15,7 +15,8 @@ module dcu_basis (
   output logic signed [11:0] term3,
   output logic signed [11:0] frame_term1,   // committed
   output logic        [10:0] frame_term2,
-  output logic signed [11:0] frame_term3
+  output logic signed [11:0] frame_term3,
+  output logic               clock_request  // work for the gated clock at the next edge
 );
 
   // PASS CONTROL
@@ -40,6 +41,10 @@ module dcu_basis (
                | (filter[2:0] != sample_die_shift) | (filter[6:4] != sample_housing_shift);
 
   assign pass_start = start | (lookahead & ~commit & ~(|step) & (stale | moved));
+
+  // Inside a frame the clock runs only for a pass, a pass that is due and
+  // a commit.
+  assign clock_request = (|step) | (lookahead & (stale | moved)) | commit;
 
   always_ff @(posedge clk) begin
     if (rst | commit)

@@ -173,8 +173,7 @@ module dcu_config
       sb_frame_done   <= 1'b0;
     end else begin
       lane_clock_on   <= (state_next != S_IDLE) | memory_window;
-      basis_clock_on  <= (state_next == S_ARMING) | (state_next == S_READY)
-                       | (state_next == S_FRAME) | (state_next == S_RESUME);
+      basis_clock_on  <= (state_next == S_ARMING);
       drift_clock_on  <= (state_next == S_DRAIN) | (state_next == S_DRIFT);
       basis_start     <= (state == S_ARMING) & (phase == ARM_BASIS - 6'd1);
       fill_start      <= (state == S_ARMING) & (phase == ARM_FILL - 6'd1);

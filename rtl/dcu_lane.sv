@@ -141,11 +141,12 @@ module dcu_lane
   // acceptance, too early for the filler. The lane keeps the coefficient
   // word and residual of index 0 from the fill instead, and the product and
   // sum stages take them with the new terms at the second and third edges
-  // after the marker; the filler's own entry in those stages is discarded
-  // with the queue. The queue then fills again from index 1. The refill starts
-  // one edge after the restart beat, from a register, so that the valid
-  // flag's wide fanout stays out of the filler's controls; no beat follows
-  // the restart beat that closely.
+  // after the marker, the sum going straight to the head register; the
+  // filler's own entry in those stages is discarded with the queue. The
+  // queue then fills again from index 1. The refill starts one edge after
+  // the restart beat, from a register, so that the valid flag's wide fanout
+  // stays out of the filler's controls; no beat follows the restart beat
+  // that closely.
   always_ff @(posedge clk) begin
     if (rst)
       restarted <= 1'b0;
@@ -379,27 +380,20 @@ module dcu_lane
     // Head register
     // The entry that the next pixel takes is registered ahead, so that the
     // queue select stays out of the subtract stage. A write into an empty
-    // queue passes straight to the head.
+    // queue passes straight to the head, and so do the restart beat's
+    // offsets, which the sum stage forms at the edge before that beat.
     logic signed [17:0] head_offset;
     logic signed [18:0] head_offset_r;
     logic [49:0]        head_stats;
+    logic               head_direct;
+
+    assign head_direct = head_bypass | f3_evaluated;
 
     always_ff @(posedge clk) begin
-      if (pop | f3_valid) begin
-        head_offset   <= head_bypass ? offset   : queue_offset[next_read_pointer];
-        head_offset_r <= head_bypass ? offset_r : queue_offset_r[next_read_pointer];
-        head_stats    <= head_bypass ? f3_stats : queue_stats[next_read_pointer];
-      end
-    end
-
-    // Offsets of the restart beat
-    logic signed [17:0] first_offset;
-    logic signed [18:0] first_offset_r;
-
-    always_ff @(posedge clk) begin
-      if (f3_evaluated) begin
-        first_offset   <= offset;
-        first_offset_r <= offset_r;
+      if (pop | f3_valid | f3_evaluated) begin
+        head_offset   <= head_direct ? offset   : queue_offset[next_read_pointer];
+        head_offset_r <= head_direct ? offset_r : queue_offset_r[next_read_pointer];
+        head_stats    <= head_direct ? f3_stats : queue_stats[next_read_pointer];
       end
     end
 
@@ -421,18 +415,10 @@ module dcu_lane
         s1_valid <= pop;
     end
 
-    // The select reads the row class alone, so that the valid flag's wide
-    // fanout stays off the subtractors.
-    logic signed [17:0] take_offset;
-    logic signed [18:0] take_offset_r;
-
-    assign take_offset   = restart_row ? first_offset   : head_offset;
-    assign take_offset_r = restart_row ? first_offset_r : head_offset_r;
-
     always_ff @(posedge clk) begin
       if (pop) begin
-        s1_u     <= $signed({3'd0, x}) - $signed({take_offset[17], take_offset});
-        s1_y     <= $signed({3'd0, x}) - take_offset_r;
+        s1_u     <= $signed({3'd0, x}) - $signed({head_offset[17], head_offset});
+        s1_y     <= $signed({3'd0, x}) - head_offset_r;
         s1_stats <= head_stats;
         s1_entry <= entry;
         s1_row   <= restart_row ? ROW_FIRST : row;
@@ -651,6 +637,8 @@ module dcu_lane
                                    ($past(reset_seen, 2) && pop && !restart) |-> (queue_count != 4'd0));
   a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                    $past(reset_seen, 2) |-> (queue_count <= 4'(DEPTH)));
+  a_restart_head : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
+                                    ($past(reset_seen, 2) && restart) |-> $past(f3_evaluated));
   a_restart_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_seen !== 1'b1)
                                      ($past(reset_seen, 2) && restarted) |-> !pop);
 
