@@ -65,8 +65,7 @@
       "+test=reset_both +seed=1 +period_ns=0.6666",
       "+test=reset_both +seed=2 +period_ns=0.6666",
       "+test=reset_both +seed=3 +period_ns=0.6666",
-      "+test=telemetry +period_ns=0.6666",
-      "+test=restart +period_ns=0.6666"
+      "+test=telemetry +period_ns=0.6666"
     ]
   },
   "spec": "doc/plan.rst",

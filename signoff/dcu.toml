@@ -22,7 +22,8 @@ vars = { CORE_PERIOD_PS = "740.7" }
 
 # EXTRA BENCHES
 # The wake-up sets run through a bench of their own around the locked one, since the locked bench
-# already has its thirteen runs, and so do three sets with a sink that waits for m_axis_tvalid. The
+# already has its twelve runs, and so do three sets with a sink that waits for m_axis_tvalid. The
+# locked bench runs the set of start markers inside frames (test=restart) as an extra bench, and the
 # reset-entry bench runs as well. The sign-off counts all three for coverage and mutants; make
 # sink runs the sink bench on more sets, and make reset-entry the reset-entry bench on the RTL and
 # the netlist.
@@ -33,6 +34,11 @@ plusargs = ["+test=idle_beat +starts=6 +period_ns=0.7407", "+test=idle_tel +seed
             "+test=idle_tel +seed=2 +period_ns=0.7407", "+test=idle_tel +seed=3 +period_ns=0.7407",
             "+test=idle_reset +seed=1 +starts=1 +period_ns=0.7407", "+test=idle_reset +seed=2 +starts=1 +period_ns=0.7407",
             "+test=idle_config +period_ns=0.7407"]
+
+[[extra_bench]]
+top = "dcu_tb"
+files = ["tb/dcu_tb.sv"]
+plusargs = ["+test=restart +period_ns=0.7407"]
 
 [[extra_bench]]
 top = "dcu_sink_tb"
