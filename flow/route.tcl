@@ -56,19 +56,6 @@ dict for {name group} $rule_nets {
 close $report
 puts "routing rules: double spacing on [llength [lsearch -all [dict values $rule_nets] read_data]] read data nets and [llength [lsearch -all [dict values $rule_nets] broadcast]] broadcast nets"
 
-# CLOCK NETS
-# The clock nets switch at every edge, so their coupling capacitance costs power at full rate.
-# They get double spacing from M3 up; M2 stays at the normal rule for access to the registers'
-# clock pins.
-create_ndr -name clock_spacing -spacing {M3:M7 *2}
-set clock_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} { continue }
-    if {![info exists ::env(ROUTE_RULES)] || $::env(ROUTE_RULES)} { assign_ndr -ndr clock_spacing -net [$net getName] }
-    incr clock_nets
-}
-puts "routing rules: double spacing from M3 on $clock_nets clock nets"
-
 # GLOBAL ROUTE
 # Pin access needs most of the reserve on M2 and M3. Above them the reserve is a tenth, since over
 # each column table M6 is the only horizontal layer that the table's blockage leaves, and the lane
