@@ -194,7 +194,7 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.odb flow/setup.tcl flow/spares.tcl fl
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(LAYOUT) -log $(BUILD_DIR)/cts.log flow/cts.tcl
 
-$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/vt_recovery.tcl $(SDC_FILES) $(LAYOUT_KIT_FILES) FORCE
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.odb flow/setup.tcl flow/route.tcl flow/vt_recovery.tcl flow/drive_recovery.tcl $(SDC_FILES) $(LAYOUT_KIT_FILES) FORCE
 	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.stamp

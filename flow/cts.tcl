@@ -51,9 +51,11 @@ report_clock_skew > $build/reports/cts_skew.txt
 report_worst_slack -max > $build/reports/cts_timing_before.txt
 report_worst_slack -min >> $build/reports/cts_timing_before.txt
 
+puts "repairs: [hold_port_paths 1] nets of the port paths held out"
 repair_timing -setup
 repair_timing -hold -hold_margin 20
 repair_shift_hold 20
+hold_port_paths 0
 detailed_placement
 check_placement
 

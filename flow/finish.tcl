@@ -16,6 +16,7 @@ set hold_margin [expr {[info exists ::env(FINISH_HOLD_MARGIN_PS)] ? $::env(FINIS
 set setup_room 40.0
 set pads {}
 set setup_slack {}
+set hold_slack {}
 foreach mode {func shift} {
     foreach corner {SS TT FF} {
         set file $::env(FINISH_TIMING)/${mode}_$corner/endpoints.tsv
@@ -25,6 +26,9 @@ foreach mode {func shift} {
         while {[gets $handle line] >= 0} {
             lassign [split $line "\t"] side slack endpoint
             if {$side eq "hold" && $slack < $hold_margin} { dict set pads $endpoint HB1xp67_ASAP7_75t_R }
+            if {$side eq "hold" && (![dict exists $hold_slack $endpoint] || $slack < [dict get $hold_slack $endpoint])} {
+                dict set hold_slack $endpoint $slack
+            }
             if {$side eq "setup" && (![dict exists $setup_slack $endpoint] || $slack < [dict get $setup_slack $endpoint])} {
                 dict set setup_slack $endpoint $slack
             }
@@ -35,8 +39,11 @@ foreach mode {func shift} {
 # The hold endpoints under the crosstalk bound are padded too, each with a cell sized to its
 # deficit where its setup slack can take one. An endpoint under both gets the larger cell. The
 # timing lists only endpoints under 100 ps, so an endpoint missing from it has at least that.
+# This stage's own cells and routes moved two port endpoints of a frozen layout 0.6 ps under the
+# bound (runs/restart_arming.rst), so endpoints within 2 ps of it are padded as well.
 source flow/bound_hold.tcl
-set bound [bound_hold_endpoints $::env(FINISH_BOUND) 0.0]
+set bound_margin 2.0
+set bound [bound_hold_endpoints $::env(FINISH_BOUND) $bound_margin]
 set bound_left 0
 dict for {endpoint slack} $bound {
     set setup [expr {[dict exists $setup_slack $endpoint] ? [dict get $setup_slack $endpoint] : 100.0}]
@@ -47,10 +54,25 @@ dict for {endpoint slack} $bound {
     }
     if {![dict exists $pads $endpoint] || [string compare $cell [dict get $pads $endpoint]] > 0} { dict set pads $endpoint $cell }
 }
-puts "crosstalk bound: [dict size $bound] hold endpoints under 0 ps, $bound_left with too little setup slack for a cell"
+puts "crosstalk bound: [dict size $bound] hold endpoints under $bound_margin ps, $bound_left with too little setup slack for a cell"
 
 set under_setup [llength [lmap {endpoint slack} $setup_slack { if {$slack < $setup_margin} { set endpoint } else continue }]]
 puts "after extraction: $under_setup setup endpoints under $setup_margin ps, [dict size $pads] hold endpoints under $hold_margin ps"
+
+# PORT PATHS
+# The earlier stages held the paths from the inputs out of their hold repairs (flow/setup.tcl),
+# so an endpoint of theirs can be several ps under the hold margin here. Each gets a delay cell
+# sized to its deficit, as the bound's endpoints do, where its setup slack can take it.
+set port_ends 0
+foreach pin [get_fanout -from [get_ports {s_axis_* m_axis_tready tel_*}] -flat -endpoints_only] {
+    set name [get_full_name $pin]
+    if {![dict exists $hold_slack $name] || [dict get $hold_slack $name] >= $hold_margin} continue
+    set setup [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : 100.0}]
+    set cell [bound_hold_cell [expr {[dict get $hold_slack $name] - $hold_margin}] $setup]
+    if {$cell ne "" && [string compare $cell [dict get $pads $name]] > 0} { dict set pads $name $cell }
+    incr port_ends
+}
+puts "port paths: $port_ends hold endpoints under $hold_margin ps"
 
 proc cell_snapshot {} {
     set cells {}

@@ -74,9 +74,11 @@ repair_design_with_test_inputs
 # The repair keeps 20 ps of setup on global routes, the reserve that the frozen layout leaves for
 # the kit update's ECO. Aimed at 0 ps, the same flow came out of extraction anywhere from +0.4 to
 # +54 ps with the draw of the placement.
+puts "repairs: [hold_port_paths 1] nets of the port paths held out"
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 20 -setup_margin 20
 repair_shift_hold 20
+hold_port_paths 0
 
 # SLVT back to LVT where setup slack is left, down to a share of 25% against the specification's
 # 28%, keeping 50 ps through each swapped cell: the repair's 20 ps and what extraction may read

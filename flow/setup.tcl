@@ -68,6 +68,23 @@ proc repair_design_with_test_inputs {} {
 # session scan_en's paths read far over their setup bound, and a repair that won setup back for
 # them resized most of the design, so this repair may take setup. Func setup is reported after it
 # in every stage and repaired again by the next stage and by the last one.
+# The nets of the paths from the pixel, stream and telemetry inputs to their first registers. The
+# timing before extraction can read the clock at those registers 100 ps and more later than
+# extraction does (runs/restart_arming.rst), so the stages before the last hold these nets out
+# of their repairs, which would otherwise pad them for a hold miss that the routed layout does
+# not have. The last stage times the extracted layout and pads them where it finds a miss.
+proc hold_port_paths {hold} {
+    set nets [dict create]
+    foreach object [get_fanout -from [get_ports {s_axis_* m_axis_tready tel_*}] -flat] {
+        set pin [sta::sta_to_db_pin $object]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set nets [$net getName] $net }
+    }
+    foreach net [dict values $nets] { $net setDoNotTouch $hold }
+    return [dict size $nets]
+}
+
 proc repair_shift_hold {margin} {
     unset_case_analysis [get_ports scan_en]
     read_sdc constraints/dcu_shift.sdc
