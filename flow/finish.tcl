@@ -62,17 +62,32 @@ puts "after extraction: $under_setup setup endpoints under $setup_margin ps, [di
 # PORT PATHS
 # The earlier stages held the paths from the inputs out of their hold repairs (flow/setup.tcl),
 # so an endpoint of theirs can be several ps under the hold margin here. Each gets a delay cell
-# sized to its deficit, as the bound's endpoints do, where its setup slack can take it.
+# sized to its deficit, as the bound's endpoints do, where its setup slack can take it. Where
+# it cannot and hold is missed, the cells within three levels before the endpoint that drive
+# nothing else go to RVT in the same footprint, which costs a few ps of setup in place of a delay
+# cell's 40 (one such cell from SLVT to LVT gave 0.4 ps, grade-33m).
 set port_ends 0
+set slower_drivers {}
 foreach pin [get_fanout -from [get_ports {s_axis_* m_axis_tready tel_*}] -flat -endpoints_only] {
     set name [get_full_name $pin]
     if {![dict exists $hold_slack $name] || [dict get $hold_slack $name] >= $hold_margin} continue
     set setup [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : 100.0}]
     set cell [bound_hold_cell [expr {[dict get $hold_slack $name] - $hold_margin}] $setup]
     if {$cell ne "" && [string compare $cell [dict get $pads $name]] > 0} { dict set pads $name $cell }
+    if {$cell eq "" && [dict get $hold_slack $name] < 0.0} {
+        foreach object [get_fanin -to $pin -flat -only_cells -levels 3] {
+            if {[catch {sta::sta_to_db_inst $object} inst] || $inst eq "NULL" || $inst eq ""} continue
+            if {[[$inst getMaster] isSequential]} continue
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}] }
+            }
+            if {$loads == 1} { lappend slower_drivers [$inst getName] }
+        }
+    }
     incr port_ends
 }
-puts "port paths: $port_ends hold endpoints under $hold_margin ps"
+puts "port paths: $port_ends hold endpoints under $hold_margin ps, [llength $slower_drivers] drivers to a slower Vt"
 
 proc cell_snapshot {} {
     set cells {}
@@ -118,6 +133,16 @@ if {$under_setup > 0 || [dict size $pads] > 0} {
         set setup_options [expr {[info exists setup_repair_tool_options] ? $setup_repair_tool_options : {}}]
         repair_timing -setup -setup_margin $setup_margin {*}$setup_options
         foreach object $held before $held_before { $object setDoNotTouch $before }
+    }
+
+    foreach name $slower_drivers {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set twin [regsub {_(SL|L)$} $master {_R}]
+        if {$twin ne $master && [[ord::get_db] findMaster $twin] ne "NULL"} {
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+            puts $changes "hold driver $name from $master to $twin"
+        }
     }
 
     dict for {endpoint cell} $pads {
