@@ -8,8 +8,9 @@ from the requirements and the revised plan alone, before its RTL (rows 39
 to 47), and so were the spare cells and the reset-entry ECO of release 2.1
 (rows 48 to 54, row 45 updated) and the 1.5 GHz speed grade of release 3.0
 (rows 55 to 61), the two-grade build of release 3.1 (rows 62 to 71, row
-57 updated) and the stream-port changes of release 3.2 (rows 72 to 79, row
-44 updated). Each row gives the failing case, its severity, the fix that
+57 updated), the stream-port changes of release 3.2 (rows 72 to 79, row
+44 updated) and the arming of a frame opened by a start marker of release
+3.3 (rows 80 to 83, rows 44 and 75 updated). Each row gives the failing case, its severity, the fix that
 the specification now carries, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=...``), and the
 state of each run is in the README.
@@ -283,7 +284,7 @@ its scan-enable finding is row 24.
    * - 44
      - A start marker inside a frame leaves about 50 cycles after its acceptance, against the fixed latency of 8, with m_axis_tready high (release 1.0 behaviour).
      - moderate
-     - Fixed at release 3.2: the marker is at once beat 0 of the next frame, which runs on the arming of the frame that it ends, and leaves L cycles after its acceptance. Each lane keeps the offsets of index 0 from its fill for it and then fills its queue again from index 1 (section "Frame sequencing").
+     - Fixed at release 3.2: the marker is at once beat 0 of the next frame and leaves L cycles after its acceptance. From release 3.3 that frame is armed at the marker from terms formed ahead, and each lane forms the marker's offsets from the coefficient word of index 0 kept from its fill, then fills its queue again from index 1 (section "Frame sequencing").
      - test=malformed, test=stalls (the locked bench holds the marker to L = 8); make lockstep with the change carried into release 2.1
    * - 45
      - A beat can complete its handshake at the first edge of the internal reset, with ready registered from the state before the reset, and is then cleared (release 1.0 behaviour). It breaks the specification's rule that no port accepts a transfer while the logic behind it is in reset.
@@ -434,12 +435,12 @@ its scan-enable finding is row 24.
      - The lockstep with release 2.1 and the plan's port comparison must differ after a short-frame marker and where m_axis_tready is low with nothing to send.
      - moderate
      - Both changes are carried into release 2.1's RTL as patches for the lockstep (tests/lockstep), so they are the only differences allowed; without either patch the stall and short-frame runs fail.
-     - make lockstep (22 runs)
+     - make lockstep (23 runs from release 3.3)
    * - 75
      - A frame opened by a marker inside a frame gets no filter step and no terms of its own, against the requirement that the basis unit filters the temperatures once per frame; a shutter word in the short frame makes the frame after the next one the shutter frame.
      - moderate
-     - Kept and stated: the marker's offsets are needed four cycles after its acceptance, before an arming could form terms, so the new frame runs on the arming of the frame that it ends. A standby arming kept up to date during every frame would meet the rule but for the last cycles before the marker; it is not built. Listed in the README.
-     - test=malformed, test=stalls (the model runs the same rule, and the locked vector sets are unchanged by it)
+     - Kept at release 3.2. Fixed at release 3.3: the basis unit publishes the next frame's terms ahead during every frame, the marker commits them with the snapshot and the shutter flag, and the bounds for the telemetry words and register writes that this arming takes are stated (section "Frame sequencing").
+     - test=restart (temperatures, registers and a shutter word changed inside short frames; fails on release 3.2's RTL); the locked vector sets are unchanged by the new rule
    * - 76
      - A frame opened by a marker spans 10,257 cycles from its first to its last pixel beat (20,495 at 4 lanes), since the input waits 17 cycles while the lanes refill, against one pixel per lane per cycle.
      - minor
@@ -459,7 +460,27 @@ its scan-enable finding is row 24.
      - A sink that raises m_axis_tready only after it sees m_axis_tvalid is served in bursts of 13 beats every 27 cycles, and every beat is then taken 10 cycles after its acceptance.
      - minor
      - The integration notes say that full rate and the fixed latency need m_axis_tready high before m_axis_tvalid rises.
-     - not run for this sink; make sink runs a sink that raises m_axis_tready in the cycles in which m_axis_tvalid is high (9 runs)
+     - not run for this sink; make sink runs a sink that raises m_axis_tready in the cycles in which m_axis_tvalid is high (10 runs from release 3.3)
+   * - 80
+     - The clock table enabled the basis unit's gate during arming only, so the passes that form the next frame's terms inside a frame could not run, and a marker would commit the arming's terms again.
+     - serious
+     - The basis gate is enabled during arming, and inside a frame whenever a pass runs or is due and at a marker's commit (section "Clocks"); the full load is measured again on every layout.
+     - test=restart on the RTL and on the netlists (the sign-off's bench); make check-power
+   * - 81
+     - A pass that starts at the edge of a commit would step from the states before the commit, and no later pass would replace it, so the next marker would commit a frame one filter step behind.
+     - moderate
+     - No pass starts at a commit's edge; the commit marks the published pass as old, so the next pass starts one edge later from the committed states (section "Frame sequencing").
+     - rtl/dcu_basis.sv (the pass start excludes the commit, read); the assertion a_commit_fresh (a commit takes a pass published since the last one). No run times a word to the commit's edge.
+   * - 82
+     - A shutter frame that a marker cuts short gets no drift update, and the frame that the marker opens finds the flag already consumed, so the shutter event is lost.
+     - moderate
+     - The frame that a marker opens takes over the shutter state of the frame that it ends. A shutter word at the consuming edge stays pending, as at every arming.
+     - test=restart (a shutter frame cut short by a marker, then a full frame that calibrates)
+   * - 83
+     - The plan put the change at some 300 registers in the lanes; the kept coefficient word and residual alone are 49 bits a pixel.
+     - minor
+     - The counts are taken from synthesis and given in section "Two grades".
+     - synthesis report (registers)
 
 The bench runs only the 8-lane build, because a bench may not override
 parameters, so the 4-lane build is synthesized but not simulated. Every

@@ -27,9 +27,11 @@ release 3.2 changes:
   nothing to send, so such a sink hung; now only a beat held on m_axis
   stops the input.
 * A start marker inside a frame leaves L = 8 cycles after its acceptance,
-  like every other beat, and opens the next frame on the arming of the
-  frame that it ends. Release 2.1 held it through a drain and a new arming,
-  and it left 58 cycles after its acceptance.
+  like every other beat, and opens the next frame at once. That frame is
+  armed at the marker from terms that the basis unit formed ahead, with
+  the telemetry words and register writes that the interface notes bound.
+  Release 2.1 held the marker through a drain and a new arming, and it
+  left 58 cycles after its acceptance.
 
 A sink may wait for m_axis_tvalid, but full rate and the fixed latency need
 m_axis_tready high before m_axis_tvalid rises: a beat held on m_axis stops

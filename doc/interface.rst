@@ -456,7 +456,8 @@ A word is captured at every clk_tel edge with tel_valid high, up to one word
 at every edge (full rate), and none is lost outside resets. The newest temperatures are
 taken at each arming: a word captured at least 40 clk_core cycles before the
 start beat is first presented is taken into account, and words captured
-later may or may not be. A word with bit 28 set sets the sticky shutter flag,
+later may or may not be. For a frame opened by a start marker inside a
+frame the bound is 64 cycles before the marker's acceptance. A word with bit 28 set sets the sticky shutter flag,
 which the next arming consumes, so that frame becomes a shutter frame. The
 flag is cleared at the edge that takes the snapshot, and a shutter word that
 arrives at that edge stays pending for the following frame. Host table
@@ -479,7 +480,7 @@ Outcomes where requests meet
    * - any beat during arming, drain, the drift update or RESUME
      - waits (s_axis_tready low) until the state is IDLE or FRAME; then handled as at that state
    * - start of frame while busy
-     - in FRAME: the marker is accepted, the running frame ends as SHORT_FRAME without drift update, and the marker is at once beat 0 of the next frame and leaves L cycles after its acceptance; that frame runs on the arming of the frame that it ends (the same snapshot, terms and shutter state, no filter step, the shutter flag left pending); s_axis_tready is low at the 17 edges after the marker's acceptance (RESUME); in ARMING, DRAIN or DRIFT: waits
+     - in FRAME: the marker is accepted, the running frame ends as SHORT_FRAME without drift update, and the marker is at once beat 0 of the next frame and leaves L cycles after its acceptance; that frame is armed at the marker (filter step, terms, snapshot and shutter flag) from the telemetry words captured at least 64 clk_core cycles and the register writes accepted at least 24 cycles before the marker's acceptance, while later ones may or may not be taken; s_axis_tready is low at the 17 edges after the marker's acceptance (RESUME); in ARMING, DRAIN or DRIFT: waits
    * - frame shorter than 10,240 beats
      - ended by the next start marker as above; beats already accepted are corrected and leave normally
    * - frame longer than 10,240 beats

@@ -400,36 +400,63 @@ accepted. The error SHORT_FRAME is flagged, the drift update is skipped and
 no sb_frame_done pulse is given. The marker passes the pipeline like every
 other beat and leaves L cycles after its acceptance.
 
-The marker's offsets are needed at the lanes four cycles after its
-acceptance, long before an arming could form new terms, and a register
-write accepted one cycle before the marker could not reach them at all. The
-new frame therefore runs on the arming of the frame that it ends: the same
-register snapshot, terms and shutter state, so that a frame's snapshot and
-terms always come from one arming. No filter step, snapshot or shutter
-consumption takes place, and a register write or a shutter word in the
-short frame takes effect at the next arming after it. This departs from
-the specification's rule that the basis unit filters the temperatures once
-per frame: a frame opened by a marker has no filter step of its own. A
-standby arming, with terms and a restart offset per lane kept up to date
-from the newest registers and telemetry during every frame, would meet the
-rule for all but the writes and words of the last cycles before the
-marker; it is not built.
+Every frame is armed, a frame opened by a marker included. The marker's
+offsets are needed at the lanes four cycles after its acceptance, sooner
+than a pass of the basis unit takes, so the terms of that frame are formed
+ahead. The basis unit works in passes. A pass samples the newest
+temperatures and the DIE_REF, HOUSING_REF and FILTER registers, steps both
+filters from the committed state, forms the three terms, and publishes the
+terms with the stepped filter states at one edge, six edges after its
+start. A commit makes the published pass the frame's: the filters take the
+stepped states, and TERMS_A and TERMS_B show the new terms. In ARMING the
+sequencer starts a pass at phase 2 and commits it at phase 10, and the
+lanes copy the terms at phase 12. From phase 13 of ARMING until the frame
+ends, a pass starts whenever a sampled input differs from the last pass's
+sample or a commit has followed it, so the published pass is never more
+than 13 edges behind an input change. No pass starts at a commit's edge,
+so every pass after a commit steps from the committed states.
+
+At a marker accepted at edge a, the sequencer commits the pass published
+by edge a, takes the snapshot of CTRL, EDGE_THR, BLIND_LEVEL and GAINS,
+and consumes the shutter flag, all at edge a + 1, and no pass is published
+at that edge. A shutter frame that the marker cuts short has had no drift
+update, so it passes its shutter state on to the new frame. The arming
+therefore takes a telemetry word captured at least 64 clk_core cycles
+before the marker's acceptance and a register write whose header was
+accepted at least 24 cycles before it. A later word or write may or may
+not be taken, and one that is not is taken by the next arming. These
+bounds follow from the pipeline: a write reaches its register three edges
+after its header's acceptance, a pass may wait seven edges for the one
+before it and publishes six edges after its start (3 + 7 + 6 = 16), and a
+captured word reaches the newest temperatures within 44 edges, the bound
+behind the 40-cycle rule at IDLE (44 + 13 = 57).
 
 The input stage marks the marker with the row class RESTART. Each lane
-keeps the two offsets of index 0 from its fill (without and with the
-column residual R, which no pixel beat changes), takes them for the
-marker, writes the marker's column word back as row 0, and fills its queue
-again from index 1 with the same terms. The refill starts one edge after
-the marker enters the subtract stage (a + 5 for a marker accepted at edge
-a), from a register, and the first new entry reaches the head register
-five edges later; an assertion checks that no beat enters a lane in the
-edge after a restart beat. The sequencer waits in RESUME for 16 cycles,
-so that the queues are full again: s_axis_tready is low at the 17 edges after the marker's
-acceptance, and beat 1 of the new frame is accepted at edge a + 18 at the
-earliest. That frame therefore spans 10,257 cycles from its first to its
-last pixel beat at 8 lanes (20,495 at 4 lanes), against 10,240 for a frame
-that starts from IDLE. A pixel beat after the 10,240th is a stray beat
-(long frame).
+keeps the coefficient word and the column residual R of index 0 from its
+fill, which nothing changes inside a frame or between a frame and the one
+that a marker opens. The input stage registers a notice of the marker at
+edge a, and it crosses to every lane within the cycle. At edge a + 1 the
+lane loads the kept coefficient word into the product stage's input
+register, in place of the word that the filler read, and copies the
+published terms. At a + 2 the product stage takes them, with the kept R,
+and at a + 3 the sum stage's two offsets (without and with R) go straight
+into the head register, from which the marker takes them at the subtract
+stage at a + 4, as every beat takes its offsets. An assertion checks that
+the head register was loaded from the sum stage at the edge before each
+restart beat. The marker's column word is written back as row 0, and the
+queue fills again from index 1 with the new terms. The filler's entry that
+the two stages dropped lay beyond the marker and is discarded with the
+queue. The refill starts one edge after the marker enters the subtract
+stage (a + 5 for a marker accepted at edge a), from a register, and the
+first new entry reaches the head register five edges later; an assertion
+checks that no beat enters a lane in the edge after a restart beat. The
+sequencer waits in RESUME for 16 cycles, so that the queues are full
+again: s_axis_tready is low at the 17 edges after the marker's acceptance,
+and beat 1 of the new frame is accepted at edge a + 18 at the earliest.
+That frame therefore spans 10,257 cycles from its first to its last pixel
+beat at 8 lanes (20,495 at 4 lanes), against 10,240 for a frame that
+starts from IDLE. A pixel beat after the 10,240th is a stray beat (long
+frame).
 
 Every beat waits while the state is ARMING, DRAIN, DRIFT or RESUME. The wait applies
 to every beat there, because a beat waiting at the port hides all that
@@ -630,7 +657,7 @@ internal reset:
    * - lane 0 to 7
      - from arming to the end of the drift update, and while a store or table packet is in progress, since the banks and tables are written and read only outside a frame
    * - basis
-     - during arming
+     - during arming, and from then to the end of the frame while a pass of the basis unit runs or is due and at a start marker's commit
    * - drift
      - during the drain and the drift update
    * - west, centre, east
@@ -832,6 +859,12 @@ The repairs size every cell together and leave SLVT on paths with slack to
 spare, so the route stage swaps SLVT cells back to their LVT twins (same
 footprint), from the most setup slack down, until at most 25% are SLVT,
 keeping 50 ps of setup slack through each swapped cell (flow/vt_recovery.tcl).
+The repair after the tree also sizes many registers up to SDFHx4, whose
+clock pin draws some 60% more internal power than those of SDFHx1 to
+SDFHx3, and every register clocks at every cycle of a frame. The route
+stage therefore swaps each SDFHx4 to the SDFHx3 of its Vt, which fits in
+its footprint, where 50 ps of setup slack is left at the register and at
+the driver of its data input (flow/drive_recovery.tcl).
 Static IR drop is at most 3% per rail with 1.5 mW per 2048x39 macro and
 0.5 mW per 64x64 macro.
 
@@ -1333,7 +1366,9 @@ fix is in rtl/.
 
 The crosstalk bound is an estimate, and its hold side is the fast corner
 with every coupling capacitance left out, in both modes. Each layout's last
-step pads every hold endpoint that goes negative under it with one delay
+step pads every hold endpoint that goes negative under it (in the last
+stage, every one within 2 ps of it, since that stage's own cells and routes
+shift neighbouring hold by up to a picosecond) with one delay
 cell (HB1 to HB4 xp67, RVT), by one rule for the last stage and the ECO
 (flow/bound_hold.tcl): the smallest cell that covers the deficit, or else
 the largest that the endpoint's worst setup slack over both modes and three
@@ -1346,6 +1381,17 @@ last stage (flow/finish.tcl), which release 3.0 left at -14.5 ps on 48
 s_axis_tdata endpoints (run grade-12). The 1.35 GHz grade pads in its last
 stage and again in the ECO at the updated rules (flow/bound_hold.tcl). The
 bound's figures before and after are recorded on both hand-off layouts.
+
+Before extraction the timer reads the clock of the always-on and west
+branches up to 140 ps later than extraction does (runs/restart_arming.rst),
+so the hold repairs of the tree and route stages would pad the paths from
+the pixel, stream and telemetry inputs for hold misses that the routed
+layout does not have, and take their setup. From release 3.3 those stages
+hold the nets of these paths out of their repairs (hold_port_paths in
+flow/setup.tcl). The last stage pads each of their endpoints that extraction
+puts under the hold margin with a delay cell sized to its deficit, by the
+rule above, and where no cell fits the endpoint's setup slack it puts the
+single-load cells of the three levels before the endpoint in RVT.
 
 The own checks run on the layouts as follows:
 
@@ -1361,7 +1407,7 @@ The own checks run on the layouts as follows:
    * - the ECO layout also
      - the frozen comparison: make check-floorplan against the frozen layout, and the sign-off's [frozen] check
    * - once, since both grades share the RTL
-     - the four-state check, the gate bench (idle clock edges), the lockstep with release 2.1's hand-off RTL (22 runs), the reset-entry bench on the RTL, and the column-order check
+     - the four-state check, the gate bench (idle clock edges), the lockstep with release 2.1's hand-off RTL (23 runs), the reset-entry bench on the RTL, and the column-order check
 
 The floorplan, skew, cells, spares, pins, scan, power, timing and margin
 checks each have a planted fault in the layout's sign-off configuration
@@ -1398,7 +1444,14 @@ and all three layouts are signed off again. At the updated rules no
 endpoint of the new frozen layout falls under the ECO's margins, so the
 ECO changes no cell. The change needs some 300
 registers in the lanes, far more than the spare cells hold (two flops a
-cluster), so it could not be made as an ECO. Between releases a change of
+cluster), so it could not be made as an ECO. Release 3.3 arms the frame
+that a start marker opens (section "Frame sequencing"), which is again a
+new tape-out of both grades for the same reason: synthesis at 1.5 GHz
+gives 18,702 registers against release 3.2's 18,162. Of the 540 more,
+392 hold the coefficient words and residuals of index 0 in the lanes, 16
+are the lanes' evaluation flags and 166 are the basis unit's published
+and committed states, while the configuration unit no longer keeps its
+own copy of DIE_REF, HOUSING_REF and FILTER (34). Between releases a change of
 a shared script or of the RTL reshapes both grades, so such a change to the
 1.35 GHz grade is made as an ECO on its frozen database. Release 3.1's
 layouts rebuild from commit 85756e4, and release 2.1's frozen design and
