@@ -14,744 +14,745 @@ create_clock -name clk_tel -period 4000.0000 [get_ports {clk_tel}]
 set_clock_uncertainty -setup 150.0000 clk_tel
 set_clock_uncertainty -hold 8.0000 clk_tel
 set_propagated_clock [get_clocks {clk_tel}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[100]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[101]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[102]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[103]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[104]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[105]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[106]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[107]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[108]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[109]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[110]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[111]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[112]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[113]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[114]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[115]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[116]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[117]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[118]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[119]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[120]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[121]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[122]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[123]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[124]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[125]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[126]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[127]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[41]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[42]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[43]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[44]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[45]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[46]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[47]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[48]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[49]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[50]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[51]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[52]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[53]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[54]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[55]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[56]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[57]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[58]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[59]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[60]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[61]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[62]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[63]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[64]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[65]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[66]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[67]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[68]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[69]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[70]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[71]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[72]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[73]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[74]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[75]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[76]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[77]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[78]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[79]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[80]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[81]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[82]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[83]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[84]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[85]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[86]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[87]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[88]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[89]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[90]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[91]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[92]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[93]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[94]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[95]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[96]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[97]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[98]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[99]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[0]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[1]}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tuser[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[20]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[21]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[22]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[23]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[24]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[25]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[26]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[27]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[28]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[29]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[30]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
-set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[100]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[100]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[101]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[101]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[102]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[102]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[103]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[103]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[104]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[104]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[105]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[105]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[106]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[106]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[107]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[107]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[108]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[108]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[109]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[109]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[110]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[110]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[111]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[111]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[112]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[112]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[113]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[113]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[114]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[114]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[115]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[115]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[116]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[116]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[117]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[117]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[118]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[118]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[119]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[119]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[120]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[120]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[121]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[121]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[122]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[122]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[123]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[123]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[124]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[124]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[125]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[125]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[126]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[126]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[127]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[127]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[32]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[33]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[34]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[35]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[36]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[37]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[38]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[39]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[40]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[41]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[41]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[42]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[42]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[43]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[43]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[44]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[44]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[45]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[45]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[46]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[46]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[47]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[47]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[48]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[48]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[49]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[49]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[50]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[50]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[51]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[51]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[52]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[52]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[53]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[53]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[54]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[54]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[55]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[55]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[56]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[56]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[57]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[57]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[58]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[58]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[59]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[59]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[60]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[60]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[61]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[61]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[62]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[62]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[63]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[63]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[64]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[64]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[65]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[65]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[66]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[66]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[67]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[67]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[68]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[68]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[69]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[69]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[70]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[70]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[71]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[71]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[72]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[72]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[73]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[73]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[74]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[74]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[75]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[75]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[76]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[76]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[77]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[77]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[78]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[78]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[79]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[79]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[80]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[80]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[81]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[81]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[82]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[82]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[83]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[83]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[84]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[84]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[85]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[85]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[86]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[86]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[87]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[87]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[88]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[88]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[89]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[89]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[90]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[90]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[91]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[91]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[92]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[92]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[93]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[93]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[94]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[94]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[95]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[95]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[96]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[96]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[97]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[97]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[98]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[98]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[99]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[99]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tlast}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[0]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[1]}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tuser[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {m_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {sb_busy}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {sb_busy}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {sb_error}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {sb_error}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {sb_frame_done}]
-set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {sb_frame_done}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[20]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[21]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[22]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[23]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[24]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[25]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[26]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[27]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[28]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[29]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[30]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[0][20]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_config.access[110]$_DFFE_PP_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[100]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[101]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[102]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[103]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[104]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[105]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[106]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[107]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[108]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[109]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[110]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[111]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[112]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[113]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[114]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[115]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[116]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[117]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[118]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[119]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[120]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[121]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[122]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[123]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[124]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[125]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[126]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[127]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[41]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[42]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[43]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[44]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[45]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[46]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[47]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[48]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[49]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[50]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[51]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[52]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[53]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[54]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[55]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[56]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[57]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[58]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[59]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[60]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[61]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[62]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[63]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[64]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[65]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[66]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[67]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[68]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[69]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[70]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[71]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[72]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[73]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[74]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[75]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[76]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[77]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[78]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[79]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[80]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[81]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[82]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[83]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[84]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[85]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[86]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[87]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[88]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[89]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[90]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[91]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[92]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[93]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[94]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[95]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[96]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[97]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[98]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[99]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[0]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[1]}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tuser[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 300.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[20]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[21]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[22]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[23]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[24]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[25]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[26]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[27]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[28]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[29]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[30]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {scan_in[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
+set_input_delay 2500.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {tel_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[100]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[100]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[101]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[101]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[102]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[102]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[103]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[103]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[104]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[104]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[105]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[105]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[106]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[106]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[107]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[107]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[108]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[108]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[109]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[109]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[110]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[110]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[111]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[111]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[112]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[112]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[113]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[113]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[114]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[114]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[115]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[115]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[116]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[116]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[117]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[117]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[118]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[118]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[119]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[119]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[120]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[120]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[121]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[121]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[122]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[122]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[123]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[123]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[124]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[124]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[125]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[125]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[126]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[126]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[127]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[127]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[32]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[33]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[34]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[35]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[36]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[37]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[38]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[39]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[40]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[41]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[41]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[42]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[42]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[43]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[43]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[44]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[44]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[45]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[45]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[46]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[46]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[47]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[47]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[48]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[48]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[49]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[49]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[50]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[50]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[51]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[51]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[52]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[52]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[53]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[53]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[54]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[54]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[55]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[55]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[56]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[56]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[57]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[57]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[58]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[58]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[59]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[59]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[60]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[60]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[61]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[61]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[62]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[62]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[63]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[63]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[64]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[64]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[65]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[65]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[66]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[66]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[67]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[67]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[68]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[68]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[69]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[69]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[70]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[70]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[71]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[71]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[72]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[72]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[73]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[73]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[74]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[74]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[75]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[75]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[76]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[76]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[77]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[77]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[78]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[78]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[79]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[79]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[80]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[80]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[81]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[81]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[82]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[82]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[83]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[83]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[84]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[84]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[85]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[85]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[86]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[86]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[87]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[87]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[88]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[88]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[89]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[89]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[90]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[90]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[91]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[91]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[92]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[92]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[93]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[93]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[94]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[94]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[95]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[95]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[96]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[96]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[97]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[97]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[98]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[98]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[99]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[99]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tlast}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tuser[0]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tuser[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tuser[1]}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tuser[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {m_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {sb_busy}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {sb_busy}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {sb_error}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {sb_error}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {sb_frame_done}]
+set_output_delay 335.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {sb_frame_done}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[20]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[21]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[22]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[23]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[24]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[25]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[26]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[27]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[28]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[29]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[30]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_tel}] -min -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_tel}] -max -add_delay -reference_pin [get_pins {u_telemetry.fifo[3][20]$_DFFE_PP_/CLK}] [get_ports {scan_out[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 1000.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_egress.read_pointer[3]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {g_lane[0].u_lane.f0_entry[0]$_DFFE_PP_}]\
+    -from [list [get_cells {g_lane[0].u_lane.evaluate$_SDFF_PP0_}]\
+           [get_cells {g_lane[0].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.f0_entry[2]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.f0_entry[3]$_DFFE_PP_}]\
@@ -774,6 +775,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[0].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[0].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[0].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[0].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[0].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -1024,43 +1026,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[0].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[0].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].g_left_previous.previous_left[0]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].g_left_previous.previous_left[10]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.g_slot[0].g_left_previous.previous_left[11]$_DFFE_PP_}]\
@@ -2345,6 +2359,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[0].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[0].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -2368,6 +2383,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[1].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[1].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[1].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[1].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[1].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -2618,43 +2634,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[1].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[1].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -3923,6 +3951,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[1].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[1].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -3946,6 +3975,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[2].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[2].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[2].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[2].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[2].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -4196,43 +4226,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[2].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[2].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -5501,6 +5543,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[2].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[2].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -5524,6 +5567,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[3].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[3].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[3].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[3].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[3].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -5774,43 +5818,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[3].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[3].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -7079,6 +7135,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[3].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[3].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -7102,6 +7159,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[4].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[4].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[4].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[4].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[4].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -7352,43 +7410,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[4].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[4].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -8657,6 +8727,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[4].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[4].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -8680,6 +8751,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[5].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[5].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[5].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[5].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[5].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -8930,43 +9002,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[5].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[5].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -10235,6 +10319,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[5].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[5].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -10258,6 +10343,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[6].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[6].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[6].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[6].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[6].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -10508,43 +10594,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[6].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[6].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -11813,6 +11911,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[6].u_lane.threshold[5]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.threshold[6]$_DFFE_PP_}]\
            [get_cells {g_lane[6].u_lane.threshold[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.evaluate$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.f0_entry[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.f0_entry[1]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.f0_entry[2]$_DFFE_PP_}]\
@@ -11836,6 +11935,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.f0_valid$_DFF_P_}]\
            [get_cells {g_lane[7].u_lane.f1_valid$_DFF_P_}]\
            [get_cells {g_lane[7].u_lane.f2_valid$_DFF_P_}]\
+           [get_cells {g_lane[7].u_lane.f3_evaluated$_SDFF_PP0_}]\
            [get_cells {g_lane[7].u_lane.f3_valid$_DFF_P_}]\
            [get_cells {g_lane[7].u_lane.first_pending$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_bank[0].u_bank.u_ram}]\
@@ -12086,43 +12186,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {g_lane[7].u_lane.g_slot[0].f3_stats[7]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].f3_stats[8]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].f3_stats[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset[9]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[0]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[10]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[11]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[12]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[13]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[14]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[15]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[16]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[17]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[18]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[1]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[2]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[3]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[4]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[5]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[6]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[7]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[8]$_DFFE_PP_}]\
-           [get_cells {g_lane[7].u_lane.g_slot[0].first_offset_r[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[10]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[11]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[12]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[13]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[14]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[15]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[16]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[17]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[18]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[19]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[20]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[21]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[22]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[23]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[24]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[25]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[26]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[27]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[28]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[29]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[30]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[31]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[32]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[33]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[34]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[35]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[36]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[37]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[38]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_coef[9]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[0]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[1]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[2]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[3]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[4]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[5]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[6]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[7]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[8]$_DFFE_PP_}]\
+           [get_cells {g_lane[7].u_lane.g_slot[0].first_r4[9]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].head_offset[0]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].head_offset[10]$_DFFE_PP_}]\
            [get_cells {g_lane[7].u_lane.g_slot[0].head_offset[11]$_DFFE_PP_}]\
@@ -13516,6 +13628,41 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_basis.filter_housing[7]$_DFFE_PP_}]\
            [get_cells {u_basis.filter_housing[8]$_DFFE_PP_}]\
            [get_cells {u_basis.filter_housing[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term1[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term2[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.frame_term3[9]$_DFFE_PP_}]\
            [get_cells {u_basis.magnitude[0]$_DFFE_PP_}]\
            [get_cells {u_basis.magnitude[10]$_DFFE_PP_}]\
            [get_cells {u_basis.magnitude[11]$_DFFE_PP_}]\
@@ -13528,6 +13675,102 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_basis.magnitude[7]$_DFFE_PP_}]\
            [get_cells {u_basis.magnitude[8]$_DFFE_PP_}]\
            [get_cells {u_basis.magnitude[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[12]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[13]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[14]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[15]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[16]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[17]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_die[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[12]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[13]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[14]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[15]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[16]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[17]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.next_housing[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term1[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.pass_term3[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[12]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[13]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[14]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[15]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[16]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[17]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_die[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[12]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[13]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[14]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[15]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[16]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[17]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.published_housing[9]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_die[0]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_die[10]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_die[11]$_DFFE_PP_}]\
@@ -13546,6 +13789,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_basis.sample_die[7]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_die[8]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_die[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[12]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[13]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_ref[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_shift[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_shift[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_die_shift[2]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_housing[0]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_housing[10]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_housing[11]$_DFFE_PP_}]\
@@ -13564,6 +13824,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_basis.sample_housing[7]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_housing[8]$_DFFE_PP_}]\
            [get_cells {u_basis.sample_housing[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[10]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[11]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[12]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[13]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[2]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[3]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[4]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[5]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[6]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[7]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[8]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_ref[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_shift[0]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_shift[1]$_DFFE_PP_}]\
+           [get_cells {u_basis.sample_housing_shift[2]$_DFFE_PP_}]\
            [get_cells {u_basis.seeded$_DFFE_PP_}]\
            [get_cells {u_basis.square_high[0]$_DFFE_PP_}]\
            [get_cells {u_basis.square_high[10]$_DFFE_PP_}]\
@@ -13595,6 +13872,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_basis.square_low[7]$_DFFE_PP_}]\
            [get_cells {u_basis.square_low[8]$_DFFE_PP_}]\
            [get_cells {u_basis.square_low[9]$_DFFE_PP_}]\
+           [get_cells {u_basis.stale$_DFFE_PP_}]\
            [get_cells {u_basis.step[0]$_DFF_P_}]\
            [get_cells {u_basis.step[1]$_DFF_P_}]\
            [get_cells {u_basis.step[2]$_DFF_P_}]\
@@ -14618,20 +14896,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config.snap_blind_level[7]$_DFFE_PP_}]\
            [get_cells {u_config.snap_blind_level[8]$_DFFE_PP_}]\
            [get_cells {u_config.snap_blind_level[9]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[0]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[10]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[11]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[12]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[13]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[1]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[2]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[3]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[4]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[5]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[6]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[7]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[8]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_die_ref[9]$_DFFE_PP_}]\
            [get_cells {u_config.snap_edge_thr[0]$_DFFE_PP_}]\
            [get_cells {u_config.snap_edge_thr[1]$_DFFE_PP_}]\
            [get_cells {u_config.snap_edge_thr[2]$_DFFE_PP_}]\
@@ -14640,12 +14904,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config.snap_edge_thr[5]$_DFFE_PP_}]\
            [get_cells {u_config.snap_edge_thr[6]$_DFFE_PP_}]\
            [get_cells {u_config.snap_edge_thr[7]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_filter[0]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_filter[1]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_filter[2]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_filter[4]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_filter[5]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_filter[6]$_DFFE_PP_}]\
            [get_cells {u_config.snap_gains[0]$_DFFE_PP_}]\
            [get_cells {u_config.snap_gains[10]$_DFFE_PP_}]\
            [get_cells {u_config.snap_gains[11]$_DFFE_PP_}]\
@@ -14663,20 +14921,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_config.snap_gains[7]$_DFFE_PP_}]\
            [get_cells {u_config.snap_gains[8]$_DFFE_PP_}]\
            [get_cells {u_config.snap_gains[9]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[0]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[10]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[11]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[12]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[13]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[1]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[2]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[3]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[4]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[5]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[6]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[7]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[8]$_DFFE_PP_}]\
-           [get_cells {u_config.snap_housing_ref[9]$_DFFE_PP_}]\
            [get_cells {u_config.snap_scene_en$_DFFE_PP_}]\
            [get_cells {u_config.state[0]$_DFF_P_}]\
            [get_cells {u_config.state[1]$_DFF_P_}]\
