@@ -110,9 +110,9 @@ specification. The parent balances its registers at the block's ports
 against that mean arrival.
 
 The figures below are from the OpenRCX extraction of each grade's release
-3.2 hand-off layout, the 1.35 GHz grade's ECO layout (run eco-32) and the
-1.5 GHz layout (run grade-32), one session per corner (``make check-skew``,
-its port reference lines), over the 18,039 clk_core register clock pins
+3.3 hand-off layout, the 1.35 GHz grade's ECO layout (run eco-33) and the
+1.5 GHz layout (run grade-33), one session per corner (``make check-skew``,
+its port reference lines), over the 18,283 clk_core register clock pins
 (the spare flops included) and the 56 memory clock pins, and over the 165
 clk_tel registers. Insertion is the late arrival at the clock pin, skew
 the worse of the late and early spreads.
@@ -128,44 +128,44 @@ the worse of the late and early spreads.
      - TT
      - FF
    * - clk_core mean arrival (port reference)
-     - 412.3 ps
-     - 312.3 ps
-     - 255.9 ps
-     - 379.2 ps
-     - 287.6 ps
-     - 235.6 ps
+     - 392.2 ps
+     - 293.8 ps
+     - 238.6 ps
+     - 395.6 ps
+     - 297.5 ps
+     - 242.3 ps
    * - clk_core insertion, late
-     - 431.3 to 465.6 ps
-     - 325.0 to 352.9 ps
-     - 261.4 to 289.0 ps
-     - 394.6 to 430.0 ps
-     - 298.6 to 324.0 ps
-     - 244.1 to 263.9 ps
+     - 410.3 to 442.9 ps
+     - 306.7 to 331.9 ps
+     - 247.0 to 269.7 ps
+     - 415.1 to 451.4 ps
+     - 309.9 to 338.8 ps
+     - 251.2 to 276.2 ps
    * - clk_core skew
-     - 35.9 ps
-     - 27.9 ps
-     - 27.6 ps
-     - 36.1 ps
-     - 26.0 ps
-     - 20.6 ps
+     - 35.4 ps
+     - 27.4 ps
+     - 23.4 ps
+     - 38.3 ps
+     - 29.5 ps
+     - 25.0 ps
    * - clk_tel mean arrival
-     - 162.8 ps
-     - 124.1 ps
-     - 102.4 ps
-     - 162.8 ps
-     - 124.2 ps
-     - 102.2 ps
+     - 202.1 ps
+     - 153.9 ps
+     - 126.2 ps
+     - 194.4 ps
+     - 147.0 ps
+     - 119.9 ps
    * - clk_tel insertion, late
-     - 174.4 to 178.5 ps
-     - 132.9 to 135.8 ps
-     - 109.2 to 111.8 ps
-     - 173.5 to 178.0 ps
-     - 132.1 to 135.7 ps
-     - 108.4 to 112.0 ps
+     - 215.4 to 220.3 ps
+     - 163.5 to 168.6 ps
+     - 133.0 to 139.4 ps
+     - 205.6 to 210.3 ps
+     - 156.3 to 159.7 ps
+     - 126.8 to 130.6 ps
 
 Release 2.1's hand-off had a mean arrival of 394.4 ps at SS, so a parent
-balanced for it sees the clock of the 1.35 GHz hand-off 17.9 ps later and
-that of the 1.5 GHz layout 15.2 ps earlier at the slow corner.
+balanced for it sees the clock of the 1.35 GHz hand-off 2.2 ps earlier and
+that of the 1.5 GHz layout 1.2 ps later at the slow corner.
 The block gates the clock of most registers between frames, which the
 parent cannot see at the ports.
 

@@ -3,7 +3,7 @@ Releases
 
 A release of the DCU is a commit of this repository together with the
 sign-off runs that judged its layouts. Releases 1.0 to 2.1 are the 1.35 GHz
-grade, release 3.0 the 1.5 GHz grade and releases 3.1 and 3.2 both (section "Grades"). Every release
+grade, release 3.0 the 1.5 GHz grade and releases 3.1 to 3.3 both (section "Grades"). Every release
 keeps the die of release 1.0 (554.364 x 420.120 um) and its function at the
 ports, apart from the reset-entry fix that release 2.1 brought in and the two
 stream-port changes of release 3.2. The
@@ -66,6 +66,12 @@ verdicts below are those that the README of each release recorded.
      - eco-32 on frozen-32, and grade-32
      - signoff-32 SIGNOFF PASS (30 checks, 12 of 12 faults), signoff-32-eco SIGNOFF FAIL (the frozen check and its goals, which cannot judge an ECO that changed no cell; 30 checks passed), signoff-32a-1500 SIGNOFF FAIL (faults on the listed full-load miss, and the record before its renewal)
      - 04b8e3b
+   * - 3.3
+     - 340b122, 2026-12-28
+     - 1.35 GHz, 740.7 ps, and 1.5 GHz, 666.6 ps
+     - eco-33 on frozen-33, no cell changed, and grade-33
+     - signoff-33 SIGNOFF PASS (29 checks, 12 of 12 faults), signoff-33-eco SIGNOFF FAIL (the frozen check and its goals on an ECO that changed no cell; 29 checks passed), signoff-33-1500 SIGNOFF FAIL (faults, 10 of 11, on the listed full-load miss); make signoff's own checks 39 of 40 steps
+     - 340b122
 
 Grades
 ------
@@ -227,4 +233,28 @@ at 3.2. signoff-32 passed. The ECO layout equals the frozen one, and the
 sign-off's frozen check cannot judge that (signoff/pending,
 dcu_eco:frozen). The 1.5 GHz grade is not signed off, as at 3.1, and its
 full load rose from 61.74 to 63.66 mW.
+
+Release 3.3
+-----------
+
+* A frame that a start marker opens inside a frame is armed at the marker:
+  the basis unit publishes the next frame's terms ahead during every frame,
+  the marker commits them with the register snapshot and the shutter flag,
+  and each lane evaluates the marker's offsets from the coefficient word and
+  residual of index 0 kept from its fill. The marker still leaves 8 cycles
+  after its acceptance. A shutter frame cut short passes its shutter state
+  on. The vector set test=restart fails on release 3.2's RTL.
+* The restart beat's offsets reach the subtractors through the head
+  register, the basis unit's clock runs only for its passes, and the route
+  stage swaps SDFHx4 registers to SDFHx3 where 50 ps of setup slack is
+  left, which brought the 1.5 GHz full load to 61.65 mW.
+* The tree and route stages hold the port paths out of their hold repairs,
+  and the last stage pads them from extraction.
+
+make signoff with --release on a clean checkout of 1d4615b rebuilt the three
+layouts byte for byte; its sign-offs ran on the same checkout updated to
+340b122, which adds the renewed hand-off views. signoff-33 passed. The ECO
+changed no cell, so its sign-off stops on the frozen check again
+(dcu_eco:frozen). The 1.5 GHz grade is not signed off; its full load is
+61.65 mW, under release 3.1's 61.74 mW and over the plan's 61.4 mW.
 

@@ -1175,3 +1175,173 @@ flow.
      - 0
      - 69,534 cells; IR 2.32%
      - README (section Status)
+   * - grade-33a, frozen-33a
+     - the arming at a marker, a select on both multiplier operands
+     - route stage (stopped)
+     - -128.6 (global routes)
+     - 
+     - 
+     - 
+     - 
+     - 76,278 and 74,459 cells
+     - restart_arming.rst
+   * - grade-33b, frozen-33b
+     - a select on the coefficient operand only
+     - extraction and timing
+     - +6.10, +34.87
+     - 0
+     - +14.38, +6.64
+     - 
+     - not kept
+     - 75,636 and 70,905 cells; 64.995 mW
+     - restart_arming.rst
+   * - grade-33c, frozen-33c
+     - the kept word loaded into the product stage's input register
+     - extraction and timing
+     - +22.63, +34.00
+     - 0
+     - +13.57, +6.35
+     - 
+     - 0
+     - 73,725 and 71,576 cells; 64.594 mW
+     - restart_arming.rst
+   * - grade-33d
+     - 33c and the drive recovery
+     - extraction and timing
+     - +12.76
+     - 0
+     - +13.35
+     - 
+     - 0
+     - 64.253 mW
+     - restart_arming.rst
+   * - grade-33e
+     - 33d and double spacing on every clock net
+     - extraction and timing
+     - +15.80
+     - 0
+     - +4.56
+     - 
+     - 0
+     - 64.005 mW, skew 25.2 ps
+     - restart_arming.rst
+   * - grade-33f, frozen-33f
+     - 33d's flow, the restart beat's offsets through the head register
+     - extraction and timing
+     - +2.30, +32.08
+     - 0
+     - +9.21, +5.74
+     - 
+     - not kept
+     - 72,297 and 70,365 cells; 62.507 mW
+     - restart_arming.rst
+   * - grade-33g, frozen-33g
+     - 33f, the basis unit's clock by request, the clock spacing
+     - extraction and timing
+     - -251.67, +20.65
+     - -454.60
+     - +4.24, +3.88
+     - 
+     - not kept
+     - 
+     - restart_arming.rst
+   * - grade-33h, frozen-33h
+     - 33g without the clock spacing
+     - extraction and timing
+     - -112.62, +21.93
+     - -208.94
+     - +5.85, +5.45
+     - 
+     - not kept
+     - crosstalk bound hold -0.61 ps (frozen)
+     - restart_arming.rst
+   * - grade-33j, frozen-33j
+     - the port paths held out of the repairs before extraction
+     - extraction and timing
+     - +16.54, +29.02
+     - 0
+     - -1.28, +3.49
+     - 
+     - not kept
+     - 
+     - restart_arming.rst
+   * - grade-33k
+     - 33j, the layout tool's hold repair on the port nets in the last stage
+     - extraction and timing
+     - -16.59, -10.95
+     - -16.59, -24.34
+     - +7.50, +12.03
+     - 
+     - not kept
+     - 
+     - restart_arming.rst
+   * - grade-33l, grade-33m
+     - sized port pads (33l), and the driver one Vt slower (33m)
+     - extraction and timing
+     - +16.54, +17.14
+     - 0
+     - -0.80, -0.38
+     - 
+     - not kept
+     - 
+     - restart_arming.rst
+   * - grade-33, frozen-33, eco-33
+     - grade-33n: cells before port endpoints that miss hold in RVT; the ECO on frozen-33
+     - extraction and timing
+     - +17.14, +29.02, +18.72
+     - 0
+     - +1.52, +6.32, +8.10
+     - 
+     - 0
+     - 71,511 and 70,638 cells; 61.650 mW
+     - restart_arming.rst
+   * - signoff-33-record, signoff-33-1500-record, signoff-33-eco-record
+     - the three layouts, --record (bench, size, placement, routing, power, slack, sdc, exceptions, constrained, goals)
+     - figures recorded; the ECO's frozen check and its goals stop
+     - +29.18, +16.32, +18.89
+     - 0
+     - +5.93, +1.77, +7.99
+     - 
+     - 
+     - 
+     - restart_arming.rst
+   * - make-signoff-33
+     - make signoff --release on a clean checkout of 1d4615b
+     - layouts byte for byte, own checks 39 of 40; sign-off streams stopped (views not renewed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - restart_arming.rst
+   * - signoff-33
+     - frozen-33 at 340b122, --release
+     - SIGNOFF PASS, 29 checks, 12 of 12 faults, 21 of 21 figures
+     - +29.18
+     - 0
+     - +5.93
+     - 
+     - 0
+     - 70,638 cells; IR 2.31%
+     - README (section Status)
+   * - signoff-33-eco
+     - eco-33 at 340b122, --release
+     - SIGNOFF FAIL: the frozen check and its goals stop on a layout equal to the frozen one; 29 checks passed, 9 of 9 faults
+     - +18.89
+     - 0
+     - +7.99
+     - 
+     - 0
+     - 70,638 cells; IR 2.32%
+     - README (section Status)
+   * - signoff-33-1500
+     - grade-33 at 340b122, --release
+     - SIGNOFF FAIL: faults (clock_gates_open on the listed full-load miss); 29 checks passed
+     - +16.32
+     - 0
+     - +1.77
+     - 
+     - 0
+     - 71,511 cells; IR 2.56%
+     - README (section Status)
