@@ -330,8 +330,8 @@ Registers
 Registers are 32 bits wide, addressed by word. A register write takes effect
 at the next arming: each frame uses a snapshot of the registers taken at its
 arming, and its drift update uses the same snapshot. A frame that a start
-marker opens inside another frame has no arming of its own and uses the
-snapshot of the frame that it ends. A read returns the
+marker opens inside another frame takes its snapshot at the marker, within
+the bounds given under "Outcomes where requests meet". A read returns the
 value last written.
 
 .. list-table::
@@ -421,8 +421,11 @@ ERROR_CLEAR write acts at the same point. A STATUS read returns the error
 state one cycle and the busy, calibration, shutter and frame-count state two
 cycles after its request was accepted. Reads keep stream order all the same,
 because a start of frame presented behind a configuration beat begins arming
-only once that beat has passed the configuration unit. Where one beat both breaks a packet
-and strays or ends a frame, PACKET_BREAK is recorded.
+only once that beat has passed the configuration unit. The exception is a
+read accepted in the cycle before the acceptance of a start marker inside a
+frame: it returns TERMS_A, TERMS_B and STATUS[3] as after that marker's
+arming. Where one beat both breaks a packet and strays or ends a frame,
+PACKET_BREAK is recorded.
 
 .. list-table::
    :header-rows: 1
