@@ -327,8 +327,18 @@ $(ECO_DIR)/before_bound.stamp: $(ECO_DIR)/before.spef $(BUILD_DIR)/final.odb scr
 $(ECO_BOUND_FILES) &: $(ECO_DIR)/before_bound.stamp
 	$(call time_bound,$(BUILD_DIR)/final.odb,$(ECO_DIR)/before.spef,$(ECO_DIR)/before_bound,$(ECO_KIT))
 
-$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before/summary.txt $(ECO_BOUND_FILES) $(KIT_FILES) flow/setup.tcl \
-                      flow/eco.tcl flow/bound_hold.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(ECO_HOOKS) $(TIMER_HOOKS) FORCE
+# The clock balance picks the clock buffers that take their SLVT twins in the ECO, from the frozen
+# layout timed at the slow corner with the updated rules.
+$(ECO_DIR)/clock.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before.spef $(KIT_FILES) flow/setup.tcl flow/eco_clock.tcl \
+                        $(SDC_FILES) $(TIMER_HOOKS) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
+
+$(ECO_DIR)/clock_swaps.txt: $(ECO_DIR)/clock.stamp
+	$(ECO_KIT) $(LAYOUT) -log $(ECO_DIR)/clock.log flow/eco_clock.tcl
+
+$(ECO_DIR)/eco.stamp: $(BUILD_DIR)/final.odb $(ECO_DIR)/before/summary.txt $(ECO_BOUND_FILES) $(ECO_DIR)/clock_swaps.txt \
+                      $(KIT_FILES) flow/setup.tcl flow/eco.tcl flow/bound_hold.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(ECO_HOOKS) \
+                      $(TIMER_HOOKS) FORCE
 	$(call stamp,$(GRADE_SETTINGS) $(DONT_USE_CELLS) $(LAYOUT))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp

@@ -213,6 +213,25 @@ if {[llength $unreplaced] > 0} {
     error "no allowed master for [llength $unreplaced] banned instances: [join [lrange $unreplaced 0 9] {, }]"
 }
 
+# CLOCK BALANCE
+# The clock buffers that the balance session chose at the updated rules (flow/eco_clock.tcl) take
+# their SLVT twins. A twin has the same footprint and pins, so the cell stays where it stands and
+# its nets keep their wires.
+set clock_swapped {}
+set handle [open $eco/clock_swaps.txt]
+foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign $line name old new
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "ECO FAIL: clock balance names $name as $old, which the frozen layout does not hold"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    dict set clock_swapped $name 1
+}
+close $handle
+puts "clock balance: [dict size $clock_swapped] clock buffers swapped to their SLVT twins"
+
 # REPAIR
 # The clock network is held as built, so its nets and the cells that drive them are set
 # dont_touch for the repair and freed again before routing. Cells that the repair leaves as they
@@ -337,6 +356,7 @@ dict for {name cell} $cells_before {
 set pins_after [net_pins]
 set touched {}
 foreach name [concat $added $resized $moved] {
+    if {[dict exists $clock_swapped $name] && [lsearch -exact $moved $name] < 0} continue
     foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }

@@ -29,6 +29,11 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/dcu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
+# The ECO's clock balance (flow/eco_clock.tcl) gives these clock buffers their SLVT twins, in the
+# same place, on the same nets and with the same wires; the clock tree is otherwise the frozen one.
+except = ["clkbuf_leaf_0__2506_", "clkbuf_leaf_1__2506_", "clkbuf_leaf_2__2506_", "clkbuf_leaf_5__2506_",
+          "clkbuf_leaf_1_u_dist__0038_", "clkbuf_leaf_2_u_dist__0038_"]
+reason = "The kit-update ECO swaps these six clock buffers to their SLVT twins in place, which brings the update's clk_core early spread at SS from 35.4 to 32.6 ps (make check-skew-eco); no cell moves or goes, and no wire changes."
 
 # The ECO adds and resizes cells but moves and removes none of the frozen layout's.
 [[goal]]
