@@ -26,6 +26,7 @@ CORE_PERIOD_PS := 666.6
 DESIGN_JSON    := designs/dcu_1500.json
 FULL_LIMIT_MW  := 61.4
 LAYOUT_KIT     := updated
+BOUND_SETUP_PS := -50
 else
 $(error GRADE is 1350 or 1500, not $(GRADE))
 endif
@@ -279,12 +280,12 @@ $(ROUTE_BOUND_FILES) &: $(BUILD_DIR)/route_bound.stamp
 	$(call time_bound,$(BUILD_DIR)/route.odb,$(BUILD_DIR)/route.spef,$(BUILD_DIR)/route_bound)
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.odb $(BUILD_DIR)/route.spef $(BUILD_DIR)/route_timing/summary.txt $(ROUTE_BOUND_FILES) \
-                          flow/setup.tcl flow/finish.tcl flow/bound_hold.tcl $(SDC_FILES) $(LAYOUT_HOOKS) $(LAYOUT_KIT_FILES) \
-                          $(PIN_REFERENCE) FORCE
-	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT))
+                          flow/setup.tcl flow/finish.tcl flow/bound_hold.tcl flow/bound_setup.tcl $(SDC_FILES) $(LAYOUT_HOOKS) \
+                          $(LAYOUT_KIT_FILES) $(PIN_REFERENCE) FORCE
+	$(call stamp,$(GRADE_SETTINGS) $(LAYOUT) $(BOUND_SETUP_PS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
-	FINISH_TIMING=$(BUILD_DIR)/route_timing FINISH_SPEF=$(BUILD_DIR)/route.spef FINISH_BOUND=$(BUILD_DIR)/route_bound \
+	$(if $(BOUND_SETUP_PS),FINISH_BOUND_SETUP_PS=$(BOUND_SETUP_PS)) FINISH_TIMING=$(BUILD_DIR)/route_timing FINISH_SPEF=$(BUILD_DIR)/route.spef FINISH_BOUND=$(BUILD_DIR)/route_bound \
 	    $(LAYOUT) -log $(BUILD_DIR)/final.log flow/finish.tcl
 
 # The GDS merge is KLayout's, on the final DEF.

@@ -32,3 +32,11 @@ proc bound_hold_cell {slack setup} {
     }
     return $fitting
 }
+
+# Whether an endpoint with the given setup slack at SS can take one of its delay cells one size
+# larger: the difference of the two sizes' SS delays, from the table above, plus the same 20 ps.
+proc bound_hold_step {size setup} {
+    set rooms {1 68 2 83 3 100 4 119}
+    if {![dict exists $rooms [expr {$size + 1}]]} { return 0 }
+    return [expr {$setup >= [dict get $rooms [expr {$size + 1}]] - [dict get $rooms $size] + 20}]
+}

@@ -44,17 +44,17 @@ foreach mode {func shift} {
 source flow/bound_hold.tcl
 set bound_margin 2.0
 set bound [bound_hold_endpoints $::env(FINISH_BOUND) $bound_margin]
-set bound_left 0
+set bound_left {}
 dict for {endpoint slack} $bound {
     set setup [expr {[dict exists $setup_slack $endpoint] ? [dict get $setup_slack $endpoint] : 100.0}]
     set cell [bound_hold_cell $slack $setup]
     if {$cell eq ""} {
-        incr bound_left
+        dict set bound_left $endpoint $setup
         continue
     }
     if {![dict exists $pads $endpoint] || [string compare $cell [dict get $pads $endpoint]] > 0} { dict set pads $endpoint $cell }
 }
-puts "crosstalk bound: [dict size $bound] hold endpoints under $bound_margin ps, $bound_left with too little setup slack for a cell"
+puts "crosstalk bound: [dict size $bound] hold endpoints under $bound_margin ps, [dict size $bound_left] with too little setup slack for a cell"
 
 set under_setup [llength [lmap {endpoint slack} $setup_slack { if {$slack < $setup_margin} { set endpoint } else continue }]]
 puts "after extraction: $under_setup setup endpoints under $setup_margin ps, [dict size $pads] hold endpoints under $hold_margin ps"
@@ -63,9 +63,12 @@ puts "after extraction: $under_setup setup endpoints under $setup_margin ps, [di
 # The earlier stages held the paths from the inputs out of their hold repairs (flow/setup.tcl),
 # so an endpoint of theirs can be several ps under the hold margin here. Each gets a delay cell
 # sized to its deficit, as the bound's endpoints do, where its setup slack can take it. Where
-# it cannot and hold is missed, the cells within three levels before the endpoint that drive
-# nothing else go to RVT in the same footprint, which costs a few ps of setup in place of a delay
-# cell's 40 (one such cell from SLVT to LVT gave 0.4 ps, grade-33m).
+# it cannot, the cells within three levels before the endpoint that drive nothing else go to RVT
+# in the same footprint, which costs a few ps of setup in place of a delay cell's 40 (one such
+# cell from SLVT to LVT gave 0.4 ps, grade-33m). This holds for an endpoint under the margin
+# that still meets hold too, since this stage's own routes can move the clock: u_ingress.tready
+# went from +2.58 ps before the stage to -0.12 ps after it (grade-34d), where the always-on
+# branch's leaf came out 3 ps later.
 set port_ends 0
 set slower_drivers {}
 foreach pin [get_fanout -from [get_ports {s_axis_* m_axis_tready tel_*}] -flat -endpoints_only] {
@@ -74,7 +77,7 @@ foreach pin [get_fanout -from [get_ports {s_axis_* m_axis_tready tel_*}] -flat -
     set setup [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : 100.0}]
     set cell [bound_hold_cell [expr {[dict get $hold_slack $name] - $hold_margin}] $setup]
     if {$cell ne "" && [string compare $cell [dict get $pads $name]] > 0} { dict set pads $name $cell }
-    if {$cell eq "" && [dict get $hold_slack $name] < 0.0} {
+    if {$cell eq ""} {
         foreach object [get_fanin -to $pin -flat -only_cells -levels 3] {
             if {[catch {sta::sta_to_db_inst $object} inst] || $inst eq "NULL" || $inst eq ""} continue
             if {[[$inst getMaster] isSequential]} continue
@@ -88,6 +91,34 @@ foreach pin [get_fanout -from [get_ports {s_axis_* m_axis_tready tel_*}] -flat -
     incr port_ends
 }
 puts "port paths: $port_ends hold endpoints under $hold_margin ps, [llength $slower_drivers] drivers to a slower Vt"
+
+# An endpoint under the hold side of the crosstalk bound whose setup slack takes no delay cell
+# (u_ingress.in_data[100] of grade-34b, -1.82 ps with 62.38 ps of setup, behind an HB1 input
+# buffer) gets, among the cells within three levels before it that drive nothing else, each delay
+# cell one size larger where its setup slack takes the difference, and the others in RVT.
+set larger_delays {}
+dict for {endpoint setup} $bound_left {
+    set pin [get_pins -quiet $endpoint]
+    if {[llength $pin] != 1} continue
+    foreach object [get_fanin -to $pin -flat -only_cells -levels 3] {
+        if {[catch {sta::sta_to_db_inst $object} inst] || $inst eq "NULL" || $inst eq ""} continue
+        if {[[$inst getMaster] isSequential]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}] }
+        }
+        if {$loads != 1} continue
+        if {[regexp {^HB([1-4])xp67_ASAP7_75t_} [[$inst getMaster] getName] -> size]} {
+            if {[bound_hold_step $size $setup]} {
+                lappend larger_delays [list [$inst getName] HB[expr {$size + 1}]xp67_ASAP7_75t_R]
+                set setup [expr {$setup - ([dict get {1 68 2 83 3 100 4 119} [expr {$size + 1}]] - [dict get {1 68 2 83 3 100 4 119} $size])}]
+            }
+        } else {
+            lappend slower_drivers [$inst getName]
+        }
+    }
+}
+puts "crosstalk bound: [llength $larger_delays] delay cells one size larger, [llength $slower_drivers] drivers to a slower Vt in all"
 
 proc cell_snapshot {} {
     set cells {}
@@ -107,12 +138,27 @@ proc net_pins {} {
     return $pins
 }
 
+# SETUP UNDER THE CROSSTALK BOUND
+# Where FINISH_BOUND_SETUP_PS is set (the 1.5 GHz grade), the routed layout is also timed with every
+# coupling capacitance of its extraction counted twice, and the cells of the paths under that
+# target are sized up (flow/bound_setup.tcl) before the repairs below.
+source flow/bound_setup.tcl
+set bound_setup_target [expr {[info exists ::env(FINISH_BOUND_SETUP_PS)] ? $::env(FINISH_BOUND_SETUP_PS) : ""}]
+
 set changes [open $build/reports/final_repair.txt w]
-if {$under_setup > 0 || [dict size $pads] > 0} {
+if {$under_setup > 0 || [dict size $pads] > 0 || $bound_setup_target ne "" || [llength $slower_drivers] > 0 \
+        || [llength $larger_delays] > 0} {
     set cells_before [cell_snapshot]
     set pins_before [net_pins]
     remove_fillers
     global_route -start_incremental
+
+    if {$bound_setup_target ne ""} {
+        foreach change [bound_setup_sizing $::env(FINISH_SPEF) $::env(FLOW_SDC) $bound_setup_target 400] {
+            lassign $change name old new endpoint
+            puts $changes "crosstalk bound $endpoint: $name from $old to $new"
+        }
+    }
 
     if {$under_setup > 0} {
         # The clock network is held as built while the repair runs.
@@ -143,6 +189,14 @@ if {$under_setup > 0 || [dict size $pads] > 0} {
             $inst swapMaster [[ord::get_db] findMaster $twin]
             puts $changes "hold driver $name from $master to $twin"
         }
+    }
+
+    foreach change $larger_delays {
+        lassign $change name new
+        set inst [[ord::get_db_block] findInst $name]
+        set old [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        puts $changes "bound hold delay cell $name from $old to $new"
     }
 
     dict for {endpoint cell} $pads {
