@@ -110,8 +110,8 @@ specification. The parent balances its registers at the block's ports
 against that mean arrival.
 
 The figures below are from the OpenRCX extraction of each grade's release
-3.3 hand-off layout, the 1.35 GHz grade's ECO layout (run eco-33) and the
-1.5 GHz layout (run grade-33), one session per corner (``make check-skew``,
+3.4 hand-off layout, the 1.35 GHz grade's ECO layout (run eco-34) and the
+1.5 GHz layout (run grade-34), one session per corner (``make check-skew``,
 its port reference lines), over the 18,283 clk_core register clock pins
 (the spare flops included) and the 56 memory clock pins, and over the 165
 clk_tel registers. Insertion is the late arrival at the clock pin, skew
@@ -128,44 +128,44 @@ the worse of the late and early spreads.
      - TT
      - FF
    * - clk_core mean arrival (port reference)
-     - 392.2 ps
+     - 392.1 ps
      - 293.8 ps
      - 238.6 ps
-     - 395.6 ps
-     - 297.5 ps
-     - 242.3 ps
+     - 395.9 ps
+     - 297.7 ps
+     - 242.5 ps
    * - clk_core insertion, late
      - 410.3 to 442.9 ps
      - 306.7 to 331.9 ps
-     - 247.0 to 269.7 ps
-     - 415.1 to 451.4 ps
-     - 309.9 to 338.8 ps
-     - 251.2 to 276.2 ps
+     - 247.0 to 269.5 ps
+     - 415.2 to 455.5 ps
+     - 310.0 to 341.6 ps
+     - 251.3 to 278.4 ps
    * - clk_core skew
-     - 35.4 ps
-     - 27.4 ps
-     - 23.4 ps
-     - 38.3 ps
-     - 29.5 ps
-     - 25.0 ps
+     - 32.6 ps
+     - 25.2 ps
+     - 22.5 ps
+     - 42.0 ps
+     - 32.1 ps
+     - 27.2 ps
    * - clk_tel mean arrival
      - 202.1 ps
      - 153.9 ps
      - 126.2 ps
-     - 194.4 ps
-     - 147.0 ps
-     - 119.9 ps
+     - 194.6 ps
+     - 147.1 ps
+     - 120.0 ps
    * - clk_tel insertion, late
      - 215.4 to 220.3 ps
      - 163.5 to 168.6 ps
      - 133.0 to 139.4 ps
-     - 205.6 to 210.3 ps
-     - 156.3 to 159.7 ps
-     - 126.8 to 130.6 ps
+     - 205.7 to 210.4 ps
+     - 156.4 to 159.7 ps
+     - 126.9 to 130.6 ps
 
 Release 2.1's hand-off had a mean arrival of 394.4 ps at SS, so a parent
-balanced for it sees the clock of the 1.35 GHz hand-off 2.2 ps earlier and
-that of the 1.5 GHz layout 1.2 ps later at the slow corner.
+balanced for it sees the clock of the 1.35 GHz hand-off 2.3 ps earlier and
+that of the 1.5 GHz layout 1.5 ps later at the slow corner.
 The block gates the clock of most registers between frames, which the
 parent cannot see at the ports.
 
