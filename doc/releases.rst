@@ -3,7 +3,7 @@ Releases
 
 A release of the DCU is a commit of this repository together with the
 sign-off runs that judged its layouts. Releases 1.0 to 2.1 are the 1.35 GHz
-grade, release 3.0 the 1.5 GHz grade and releases 3.1 to 3.3 both (section "Grades"). Every release
+grade, release 3.0 the 1.5 GHz grade and releases 3.1 to 3.4 both (section "Grades"). Every release
 keeps the die of release 1.0 (554.364 x 420.120 um) and its function at the
 ports, apart from the reset-entry fix that release 2.1 brought in and the two
 stream-port changes of release 3.2. The
@@ -72,6 +72,12 @@ verdicts below are those that the README of each release recorded.
      - eco-33 on frozen-33, no cell changed, and grade-33
      - signoff-33 SIGNOFF PASS (29 checks, 12 of 12 faults), signoff-33-eco SIGNOFF FAIL (the frozen check and its goals on an ECO that changed no cell; 29 checks passed), signoff-33-1500 SIGNOFF FAIL (faults, 10 of 11, on the listed full-load miss); make signoff's own checks 39 of 40 steps
      - 340b122
+   * - 3.4
+     - be05f38, 2026-12-28
+     - 1.35 GHz, 740.7 ps, and 1.5 GHz, 666.6 ps
+     - eco-34 on frozen-33 (six clock buffers to their SLVT twins), and grade-34
+     - no release sign-off run; record runs signoff-34-eco-record and signoff-34-1500-record of the development build passed their groups (the frozen check 8 of 8 on eco-34); frozen-33 as signed off at release 3.3
+     - not recorded (no rebuild from a clean checkout of be05f38 ran to the end)
 
 Grades
 ------

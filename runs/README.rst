@@ -1345,3 +1345,53 @@ flow.
      - 0
      - 71,511 cells; IR 2.56%
      - README (section Status)
+   * - grade-34a
+     - grade-33's placement and tree, double spacing on every clock net in the route stage
+     - extraction and timing
+     - +15.79
+     - 0
+     - +4.37
+     - 
+     - not kept; bound -130.40 ps
+     - 
+     - skew_bound.rst
+   * - grade-34b, grade-34c
+     - 34a, the last stage's sizing under the bound (34b), and a larger delay cell for a bound hold endpoint (34c)
+     - extraction and timing
+     - +10.82, +11.87
+     - 0
+     - +4.33, +4.31
+     - 
+     - not kept; 61.71 mW, route stage +614 delay cells
+     - 
+     - skew_bound.rst
+   * - grade-34d, grade-34e
+     - grade-33's route stage with 34c's last stage; 34e keeps the port paths' cells out of the sizing
+     - extraction and timing
+     - +16.82
+     - 0
+     - -0.12
+     - 
+     - not kept; hold at u_ingress.tready
+     - 
+     - skew_bound.rst
+   * - grade-34, eco-34
+     - grade-34f: port endpoints under the hold margin get RVT drivers; the ECO's clock balance on frozen-33
+     - extraction and timing
+     - +16.19, +18.72
+     - 0
+     - +2.24, +8.54
+     - 
+     - 0; 71,511 and 70,638 cells; 61.670 mW
+     - 
+     - skew_bound.rst
+   * - signoff-34-eco-record, signoff-34-1500-record
+     - eco-34 and grade-34, --record (bench, size, placement, routing, power, slack, sdc, exceptions, constrained, goals; frozen on eco-34)
+     - figures recorded, every group passed
+     - +18.89, +16.15
+     - 0
+     - +8.81, +1.92
+     - 
+     - 
+     - 
+     - skew_bound.rst
